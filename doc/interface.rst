@@ -1,0 +1,375 @@
+Algenib-EVB interface
+=====================
+
+Algenib-EVB takes pulse records from four detector front-ends, one for each laser beam, and sends cell events to a host bridge. This manual gives everything that can be seen at the chip pins and through the register ring, and the ports of the partition beam_channel. All numbers are decimal unless written as 0x. Bit 0 is the least significant bit of a field.
+
+Ports
+-----
+
+Chip pins
+~~~~~~~~~
+
+Every chip pin passes through an sg13g2 pad. The pad order is given in the integration notes.
+
+==================================== ====== ===========================================
+pins                                 dir    function
+==================================== ====== ===========================================
+lane0_clk to lane3_clk               in     forwarded lane clocks, 50 MHz
+lane0_frame to lane3_frame           in     frame strobes, double data rate
+lane0_data[7:0] to lane3_data[7:0]   in     lane data, double data rate
+out_clk                              out    forwarded tx_clk, 57.5 MHz
+out_valid, out_data[15:0]            out    event beats
+core_clk                             in     115 MHz core clock
+core_rst_n, lane_rst_n, ring_rst_n   in     resets, active low
+ring_clk                             in     10 MHz ring clock
+ring_in_data, ring_in_frame          in     register ring input
+ring_out_data, ring_out_frame        out    register ring output
+test_mode, scan_en                   in     test controls
+scan_in[9:0], scan_out[9:0]          in/out scan chains
+==================================== ====== ===========================================
+
+Partition beam_channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================= ====== ========== ==========================================================
+port                          dir    clock      function
+============================= ====== ========== ==========================================================
+core_clk                      in     \-         core clock
+lane_clk                      in     \-         the lane's forwarded clock (rx_clk)
+ring_clk                      in     \-         ring clock
+core_rst_n                    in     core_clk   core reset from the top's reset pipeline
+lane_rst_n                    in     none       raw lane reset, synchronized inside
+ring_rst_n                    in     ring_clk   ring reset from the top's ring reset pipeline
+lane_frame, lane_data[7:0]    in     lane_clk   lane inputs, both edges
+link_valid                    out    core_clk   beat valid
+link_ready                    in     core_clk   beat accepted
+link_first, link_last         out    core_clk   first and last beat of a pulse
+link_data[15:0]               out    core_clk   beat
+link_pending                  out    core_clk   committed work not yet on the link
+ring_in_data, ring_in_frame   in     ring_clk   ring from the previous node
+ring_out_data, ring_out_frame out    ring_clk   ring to the next node
+test_mode, scan_en            in     none       test controls
+scan_in[2:0], scan_out[2:0]   in/out core_clk,  core, lane and ring chains
+                                     lane_clk,
+                                     ring_clk
+============================= ====== ========== ==========================================================
+
+Every output of beam_channel leaves a register. MAC_LANES (4 or 8) is its only parameter and is never overridden.
+
+Time base
+---------
+
+Timestamps count the instrument's 115 MHz time base, which the front-ends share and which also feeds core_clk, so one timestamp tick equals one core_clk cycle (8.695 ns). The front-ends sample the waveform every four ticks. Every timestamp, delay offset and coincidence window is in ticks, and merge_wait is in core_clk cycles.
+
+All timestamp arithmetic is modulo 2^40. Time a is earlier than time b when (a - b) mod 2^40 is at least 2^39, so order holds across the wrap as long as the times compared lie less than 2^39 apart.
+
+Lane record
+-----------
+
+Lane format
+~~~~~~~~~~~
+
+Each lane has a forwarded clock lanek_clk (50 MHz), a frame strobe lanek_frame and eight data lines lanek_data[7:0]. Data and frame are valid from 2.5 ns before to 2.5 ns after every edge of the clock. One 16-bit word is carried in each clock cycle:
+
+============ ===================== ==============
+clock edge   lanek_data[7:0]       lanek_frame
+============ ===================== ==============
+rising       word bits [15:8]      1 inside a record
+falling      word bits [7:0]       1 inside a record
+============ ===================== ==============
+
+A word is framed when the frame strobe is high at both of its edges. A record is 64 framed words. It starts on the first framed word after an unframed word, or on the framed word that follows the 64th word of the previous record, so records can follow each other with the frame strobe held high. A record in which an unframed word arrives before the 64th word has a framing error and is dropped. Words that arrive while no record is open and frame is low are ignored.
+
+Record layout
+~~~~~~~~~~~~~
+
+======== ================================================================
+word     contents
+======== ================================================================
+0        header: bits [2:0] width class (0 to 7), bits [15:3] reserved
+1        timestamp bits [39:32] in bits [7:0], bits [15:8] reserved
+2        timestamp bits [31:16]
+3        timestamp bits [15:0]
+4 to 35  waveform samples 0 to 31, unsigned
+36 to 51 detector areas 0 to 15, unsigned
+52 to 62 reserved
+63       CRC-16 of words 0 to 62
+======== ================================================================
+
+Reserved fields are covered by the CRC and otherwise ignored.
+
+CRC
+~~~
+
+The CRC is CRC-16/CCITT-FALSE: polynomial 0x1021 (x^16 + x^12 + x^5 + 1), initial value 0xFFFF, no reflection and no final XOR. It is computed over words 0 to 62, each word taken most significant bit first, so bit 15 of word 0 enters first. Word 63 holds the result. A receiver that runs the same CRC over all 64 words obtains zero for a good record. A record whose CRC fails, or which has a framing error, is dropped and counted in CRC_ERRORS.
+
+Buffering
+~~~~~~~~~
+
+The channel stores records in an eight-slot pulse buffer. A record that starts while no slot is free is dropped as a whole and counted in FULL_DROPS, even if a slot frees during it. A record is committed once its CRC has passed. The commit count of a record is the value of the channel's core cycle counter (16 bits) in the core_clk cycle in which the core side first sees the commit. The 16-bit cycle counters of the four channels and of the top leave reset in the same cycle and so always agree.
+
+Pulse processing
+----------------
+
+Correlation
+~~~~~~~~~~~
+
+For a record of width class w the channel correlates the samples x[0] to x[31] with the 32 template taps h[0] to h[31] of class w at the 16 shifts s = 0 to 15::
+
+    c[s] = sum over t = 0 to 31 of x[t + s] * h[t],  with x[i] = 0 for i > 31
+
+Samples are unsigned 16-bit, taps are signed 16-bit (two's complement), and c[s] is exact (38-bit signed is enough). A template has at most 17 nonzero taps, h[0] to h[16], and taps 17 to 31 must be zero. The whole pulse then stays inside the window at every shift, and the Gram matrix of two shifted templates depends only on their separation, which is what the stored fit coefficients assume.
+
+Peaks
+~~~~~
+
+Shift s is a peak when all three hold:
+
+- c[s] is at least the class's threshold (an unsigned 36-bit number),
+- s = 0, or c[s] > c[s - 1],
+- s = 15, or c[s] >= c[s + 1].
+
+Fit
+~~~
+
+The outcome depends on the number of peaks and on the class parameters (see the template store layout).
+
+One peak p
+   A singlet. Its amplitude is A = floor(g0 * c[p] / 2^f0), limited to 65535. One pulse is sent with time T + 4p, where T is the record's timestamp, and the record's areas.
+
+Two peaks p1 < p2 with d = p2 - p1 at least min_sep
+   A doublet candidate. With the coefficients g11, g12, g22 and F stored for class w and separation d::
+
+       A1 = floor((g11 * c[p1] + g12 * c[p2]) / 2^F)
+       A2 = floor((g12 * c[p1] + g22 * c[p2]) / 2^F)
+
+   The products and sums are exact. If A1 < 0, A2 < 0 or A1 + A2 = 0 the record is unresolved. Otherwise the amplitudes are limited to 65535, giving a1 and a2, and the split ratio is r = floor(a1 * 65536 / (a1 + a2)), which lies in 0 to 65536. For each area n, the first pulse gets area1[n] = floor(area[n] * r / 65536) and the second gets area[n] - area1[n], so the two always add up to the record's area. Two pulses are sent, the first with time T + 4 p1 and amplitude a1, the second with time T + 4 p2 and amplitude a2.
+
+No peak, more than two peaks, or two peaks closer than min_sep
+   Unresolved. One pulse is sent with the unresolved flag, amplitude 0, the record's areas and time T + 4p, where p is the first peak, or 0 when there is none.
+
+Every committed record therefore gives one or two pulses.
+
+Link (beam_channel to top)
+--------------------------
+
+Each channel sends its pulses to the top on a valid/ready link, one 16-bit beat in each core_clk cycle in which link_valid and link_ready are both high. While link_valid is high and link_ready is low, link_data, link_first and link_last hold. A pulse is 21 beats:
+
+====== ======================================================================
+beat   link_data
+====== ======================================================================
+0      [15] unresolved, [14] doublet, [13] second pulse of a doublet, [12:10] width class, [9:8] zero, [7:0] time [39:32]
+1      time [31:16]
+2      time [15:0]
+3      amplitude
+4      commit count [15:0]
+5..20  areas 0 to 15
+====== ======================================================================
+
+link_first is high on beat 0 and link_last on beat 20. Pulses leave in commit order, and the two pulses of a doublet leave one after the other. The plan's pulse of 20 beats gains beat 4, since the merge needs each pulse's commit count.
+
+link_pending is high while the channel holds a committed record of which some pulse has not yet had its beat 0 transferred. It is a registered core_clk output.
+
+Time-order merge
+----------------
+
+The top corrects each pulse's time by its beam's delay offset, t = time - OFFSETk, when beat 4 arrives, and from then on holds the pulse's header as the head of link k. The head's age starts at (cycle count - commit count) mod 2^16 and then grows by one each cycle, up to 65535.
+
+Each beam has a timeout Tk = MERGE_WAIT - (OFFSETk - the smallest of the four offsets), or 0 if that is negative. This lets a later beam's head leave without waiting for the whole spread a second time.
+
+Among the held heads, the one with the earliest corrected time (the lower beam number on a tie) is released:
+
+- when all four links hold a head, or
+- when its age has reached its beam's timeout and no link without a complete head has link_pending high or a header partly received.
+
+A released pulse goes to the coincidence resolver, and its 16 area beats are then taken from the link.
+
+The rule for MERGE_WAIT: it must exceed the largest offset spread plus the largest difference between the beams' commit times for one particle beyond that spread. Records still inside a channel are covered by link_pending.
+
+Coincidence resolver
+--------------------
+
+The resolver takes each released pulse in one core_clk cycle. It is idle, has an open event with a start S, an end E = S + WINDOW and a set of beams, or is aborting with an end E.
+
+=========== ============================== ==============================================================
+state       pulse at corrected time t      action
+=========== ============================== ==============================================================
+idle        any                            open an event: S = t, E = t + WINDOW, beams = {k}
+open        t earlier than S               drop the pulse as late, count LATE
+open        t later than E                 commit the open event, then open a new one with this pulse
+open        S <= t <= E, beam k not in it  add the pulse to the event
+open        S <= t <= E, beam k in it      abort: discard the event and this pulse, count ABORTS, E = t + WINDOW, go to aborting
+aborting    t not later than E             drop the pulse, count ABORT_DROPS, E = t + WINDOW
+aborting    t later than E                 open a new event with this pulse
+=========== ============================== ==============================================================
+
+When no pulse has been released for MERGE_WAIT cycles, an open event is committed and an aborting resolver returns to idle. WINDOW must be shorter than 4 x min_sep ticks of every class in use, or every resolved doublet would abort its event.
+
+Every pulse that enters an aborted event is counted in ABORT_DROPS, the aborting pulse included.
+
+Event record and output port
+----------------------------
+
+Event layout
+~~~~~~~~~~~~
+
+An event of n pulses (n = 1 to 4) is 4 + 8n words of 32 bits. Blocks are the event's pulses in the order in which they joined it.
+
+======== ====================================================================================
+word     contents
+======== ====================================================================================
+0        [31:30] beam of block 0, [29:28] block 1, [27:26] block 2, [25:24] block 3, [23:21] n, [20:17] unresolved flags of blocks 3 to 0, [16:13] doublet flags of blocks 3 to 0, [12:8] zero, [7:0] event time [39:32]
+1        event time [31:0], the corrected time of block 0
+2        [31:16] amplitude of block 1, [15:0] amplitude of block 0
+3        [31:16] amplitude of block 3, [15:0] amplitude of block 2
+4 + 8i+j block i, [31:16] area 2j+1, [15:0] area 2j, for j = 0 to 7
+======== ====================================================================================
+
+Fields of absent blocks are zero. The flags of block i are bits 17 + i and 13 + i.
+
+Output port
+~~~~~~~~~~~
+
+out_data[15:0] and out_valid are launched on the rising edge of tx_clk (core_clk divided by two, 57.5 MHz) and out_clk is tx_clk forwarded. The host captures on the falling edge of out_clk. Each word leaves as two beats, bits [31:16] first. out_valid is high from the first beat of an event to its last, with no idle beat inside an event. Events can follow each other with no idle beat. An event starts only when all of it is committed in the output FIFO. out_data is zero while out_valid is low. out_clk runs whenever core_clk runs and the divider is out of reset.
+
+Truncation
+~~~~~~~~~~
+
+A core reset forces out_valid low. The host knows an event's length from word 0, so a fall of out_valid before the last beat marks that event as truncated. The next event after the reset starts with a new header.
+
+Output FIFO
+~~~~~~~~~~~
+
+The record emitter reserves the header and amplitude words (4 words) when an event opens, writes each pulse's 8 area words as they arrive, and on commit writes the four reserved words and moves the commit pointer past the event. An abort moves the write pointer back to the event's first word. The merge releases a pulse only when the FIFO has room for its words (12 for a pulse that opens an event, 8 otherwise), so pulses wait in the channels while the output is full.
+
+Register ring
+-------------
+
+Frame
+~~~~~
+
+The ring is bit-serial on ring_clk (10 MHz). ring_in_data and ring_in_frame are sampled on the rising edge, and ring_out_data and ring_out_frame change on it. A frame is 54 bits with ring_in_frame high for exactly those 54 cycles, and frames are separated by at least one cycle with the frame strobe low. Bits are sent in this order, each field most significant bit first:
+
+======= ====== ==========================================================
+bits    field  meaning
+======= ====== ==========================================================
+0-3     hop    4 bits; the node that receives hop = 0 is the target
+4       write  1 for a write, 0 for a read
+5-20    addr   16-bit register address
+21-52   data   32-bit data: written, or replaced by the read value
+53      accept sent as 0; set to 1 by the target when it carried out the request
+======= ====== ==========================================================
+
+The ring passes the top's ring head (hop 0), then u_channel0 to u_channel3 (hop 1 to 4), and returns to ring_out_data. Every node forwards each frame with hop decreased by one (modulo 16), so a frame returns to the host with hop reduced by five. A node delays a frame by a constant number of ring_clk cycles, at most 64. The host can send frames back to back.
+
+The target of a write sets accept when it takes the write. The write is carried out within 1 us. The target of a read replaces the data field with the register's value and sets accept. A target that is in reset, whose core side is in reset, or which is still busy with its previous request leaves the frame unchanged with accept 0. The host then sends the frame again. A frame with no target (hop 5 or more on entry) returns with accept 0.
+
+Top registers (hop 0)
+~~~~~~~~~~~~~~~~~~~~~
+
+========= ============= ====== ====== ============================================================
+address   name          access reset  meaning
+========= ============= ====== ====== ============================================================
+0x0000    MERGE_WAIT    RW     1024   merge timeout and resolver idle time, core_clk cycles, 16 bits
+0x0001    WINDOW        RW     16     coincidence window in ticks, 16 bits
+0x0002    OFFSET0       RW     0      delay offset of beam 0 in ticks, 10 bits; a value over 700 is stored as 700
+0x0003    OFFSET1       RW     0      beam 1, as OFFSET0
+0x0004    OFFSET2       RW     0      beam 2, as OFFSET0
+0x0005    OFFSET3       RW     0      beam 3, as OFFSET0
+0x0010    EVENTS        RO     0      events committed
+0x0011    ABORTS        RO     0      events aborted
+0x0012    LATE          RO     0      pulses dropped as late
+0x0013    ABORT_DROPS   RO     0      pulses discarded by aborts
+========= ============= ====== ====== ============================================================
+
+Channel registers (hop 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ============= ====== ====== ============================================================
+address         name          access reset  meaning
+=============== ============= ====== ====== ============================================================
+0x0000-0x01FF   TEMPLATE      RW     none   template store: address bits [8:1] select the 64-bit word, bit 0 the half
+0x0200          STATUS        RO     0      [0] lane side in reset, [4:1] committed records held
+0x0210          CRC_ERRORS    RO     0      records dropped for CRC or framing errors
+0x0211          FULL_DROPS    RO     0      records dropped for lack of a free slot
+0x0212          RECORDS       RO     0      records committed
+0x0213          PULSES        RO     0      pulses sent on the link
+0x0214          UNRESOLVED    RO     0      unresolved pulses sent
+=============== ============= ====== ====== ============================================================
+
+A write to a low half (address bit 0 = 0) is held in the channel. A write to a high half writes the held low half and the new high half to the store word in one access. A read returns the addressed half of the store word. Reading or writing an unlisted address returns or leaves zero and sets accept. Every counter is 32 bits wide, wraps from 2^32 - 1 to 0, and is cleared by a core reset. A counter read returns the value before or after an increment in the same cycle.
+
+Template store layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The single-port 256 x 64 store holds everything that the fit needs. Signed fields are two's complement.
+
+=========== =========================================================================================
+word        contents
+=========== =========================================================================================
+8w + j      class w (0 to 7), taps 4j to 4j+3 for j = 0 to 7: tap 4j in [15:0], 4j+1 in [31:16], 4j+2 in [47:32], 4j+3 in [63:48]
+64 + 16w + d class w, separation d (0 to 15): g11 in [63:48], g12 in [47:32], g22 in [31:16] (signed), F in [5:0]
+192 + w     class w: g0 in [63:48] (unsigned), f0 in [45:40], min_sep in [39:36], threshold in [35:0] (unsigned)
+200 to 255  unused; readable and writable
+=========== =========================================================================================
+
+The store is not cleared by any reset.
+
+Shared resources
+----------------
+
+====================================== ==========================================================================================================
+requests that meet                     outcome
+====================================== ==========================================================================================================
+template write and correlator read     The correlator has priority. The write takes the next cycle in which the correlator does not read (within four cycles). A record correlated while words of its own class change may use old or new words, so the order is free; the host loads a class while no record of it flows.
+ring write and core use of a register  The new value applies from one core_clk cycle on. Offsets are applied when a head is captured, so heads already held keep the old offset. Change offsets with the lanes idle.
+counter increment and ring read        Either value may be returned (order free); a read never returns a mixture.
+emitter commit or rewind and port read The output port reads only committed words and the emitter writes only beyond them, so they never meet. A commit is visible to the port within two tx_clk cycles.
+lane write and core read of a slot     Disjoint by the slot pointers: a slot is written only after the core side has released it.
+====================================== ==========================================================================================================
+
+Resets
+------
+
+All resets are active low and synchronous to the domain that they reset. A port accepts no transfer while the logic behind it is in reset: link_valid is low while the channel's core side is in reset, link_ready is low while the top's link receiver is in reset, and a ring node in reset sends no frame.
+
+=========== ======================================================================== ==========================
+reset       effect                                                                   minimum length
+=========== ======================================================================== ==========================
+core_rst_n  Clears the core and tx_clk domains of the top and all four channels:     1.0 us (115 core_clk cycles, 10 ring_clk cycles)
+            cycle counters, links, merge, resolver, FIFO pointers, counters and
+            registers (to their reset values). out_valid falls within 8 core_clk
+            cycles of the first low sample. Each channel asks its lane side to
+            empty the pulse buffer and waits for its acknowledgement before it
+            takes records again. The ring nodes return accept 0 until the core
+            side is out of reset. The template store keeps its contents.
+lane_rst_n  Resets the lane side of every channel. A record being received is        1.0 us (50 rx_clk cycles)
+            dropped without a count. Each channel's core side finishes the pulse
+            that is already on its link, discards its committed records and their
+            remaining pulses, and acknowledges. The lane side stays in reset until
+            the acknowledgement, so it takes no record before the core side is
+            empty. The other channels and the top carry on, and the merge does not
+            wait for an empty channel, whose link_pending is low.
+ring_rst_n  Resets the ring nodes and the ring side of each crossing. Frames in the  2.0 us (20 ring_clk cycles)
+            ring are lost. A request already taken by a core side completes; the
+            core side never takes a reset as a request. Core registers keep their
+            values.
+=========== ======================================================================== ==========================
+
+A lane whose clock stops sends nothing more. Its channel finishes the records that it has committed, and the rest of the chip carries on. A lane reset takes effect once the lane clock runs again.
+
+Test mode
+---------
+
+test_mode and scan_en are 0 in functional operation. With test_mode at 1 the tx_clk registers are clocked by core_clk, the reset synchronizers are bypassed, and clock gates are enabled. scan_en selects the scan path of every scan flip-flop.
+
+================ ===============================================================
+scan port        chain
+================ ===============================================================
+scan_in[k]       channel k core chain, k = 0 to 3
+scan_in[4 + k]   channel k lane chain
+scan_in[8]       top core chain
+scan_in[9]       ring chain: top, then channels 0 to 3
+================ ===============================================================
+
+scan_out[i] ends the chain that scan_in[i] starts. At the partition, scan_in[0], [1] and [2] start the core, lane and ring chains.
