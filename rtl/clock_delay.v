@@ -1,9 +1,9 @@
-module clock_buffer (
+module clock_delay (
   input  wire clock_in,
   output wire clock_out
 );
 
-  sg13g2_buf_4 u_cell (
+  sg13g2_dlygate4sd2_1 u_cell (
     .A (clock_in),
     .X (clock_out)
   );
