@@ -78,7 +78,7 @@ rising       word bits [15:8]      1 inside a record
 falling      word bits [7:0]       1 inside a record
 ============ ===================== ==============
 
-A word is framed when the frame strobe is high at both of its edges. A record is 64 framed words. It starts on the first framed word after an unframed word, or on the framed word that follows the 64th word of the previous record, so records can follow each other with the frame strobe held high. A record in which an unframed word arrives before the 64th word has a framing error and is dropped. Words that arrive while no record is open and frame is low are ignored.
+A word is framed when the frame strobe is high at both of its edges. A record is 64 framed words. It starts on the first framed word after an unframed word, or on the framed word that follows the 64th word of the previous record, so records can follow each other with the frame strobe held high. A record in which an unframed word arrives before the 64th word has a framing error and is dropped. Words that arrive while no record is open and frame is low are ignored. After a reset, and after the lane side has been held, the receiver waits for an unframed word before it takes a record.
 
 Record layout
 ~~~~~~~~~~~~~
@@ -101,12 +101,12 @@ Reserved fields are covered by the CRC and otherwise ignored.
 CRC
 ~~~
 
-The CRC is CRC-16/CCITT-FALSE: polynomial 0x1021 (x^16 + x^12 + x^5 + 1), initial value 0xFFFF, no reflection and no final XOR. It is computed over words 0 to 62, each word taken most significant bit first, so bit 15 of word 0 enters first. Word 63 holds the result. A receiver that runs the same CRC over all 64 words obtains zero for a good record. A record whose CRC fails, or which has a framing error, is dropped and counted in CRC_ERRORS.
+The CRC is CRC-16/CCITT-FALSE: polynomial 0x1021 (x^16 + x^12 + x^5 + 1), initial value 0xFFFF, no reflection and no final XOR. It is computed over words 0 to 62, each word taken most significant bit first, so bit 15 of word 0 enters first. Word 63 holds the result. A receiver that runs the same CRC over all 64 words obtains zero for a good record. A record whose CRC fails, or which has a framing error, is dropped and counted in CRC_ERRORS. A lane clock that stops inside a record with no reset therefore gives a framing error once it runs again.
 
 Buffering
 ~~~~~~~~~
 
-The channel stores records in an eight-slot pulse buffer. A record that starts while no slot is free is dropped as a whole and counted in FULL_DROPS, even if a slot frees during it. A record is committed once its CRC has passed. The commit count of a record is the value of the channel's core cycle counter (16 bits) in the core_clk cycle in which the core side first sees the commit. The 16-bit cycle counters of the four channels and of the top leave reset in the same cycle and so always agree.
+The channel stores records in an eight-slot pulse buffer. A record that starts while no slot is free is dropped as a whole and counted once in FULL_DROPS, even if a slot frees during it. Its CRC is not judged. A record is committed once its CRC has passed. The commit count of a record is the value of the channel's core cycle counter (16 bits) in the core_clk cycle in which the core side first sees the commit. The 16-bit cycle counters of the four channels and of the top leave reset in the same cycle and so always agree.
 
 Pulse processing
 ----------------
@@ -166,9 +166,9 @@ beat   link_data
 5..20  areas 0 to 15
 ====== ======================================================================
 
-link_first is high on beat 0 and link_last on beat 20. Pulses leave in commit order, and the two pulses of a doublet leave one after the other. The plan's pulse of 20 beats gains beat 4, since the merge needs each pulse's commit count.
+link_first is high on beat 0 and link_last on beat 20. Pulses leave in commit order, and the two pulses of a doublet leave one after the other. The doublet flag is set on both pulses of a resolved doublet and the second-pulse flag on the second. An unresolved pulse has both at 0. Once beat 0 of a pulse has been offered with link_valid high, link_valid stays high until beat 20 has been transferred. The plan's pulse of 20 beats gains beat 4, since the merge needs each pulse's commit count.
 
-link_pending is high while the channel holds a committed record of which some pulse has not yet had its beat 0 transferred. It is a registered core_clk output.
+link_pending is high while the channel holds a committed record of which some pulse has not yet had its beat 0 transferred. It is a registered core_clk output, and it is low while the channel empties after a lane reset.
 
 Time-order merge
 ----------------
@@ -177,12 +177,12 @@ The top corrects each pulse's time by its beam's delay offset, t = time - OFFSET
 
 Each beam has a timeout Tk = MERGE_WAIT - (OFFSETk - the smallest of the four offsets), or 0 if that is negative. This lets a later beam's head leave without waiting for the whole spread a second time.
 
-Among the held heads, the one with the earliest corrected time (the lower beam number on a tie) is released:
+Among the held heads, the one with the earliest corrected time (the lower beam number on a tie, and also where two heads lie 2^39 or more apart) is released:
 
 - when all four links hold a head, or
 - when its age has reached its beam's timeout and no link without a complete head has link_pending high or a header partly received.
 
-A released pulse goes to the coincidence resolver, and its 16 area beats are then taken from the link.
+A released pulse goes to the coincidence resolver, and its 16 area beats are then taken from the link. The order and timeout conditions are registered, so a release is decided two or three cycles after the state that it reads, and a header that starts to arrive in that time does not stop a timeout release already decided.
 
 The rule for MERGE_WAIT: it must exceed the largest offset spread plus the largest difference between the beams' commit times for one particle beyond that spread. Records still inside a channel are covered by link_pending.
 
@@ -203,7 +203,7 @@ aborting    t not later than E             drop the pulse, count ABORT_DROPS, E 
 aborting    t later than E                 open a new event with this pulse
 =========== ============================== ==============================================================
 
-When no pulse has been released for MERGE_WAIT cycles, an open event is committed and an aborting resolver returns to idle. WINDOW must be shorter than 4 x min_sep ticks of every class in use, or every resolved doublet would abort its event.
+When no pulse has reached the resolver for MERGE_WAIT cycles, counted from the last area word of the last pulse, an open event is committed and an aborting resolver returns to idle. WINDOW must be shorter than 4 x min_sep ticks of every class in use, or every resolved doublet would abort its event.
 
 Every pulse that enters an aborted event is counted in ABORT_DROPS, the aborting pulse included.
 
@@ -230,7 +230,7 @@ Fields of absent blocks are zero. The flags of block i are bits 17 + i and 13 + 
 Output port
 ~~~~~~~~~~~
 
-out_data[15:0] and out_valid are launched on the rising edge of tx_clk (core_clk divided by two, 57.5 MHz) and out_clk is tx_clk forwarded. The host captures on the falling edge of out_clk. Each word leaves as two beats, bits [31:16] first. out_valid is high from the first beat of an event to its last, with no idle beat inside an event. Events can follow each other with no idle beat. An event starts only when all of it is committed in the output FIFO. out_data is zero while out_valid is low. out_clk runs whenever core_clk runs and the divider is out of reset.
+out_data[15:0] and out_valid are launched on the rising edge of tx_clk (core_clk divided by two, 57.5 MHz) and out_clk is tx_clk forwarded. The host captures on the falling edge of out_clk. Each word leaves as two beats, bits [31:16] first. out_valid is high from the first beat of an event to its last, with no idle beat inside an event. Events can follow each other with no idle beat. An event starts only when all of it is committed in the output FIFO. out_data is zero while out_valid is low. out_clk runs whenever core_clk runs and the divider is out of reset. out_clk is tx_clk through a delay cell equal to a register's clock-to-output, so data, valid and clock leave the core with matched delays.
 
 Truncation
 ~~~~~~~~~~
@@ -240,7 +240,7 @@ A core reset forces out_valid low. The host knows an event's length from word 0,
 Output FIFO
 ~~~~~~~~~~~
 
-The record emitter reserves the header and amplitude words (4 words) when an event opens, writes each pulse's 8 area words as they arrive, and on commit writes the four reserved words and moves the commit pointer past the event. An abort moves the write pointer back to the event's first word. The merge releases a pulse only when the FIFO has room for its words (12 for a pulse that opens an event, 8 otherwise), so pulses wait in the channels while the output is full.
+The record emitter reserves the header and amplitude words (4 words) when an event opens, writes each pulse's 8 area words as they arrive, and on commit writes the four reserved words and moves the commit pointer past the event. An abort moves the write pointer back to the event's first word. The merge releases a pulse only when the FIFO has room for 12 words, enough for a pulse that opens an event, so pulses wait in the channels while the output is full.
 
 Register ring
 -------------
@@ -260,9 +260,9 @@ bits    field  meaning
 53      accept sent as 0; set to 1 by the target when it carried out the request
 ======= ====== ==========================================================
 
-The ring passes the top's ring head (hop 0), then u_channel0 to u_channel3 (hop 1 to 4), and returns to ring_out_data. Every node forwards each frame with hop decreased by one (modulo 16), so a frame returns to the host with hop reduced by five. A node delays a frame by a constant number of ring_clk cycles, at most 64. The host can send frames back to back.
+The ring passes the top's ring head (hop 0), then u_channel0 to u_channel3 (hop 1 to 4), and returns to ring_out_data. Every node forwards each frame with hop decreased by one (modulo 16), so a frame returns to the host with hop reduced by five. Each node delays a frame by 16 ring_clk cycles. The host can send frames back to back.
 
-The target of a write sets accept when it takes the write. The write is carried out within 1 us. The target of a read replaces the data field with the register's value and sets accept. A target that is in reset, whose core side is in reset, or which is still busy with its previous request leaves the frame unchanged with accept 0. The host then sends the frame again. A frame with no target (hop 5 or more on entry) returns with accept 0.
+The target of a write sets accept only when its core side has carried out the write, so a write is complete when accept 1 is seen. The target of a read replaces the data field with the register's value and sets accept. A target that is in reset, whose core side is in reset or has not answered within 13 ring_clk cycles, or which is still busy with its previous request leaves the frame unchanged with accept 0. After a core reset a node accepts frames again about 4 ring_clk cycles after core_rst_n rises. The host then sends the frame again. A frame with no target (hop 5 or more on entry) returns with accept 0.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +272,7 @@ address   name          access reset  meaning
 ========= ============= ====== ====== ============================================================
 0x0000    MERGE_WAIT    RW     1024   merge timeout and resolver idle time, core_clk cycles, 16 bits
 0x0001    WINDOW        RW     16     coincidence window in ticks, 16 bits
-0x0002    OFFSET0       RW     0      delay offset of beam 0 in ticks, 10 bits; a value over 700 is stored as 700
+0x0002    OFFSET0       RW     0      delay offset of beam 0 in ticks, 10 bits, a value over 700 is stored as 700
 0x0003    OFFSET1       RW     0      beam 1, as OFFSET0
 0x0004    OFFSET2       RW     0      beam 2, as OFFSET0
 0x0005    OFFSET3       RW     0      beam 3, as OFFSET0
@@ -289,7 +289,7 @@ Channel registers (hop 1 to 4)
 address         name          access reset  meaning
 =============== ============= ====== ====== ============================================================
 0x0000-0x01FF   TEMPLATE      RW     none   template store: address bits [8:1] select the 64-bit word, bit 0 the half
-0x0200          STATUS        RO     0      [0] lane side in reset, [4:1] committed records held
+0x0200          STATUS        RO     0      [0] lane side in reset or held for emptying, [4:1] committed records held
 0x0210          CRC_ERRORS    RO     0      records dropped for CRC or framing errors
 0x0211          FULL_DROPS    RO     0      records dropped for lack of a free slot
 0x0212          RECORDS       RO     0      records committed
@@ -308,7 +308,7 @@ The single-port 256 x 64 store holds everything that the fit needs. Signed field
 word        contents
 =========== =========================================================================================
 8w + j      class w (0 to 7), taps 4j to 4j+3 for j = 0 to 7: tap 4j in [15:0], 4j+1 in [31:16], 4j+2 in [47:32], 4j+3 in [63:48]
-64 + 16w + d class w, separation d (0 to 15): g11 in [63:48], g12 in [47:32], g22 in [31:16] (signed), F in [5:0]
+64 + 16w + d class w, separation d (0 to 15): g11 in [63:48], g12 in [47:32], g22 in [31:16], all signed, F in [5:0]
 192 + w     class w: g0 in [63:48] (unsigned), f0 in [45:40], min_sep in [39:36], threshold in [35:0] (unsigned)
 200 to 255  unused; readable and writable
 =========== =========================================================================================
@@ -322,7 +322,7 @@ Shared resources
 requests that meet                     outcome
 ====================================== ==========================================================================================================
 template write and correlator read     The correlator has priority. The write takes the next cycle in which the correlator does not read (within four cycles). A record correlated while words of its own class change may use old or new words, so the order is free; the host loads a class while no record of it flows.
-ring write and core use of a register  The new value applies from one core_clk cycle on. Offsets are applied when a head is captured, so heads already held keep the old offset. Change offsets with the lanes idle.
+ring write and core use of a register  The new value applies from the next core_clk cycle, and values derived from it (per-beam timeouts, window ends) within four cycles. Offsets are applied when a head is captured, so heads already held keep the old offset. Change offsets with the lanes idle.
 counter increment and ring read        Either value may be returned (order free); a read never returns a mixture.
 emitter commit or rewind and port read The output port reads only committed words and the emitter writes only beyond them, so they never meet. A commit is visible to the port within two tx_clk cycles.
 lane write and core read of a slot     Disjoint by the slot pointers: a slot is written only after the core side has released it.
