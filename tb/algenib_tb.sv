@@ -1,0 +1,1302 @@
+`timescale 1ns/1ps
+
+module algenib_tb;
+
+  localparam int MAX_RECORDS = 1024;
+  localparam int MAX_EVENTS = 512;
+  localparam int MAX_PULSES = 4096;
+  localparam int MAX_ACTIONS = 256;
+  localparam int MAX_OPERATIONS = 2048;
+  localparam int BATCH = 48;
+
+  localparam logic [15:0] ADDR_MERGE_WAIT = 16'h0000;
+  localparam logic [15:0] ADDR_WINDOW = 16'h0001;
+  localparam logic [15:0] ADDR_LATE = 16'h0012;
+  localparam logic [15:0] ADDR_ABORT_DROPS = 16'h0013;
+  localparam logic [15:0] ADDR_PULSES = 16'h0213;
+
+  // chip pins
+
+  logic [3:0] lane_clk = '0;
+  logic [3:0] lane_frame = '0;
+  logic [7:0] lane_data [4];
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic lane_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_in_data = 1'b0;
+  logic ring_in_frame = 1'b0;
+  wire ring_out_data;
+  wire ring_out_frame;
+  wire out_clk;
+  wire out_valid;
+  wire [15:0] out_data;
+  wire [9:0] scan_out;
+
+  algenib dut (
+    .lane0_clk      (lane_clk[0]),
+    .lane0_frame    (lane_frame[0]),
+    .lane0_data     (lane_data[0]),
+    .lane1_clk      (lane_clk[1]),
+    .lane1_frame    (lane_frame[1]),
+    .lane1_data     (lane_data[1]),
+    .lane2_clk      (lane_clk[2]),
+    .lane2_frame    (lane_frame[2]),
+    .lane2_data     (lane_data[2]),
+    .lane3_clk      (lane_clk[3]),
+    .lane3_frame    (lane_frame[3]),
+    .lane3_data     (lane_data[3]),
+    .out_clk        (out_clk),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .lane_rst_n     (lane_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (10'b0),
+    .scan_out       (scan_out)
+  );
+
+  // run state
+
+  string test_name = "workload";
+  int seed = 1;
+  bit verbose = 1'b0;
+  int max_errors = 20;
+  real lane_settle = 3000.0;
+  real lane_late = 1500.0;
+  real core_period = 8.695;
+  real ring_period = 100.0;
+  real lane_period [4] = '{20.0, 20.0, 20.0, 20.0};
+  int errors = 0;
+  int fd;
+  string line;
+  int line_number = 0;
+  int position;
+
+  // records of the current phase or sweep
+
+  logic [15:0] rec_words [MAX_RECORDS][64];
+  int rec_lane [MAX_RECORDS];
+  longint rec_tick [MAX_RECORDS];
+  int rec_framed [MAX_RECORDS];
+  real rec_start [MAX_RECORDS];
+  int rec_count = 0;
+
+  int lane_list [4][MAX_RECORDS];
+  int lane_head [4] = '{0, 0, 0, 0};
+  int lane_tail [4] = '{0, 0, 0, 0};
+  bit lane_sending [4] = '{0, 0, 0, 0};
+  bit lane_stop [4] = '{0, 0, 0, 0};
+
+  // expected events and sent pulses
+
+  logic [31:0] exp_words [MAX_EVENTS][36];
+  int exp_length [MAX_EVENTS];
+  int exp_count = 0;
+  int exp_next = 0;
+
+  int pl_beam [MAX_PULSES];
+  logic [39:0] pl_time [MAX_PULSES];
+  logic [39:0] pl_raw [MAX_PULSES];
+  int pl_flags [MAX_PULSES];
+  logic [15:0] pl_amplitude [MAX_PULSES];
+  logic [15:0] pl_area [MAX_PULSES][16];
+  bit pl_seen [MAX_PULSES];
+  int pl_count = 0;
+
+  // phase description
+
+  string block_kind;
+  int phase_mode = 0;
+  longint phase_drain = 3000;
+  longint phase_limit_us = 1000;
+  real phase_start = 0.0;
+  string sweep_kind;
+  int sweep_first;
+  int sweep_last;
+  int sweep_step;
+
+  longint act_tick [MAX_ACTIONS];
+  string act_kind [MAX_ACTIONS];
+  longint act_first [MAX_ACTIONS];
+  longint act_second [MAX_ACTIONS];
+  int act_count = 0;
+  int act_done = 0;
+
+  string op_kind [MAX_OPERATIONS];
+  int op_hop [MAX_OPERATIONS];
+  logic [15:0] op_address [MAX_OPERATIONS];
+  logic [31:0] op_data [MAX_OPERATIONS];
+  int op_count = 0;
+  bit ops_done = 1'b1;
+  longint monitor_last [int];
+
+  // output monitor state
+
+  bit monitor_on = 1'b0;
+  logic [31:0] cur_words [36];
+  logic [15:0] high_beat;
+  int cur_beats = 0;
+  int cur_length = 0;
+  bit cur_bad = 1'b0;
+  real cur_start = 0.0;
+  real last_beat = 0.0;
+  int phase_events = 0;
+  real phase_event_start [MAX_EVENTS];
+  int events_since = 0;
+  int blocks_since = 0;
+  int truncated = 0;
+  int window_value = 16;
+  bit window_known = 1'b1;
+  bit offsets_cleared = 1'b0;
+
+  // reset state
+
+  real core_reset_fall = -1.0e9;
+  real core_reset_rise = -1.0e9;
+
+  // ring state
+
+  logic [63:0] rx_shift = '0;
+  int rx_bits = 0;
+  logic [53:0] rx_frames [$];
+  int rx_lengths [$];
+  real rx_first_bit = 0.0;
+  int ring_latency = -1;
+  int partial_frames = 0;
+  int ring_sent = 0;
+  int ring_received = 0;
+
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    $display("error: %s (at %0.1f ns, line %0d)", message, $realtime, line_number);
+    if (errors == max_errors) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  task automatic wait_until(real moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // parsing
+
+  function automatic string token();
+    int first;
+    while (position < line.len() && (line.getc(position) == " " || line.getc(position) == "\n" || line.getc(position) == "\r"))
+      position++;
+    first = position;
+    while (position < line.len() && line.getc(position) != " " && line.getc(position) != "\n" && line.getc(position) != "\r")
+      position++;
+    if (position == first)
+      return "";
+    return line.substr(first, position - 1);
+  endfunction
+
+  function automatic logic [63:0] hex_token();
+    string text = token();
+    logic [63:0] value = '0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      value = value << 4;
+      if (c >= "0" && c <= "9")
+        value = value | 64'(c - "0");
+      else if (c >= "a" && c <= "f")
+        value = value | 64'(c - "a" + 10);
+      else if (c >= "A" && c <= "F")
+        value = value | 64'(c - "A" + 10);
+    end
+    return value;
+  endfunction
+
+  function automatic longint number_token();
+    string text = token();
+    longint value = 0;
+    bit negative = 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      if (c == "-")
+        negative = 1'b1;
+      else
+        value = value * 10 + longint'(c - "0");
+    end
+    return negative ? -value : value;
+  endfunction
+
+  // clocks
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  endtask
+
+  // lane driver: the clock is forwarded and every byte changes a quarter period after an edge
+
+  task automatic run_lane(int k);
+    int current = -1;
+    int index = 0;
+    bit need_idle = 1'b0;
+    logic [15:0] word;
+    bit frame_rising;
+    bit frame_falling;
+    real quarter;
+    lane_data[k] = '0;
+    forever begin
+      quarter = lane_period[k] / 4.0;
+      if (lane_stop[k])
+        wait (!lane_stop[k]);
+
+      if (current < 0 && !need_idle && lane_head[k] != lane_tail[k]) begin
+        if (rec_start[lane_list[k][lane_head[k]]] <= $realtime + quarter) begin
+          current = lane_list[k][lane_head[k]];
+          index = 0;
+          lane_head[k]++;
+        end
+      end
+
+      if (current >= 0 && rec_framed[current] >= 100) begin
+        word = rec_words[current][0];
+        frame_rising = ((rec_framed[current] - 100) >> 1) & 1;
+        frame_falling = (rec_framed[current] - 100) & 1;
+        current = -1;
+        need_idle = 1'b1;
+      end else if (current >= 0) begin
+        word = rec_words[current][index];
+        frame_rising = 1'b1;
+        frame_falling = 1'b1;
+        index++;
+        if (index >= rec_framed[current]) begin
+          need_idle = rec_framed[current] < 64;
+          current = -1;
+        end
+      end else begin
+        word = 16'($urandom);
+        frame_rising = 1'b0;
+        frame_falling = 1'b0;
+        need_idle = 1'b0;
+      end
+      lane_sending[k] = current >= 0 || need_idle;
+
+      lane_data[k] = word[15:8];
+      lane_frame[k] = frame_rising;
+      #(quarter);
+      lane_clk[k] = 1'b1;
+      #(quarter);
+      lane_data[k] = word[7:0];
+      lane_frame[k] = frame_falling;
+      #(quarter);
+      lane_clk[k] = 1'b0;
+      #(quarter);
+    end
+  endtask
+
+  function automatic void enqueue_record(int r, real start);
+    int k = rec_lane[r];
+    rec_start[r] = start;
+    lane_list[k][lane_tail[k]] = r;
+    lane_tail[k]++;
+  endfunction
+
+  function automatic bit lanes_idle();
+    for (int k = 0; k < 4; k++)
+      if (lane_head[k] != lane_tail[k] || lane_sending[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ring host
+
+  always @(negedge ring_clk) begin
+    if (ring_out_frame === 1'b1) begin
+      if (rx_bits == 0)
+        rx_first_bit = $realtime;
+      rx_shift = {rx_shift[62:0], ring_out_data};
+      rx_bits++;
+    end else if (rx_bits > 0) begin
+      rx_frames.push_back(rx_shift[53:0]);
+      rx_lengths.push_back(rx_bits);
+      rx_bits = 0;
+      ring_received++;
+    end
+  end
+
+  function automatic logic [53:0] make_frame(int hop, bit write, logic [15:0] address, logic [31:0] data);
+    return {4'(hop), write, address, data, 1'b0};
+  endfunction
+
+  // starts at a falling edge of ring_clk and ends at the falling edge after the frame's gap cycle
+  task automatic ring_send(logic [53:0] frame);
+    for (int i = 53; i >= 0; i--) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = frame[i];
+      @(negedge ring_clk);
+    end
+    ring_in_frame = 1'b0;
+    ring_in_data = 1'b0;
+    ring_sent++;
+    @(negedge ring_clk);
+  endtask
+
+  // sends frames back to back and collects their returns; a batch with a lost or cut frame returns nothing
+  task automatic ring_batch(input logic [53:0] frames [BATCH], input int count, output bit returned,
+                            output logic [53:0] replies [BATCH], input bit at_edge = 1'b0);
+    real sent_first;
+    real deadline;
+    int timeout_cycles;
+    int earlier;
+    earlier = ring_sent - ring_received;
+    rx_frames.delete();
+    rx_lengths.delete();
+    returned = 1'b0;
+    if (!at_edge)
+      @(negedge ring_clk);
+    sent_first = $realtime;
+    for (int i = 0; i < count; i++)
+      ring_send(frames[i]);
+    timeout_cycles = ring_latency < 0 ? 5 * 64 + 120 : ring_latency + 60;
+    deadline = $realtime + timeout_cycles * ring_period;
+    while (rx_frames.size() < count + earlier && $realtime < deadline)
+      @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
+    while (earlier > 0 && rx_frames.size() > 0) begin
+      void'(rx_frames.pop_front());
+      void'(rx_lengths.pop_front());
+      earlier--;
+    end
+    if (ring_latency < 0 && count == 1 && rx_frames.size() == 1) begin
+      ring_latency = int'((rx_first_bit - sent_first) / ring_period + 0.5);
+      $display("ring round trip %0d ring_clk cycles", ring_latency);
+    end
+    if (verbose)
+      for (int i = 0; i < rx_frames.size(); i++)
+        $display("ring: frame %h (%0d bits) back for %0d sent, %0d earlier (at %0.1f ns)", rx_frames[i], rx_lengths[i],
+                 count, earlier, $realtime);
+    for (int i = 0; i < rx_lengths.size(); i++) begin
+      if (rx_lengths[i] != 54) begin
+        partial_frames++;
+        $display("note: a frame of %0d bits returned (at %0.1f ns)", rx_lengths[i], $realtime);
+        return;
+      end
+    end
+    if (rx_frames.size() != count)
+      return;
+    for (int i = 0; i < count; i++) begin
+      replies[i] = rx_frames[i];
+      if (replies[i][53:50] != 4'(frames[i][53:50] - 4'd5) || replies[i][49:33] != frames[i][49:33])
+        fail($sformatf("ring frame returned as %h for %h", replies[i], frames[i]));
+      if ((frames[i][49] || !replies[i][0]) && replies[i][32:1] != frames[i][32:1])
+        fail($sformatf("ring frame changed its data without accept: %h for %h", replies[i], frames[i]));
+    end
+    returned = 1'b1;
+  endtask
+
+  task automatic ring_access(input int hop, input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] value);
+    logic [53:0] frames [BATCH];
+    logic [53:0] replies [BATCH];
+    bit returned;
+    frames[0] = make_frame(hop, write, address, data);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_batch(frames, 1, returned, replies);
+      if (returned && replies[0][0]) begin
+        value = replies[0][32:1];
+        if (write && hop == 0 && address == ADDR_WINDOW) begin
+          window_value = int'(data[15:0]);
+          window_known = 1'b1;
+        end
+        return;
+      end
+      repeat (10) @(negedge ring_clk);
+    end
+    // nothing more can be read or configured, so the run ends here
+    fail($sformatf("ring access to hop %0d address %h never accepted (ring_out_frame %b, %0d bits open)", hop, address,
+                   ring_out_frame, rx_bits));
+    $display("BENCH FAIL");
+    $finish;
+    value = '0;
+  endtask
+
+  task automatic ring_write(int hop, logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    ring_access(hop, 1'b1, address, data, ignored);
+  endtask
+
+  task automatic ring_read(input int hop, input logic [15:0] address, output logic [31:0] value);
+    ring_access(hop, 1'b0, address, '0, value);
+  endtask
+
+  // writes stream round the channels; a rejected frame sends that channel back to it, because a high half
+  // taken after a rejected low half wrote a stale low half
+  task automatic ring_round_robin(int first, int last);
+    int next [5];
+    int taken [5];
+    logic [53:0] frames [BATCH];
+    logic [53:0] replies [BATCH];
+    int chosen [BATCH];
+    int index [BATCH];
+    int count;
+    bit returned;
+    bit rolled [5];
+    int batches = 0;
+    for (int hop = 0; hop < 5; hop++)
+      next[hop] = first;
+    forever begin
+      count = 0;
+      for (int hop = 0; hop < 5; hop++)
+        taken[hop] = next[hop];
+      for (int round = 0; round < BATCH && count < BATCH; round++) begin
+        for (int hop = 0; hop < 5; hop++) begin
+          while (taken[hop] < last && op_hop[taken[hop]] != hop)
+            taken[hop]++;
+          if (taken[hop] < last && count < BATCH) begin
+            frames[count] = make_frame(hop, 1'b1, op_address[taken[hop]], op_data[taken[hop]]);
+            chosen[count] = hop;
+            index[count] = taken[hop];
+            count++;
+            taken[hop]++;
+          end
+        end
+      end
+      if (count == 0)
+        return;
+      ring_batch(frames, count, returned, replies);
+      if (returned) begin
+        for (int hop = 0; hop < 5; hop++)
+          rolled[hop] = 1'b0;
+        for (int i = 0; i < count; i++)
+          if (!rolled[chosen[i]]) begin
+            if (replies[i][0])
+              next[chosen[i]] = index[i] + 1;
+            else
+              rolled[chosen[i]] = 1'b1;
+          end
+      end
+      batches++;
+      if (batches > 2 * (last - first) + 100) begin
+        fail("ring writes never accepted");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // reads of the script that follow each other go out together
+  task automatic ring_read_batch(int count);
+    logic [53:0] frames [BATCH];
+    logic [53:0] replies [BATCH];
+    bit done [BATCH];
+    int slot [BATCH];
+    int pending;
+    int sent;
+    bit returned;
+    for (int i = 0; i < count; i++)
+      done[i] = 1'b0;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      sent = 0;
+      for (int i = 0; i < count; i++)
+        if (!done[i]) begin
+          frames[sent] = make_frame(op_hop[i], 1'b0, op_address[i], '0);
+          slot[sent] = i;
+          sent++;
+        end
+      if (sent == 0)
+        return;
+      ring_batch(frames, sent, returned, replies);
+      if (returned)
+        for (int j = 0; j < sent; j++)
+          if (replies[j][0]) begin
+            done[slot[j]] = 1'b1;
+            if (replies[j][32:1] != op_data[slot[j]])
+              fail($sformatf("hop %0d address %h reads %h, expected %h", op_hop[slot[j]], op_address[slot[j]],
+                             replies[j][32:1], op_data[slot[j]]));
+          end
+      repeat (10) @(negedge ring_clk);
+    end
+    fail("ring reads never accepted");
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic ring_operations(int first, int last);
+    int i = first;
+    logic [31:0] value;
+    int key;
+    while (i < last) begin
+      if (op_kind[i] == "wt" || op_kind[i] == "pt") begin
+        int j = i;
+        while (j < last && op_kind[j] == op_kind[i])
+          j++;
+        ring_round_robin(i, j);
+        i = j;
+      end else if (op_kind[i] == "pm") begin
+        ring_read(op_hop[i], op_address[i], value);
+        key = op_hop[i] * 65536 + int'(op_address[i]);
+        if (monitor_last.exists(key) && longint'(value) < monitor_last[key])
+          fail($sformatf("counter hop %0d address %h went back from %0d to %0d", op_hop[i], op_address[i],
+                         monitor_last[key], value));
+        if (value > op_data[i])
+          fail($sformatf("counter hop %0d address %h reads %0d, more than %0d", op_hop[i], op_address[i], value,
+                         op_data[i]));
+        monitor_last[key] = longint'(value);
+        i++;
+      end else begin
+        i++;
+      end
+    end
+  endtask
+
+  // output monitor
+
+  function automatic int block_pulse(int beam, int flags, logic [15:0] amplitude, logic [31:0] words [36], int block);
+    int fallback = -1;
+    for (int p = 0; p < pl_count; p++) begin
+      bit same;
+      if (pl_beam[p] != beam || pl_flags[p] != flags || pl_amplitude[p] != amplitude)
+        continue;
+      same = 1'b1;
+      for (int j = 0; j < 8; j++)
+        if (words[4 + 8 * block + j] != {pl_area[p][2 * j + 1], pl_area[p][2 * j]})
+          same = 1'b0;
+      if (!same)
+        continue;
+      if (!pl_seen[p])
+        return p;
+      fallback = p;
+    end
+    return fallback;
+  endfunction
+
+  // after a core reset inside a phase the offsets are zero, so a pulse's time may also be its raw time
+  function automatic void check_well_formed(logic [31:0] words [36]);
+    int n = int'(words[0][23:21]);
+    int beams_seen = 0;
+    logic [39:0] start = {words[0][7:0], words[1]};
+    logic [39:0] time_of;
+    if (words[0][12:8] != 0)
+      fail($sformatf("event word 0 %h has bits 12:8 set", words[0]));
+    for (int i = 0; i < 4; i++) begin
+      int beam = int'(words[0] >> (30 - 2 * i)) & 3;
+      int flags = int'(words[0][17 + i]) | (int'(words[0][13 + i]) << 1);
+      logic [15:0] amplitude = words[2 + i / 2] >> (16 * (i % 2));
+      if (i >= n) begin
+        if (beam != 0 || flags != 0 || amplitude != 0)
+          fail($sformatf("event word 0 %h or its amplitudes carry an absent block %0d", words[0], i));
+      end else begin
+        int p;
+        if (beams_seen & (1 << beam))
+          fail($sformatf("event %h holds beam %0d twice", words[0], beam));
+        beams_seen |= 1 << beam;
+        p = block_pulse(beam, flags, amplitude, words, i);
+        if (p < 0) begin
+          fail($sformatf("event %h %h block %0d (beam %0d, amplitude %h) matches no pulse sent", words[0], words[1], i,
+                         beam, amplitude));
+        end else begin
+          pl_seen[p] = 1'b1;
+          time_of = pl_time[p];
+          if (offsets_cleared && (i == 0 ? pl_raw[p] == start : 40'(pl_raw[p] - start) <= 40'(window_value)))
+            time_of = pl_raw[p];
+          if (i == 0 && time_of != start)
+            fail($sformatf("event time %h differs from its first pulse's %h", start, pl_time[p]));
+          if (window_known && 40'(time_of - start) > 40'(window_value))
+            fail($sformatf("event at %h holds a pulse of beam %0d at %h outside window %0d", start, beam, time_of,
+                           window_value));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit same_event(logic [31:0] words [36], int length, int e);
+    if (exp_length[e] != length)
+      return 1'b0;
+    for (int i = 0; i < length; i++)
+      if (exp_words[e][i] != words[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void event_done(logic [31:0] words [36], int length, real start);
+    int n = int'(words[0][23:21]);
+    if (verbose)
+      $display("event %h %h, %0d words, first beat at %0.1f ns", words[0], words[1], length, start);
+    if (phase_events < MAX_EVENTS)
+      phase_event_start[phase_events] = start;
+    phase_events++;
+    events_since++;
+    blocks_since += n;
+    check_well_formed(words);
+    if (phase_mode == 0 && block_kind == "phase") begin
+      if (exp_next >= exp_count) begin
+        fail($sformatf("unexpected event %h %h (%0d words), all %0d expected had arrived", words[0], words[1],
+                       length, exp_count));
+      end else begin
+        if (!same_event(words, length, exp_next)) begin
+          string detail = "";
+          int shown = 0;
+          for (int i = 0; i < 36; i++)
+            if (i < length || i < exp_length[exp_next])
+              if ((i >= length || i >= exp_length[exp_next] || words[i] != exp_words[exp_next][i]) && shown < 4) begin
+                shown++;
+                detail = $sformatf("%s word %0d %h expected %h;", detail, i, i < length ? words[i] : 32'hx,
+                                   i < exp_length[exp_next] ? exp_words[exp_next][i] : 32'hx);
+              end
+          fail($sformatf("event %0d of the phase differs:%s", exp_next, detail));
+        end
+        exp_next++;
+      end
+    end else if (phase_mode == 1 && block_kind == "phase") begin
+      int e = exp_next;
+      while (e < exp_count && !same_event(words, length, e))
+        e++;
+      if (e >= exp_count)
+        fail($sformatf("event %h %h is not among the expected ones in order", words[0], words[1]));
+      else
+        exp_next = e + 1;
+    end
+  endfunction
+
+  always @(negedge out_clk) begin
+    if (monitor_on) begin
+      if (out_valid) begin
+        if (cur_beats == 0)
+          cur_start = $realtime;
+        if (cur_beats < 72) begin
+          if (cur_beats % 2 == 0)
+            high_beat = out_data;
+          else
+            cur_words[cur_beats / 2] = {high_beat, out_data};
+        end
+        cur_beats++;
+        last_beat = $realtime;
+        if (cur_beats == 2) begin
+          if (cur_words[0][23:21] < 1 || cur_words[0][23:21] > 4) begin
+            fail($sformatf("event header %h has %0d blocks", cur_words[0], cur_words[0][23:21]));
+            cur_length = 1 << 30;
+            cur_bad = 1'b1;
+          end else begin
+            cur_length = 2 * (4 + 8 * int'(cur_words[0][23:21]));
+          end
+        end
+        if (cur_beats >= 2 && cur_beats == cur_length) begin
+          event_done(cur_words, cur_length / 2, cur_start);
+          cur_beats = 0;
+        end
+      end else begin
+        if (out_data !== 16'h0000)
+          fail($sformatf("out_data is %h while out_valid is low", out_data));
+        if (cur_beats != 0) begin
+          if (!cur_bad && !(core_rst_n == 1'b0 || $realtime - core_reset_fall < 12 * core_period))
+            fail($sformatf("out_valid fell after %0d beats inside an event", cur_beats));
+          else if (!cur_bad)
+            $display("truncated event after %0d beats at the core reset (at %0.1f ns)", cur_beats, $realtime);
+          truncated++;
+          cur_beats = 0;
+          cur_bad = 1'b0;
+        end
+      end
+    end
+  end
+
+  // resets at the specification's minimum lengths
+
+  function automatic int core_reset_cycles();
+    real length = 115.0 * core_period;
+    if (10.0 * ring_period > length)
+      length = 10.0 * ring_period;
+    return int'(length / core_period + 0.999);
+  endfunction
+
+  function automatic real lane_reset_length();
+    real longest = lane_period[0];
+    for (int k = 1; k < 4; k++)
+      if (lane_period[k] > longest)
+        longest = lane_period[k];
+    return 50.0 * longest;
+  endfunction
+
+  task automatic core_reset_pulse();
+    int cycles = core_reset_cycles();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    repeat (9) @(posedge core_clk);
+    @(negedge core_clk);
+    if (out_valid !== 1'b0)
+      fail("out_valid is still high 8 core_clk cycles after the first low sample of core_rst_n");
+    for (int i = 10; i < cycles; i++) begin
+      @(negedge core_clk);
+      if (out_valid !== 1'b0)
+        fail("out_valid is high during core reset");
+    end
+    core_rst_n = 1'b1;
+    core_reset_rise = $realtime;
+    events_since = 0;
+    blocks_since = 0;
+    window_value = 16;
+    window_known = 1'b1;
+    offsets_cleared = 1'b1;
+  endtask
+
+  task automatic lane_reset_pulse();
+    lane_rst_n = 1'b0;
+    #(lane_reset_length());
+    lane_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_received = ring_sent;
+  endtask
+
+  // phase actions
+
+  task automatic run_action(int a);
+    wait_until(phase_start + act_tick[a] * core_period);
+    if (act_kind[a] == "stop")
+      lane_stop[act_first[a]] = 1'b1;
+    else if (act_kind[a] == "start")
+      lane_stop[act_first[a]] = 1'b0;
+    else if (act_kind[a] == "lanerst")
+      lane_reset_pulse();
+    else if (act_kind[a] == "corerst")
+      core_reset_pulse();
+    else if (act_kind[a] == "ringrst")
+      ring_reset_pulse();
+    else if (act_kind[a] == "corebeat") begin
+      wait (cur_beats == act_first[a]);
+      $display("core reset %0d beats into an event (at %0.1f ns)", cur_beats, $realtime);
+      core_reset_pulse();
+    end else if (act_kind[a] == "allrst") begin
+      real moment = phase_start + real'(act_first[a] + longint'($urandom_range(32'(act_second[a] - act_first[a]))))
+                    * core_period;
+      wait_until(moment);
+      @(negedge core_clk);
+      $display("all resets together at %0.1f ns", $realtime);
+      fork
+        core_reset_pulse();
+        lane_reset_pulse();
+        begin
+          ring_rst_n = 1'b0;
+          #(20 * ring_period);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+          ring_received = ring_sent;
+        end
+      join
+    end
+    act_done++;
+  endtask
+
+  // phases
+
+  function automatic bit phase_over_time();
+    return $realtime - phase_start > phase_limit_us * 1000.0;
+  endfunction
+
+  task automatic settle(longint drain_ticks, string what);
+    while (!(cur_beats == 0 && $realtime - last_beat >= drain_ticks * core_period)) begin
+      if (phase_over_time()) begin
+        fail($sformatf("%s: output still busy at the phase's time limit", what));
+        return;
+      end
+      #(100);
+    end
+  endtask
+
+  task automatic run_phase();
+    phase_start = $realtime;
+    phase_events = 0;
+    exp_next = 0;
+    act_done = 0;
+    for (int r = 0; r < rec_count; r++)
+      enqueue_record(r, phase_start + rec_tick[r] * core_period);
+    for (int a = 0; a < act_count; a++) begin
+      automatic int index = a;
+      fork
+        run_action(index);
+      join_none
+    end
+    ops_done = op_count == 0;
+    if (op_count > 0)
+      fork
+        begin
+          ring_operations(0, op_count);
+          ops_done = 1'b1;
+        end
+      join_none
+
+    while (!lanes_idle() || act_done < act_count || !ops_done) begin
+      if (phase_over_time()) begin
+        fail($sformatf("phase timed out with lanes busy (%0d of %0d actions done)", act_done, act_count));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      #(100);
+    end
+    if (phase_mode == 0)
+      while (exp_next < exp_count) begin
+        if (phase_over_time()) begin
+          fail($sformatf("phase timed out with %0d of %0d events received", exp_next, exp_count));
+          break;
+        end
+        #(100);
+      end
+    settle(phase_drain, "phase");
+    if (phase_mode == 0 && exp_next < exp_count)
+      fail($sformatf("only %0d of %0d expected events arrived", exp_next, exp_count));
+    for (int a = 0; a < act_count; a++) begin
+      if (act_kind[a] == "expect" && !pl_seen[act_first[a]])
+        fail($sformatf("pulse %0d (beam %0d, time %h) never came out", act_first[a], pl_beam[act_first[a]],
+                       pl_time[act_first[a]]));
+      if (act_kind[a] == "figure") begin
+        int first = int'(act_first[a]);
+        int last = int'(act_second[a]);
+        if (phase_events <= last)
+          fail($sformatf("too few events (%0d) for the throughput figure", phase_events));
+        else begin
+          real figure = (phase_event_start[last] - phase_event_start[first]) / (last - first) / core_period;
+          $display("FIGURE cycles_per_record %0.2f", figure);
+          if (figure > 144.0)
+            fail($sformatf("%0.2f core cycles per record, over the specification's 144", figure));
+        end
+      end
+    end
+    $display("phase at line %0d: %0d events in %0.1f us, mode %0d", line_number, phase_events,
+             ($realtime - phase_start) / 1000.0, phase_mode);
+  endtask
+
+  // reset sweeps: a reset in each cycle of a crossing, and an access in the first cycle after it
+
+  task automatic sweep_core();
+    int iteration = 0;
+    logic [31:0] value;
+    for (int offset = sweep_first; offset <= sweep_last; offset += sweep_step) begin
+      real end_time = $realtime + 4 * lane_period[0] + (66 * lane_period[0] > 56 * ring_period ? 66 * lane_period[0]
+                                                                                               : 56 * ring_period);
+      logic [31:0] written = 32'(20 + iteration % 8);
+      enqueue_record(2 * iteration, end_time - 64 * lane_period[0]);
+      window_known = 1'b0;
+      fork
+        begin
+          wait_until(end_time - 55 * ring_period);
+          @(negedge ring_clk);
+          ring_send(make_frame(0, 1'b1, ADDR_WINDOW, written));
+        end
+        begin
+          wait_until(end_time + offset * core_period);
+          core_reset_pulse();
+        end
+      join
+      window_known = 1'b0;
+      enqueue_record(2 * iteration + 1, $realtime);
+      ring_read(0, ADDR_WINDOW, value);
+      if (value != 16 && value != written)
+        fail($sformatf("WINDOW reads %0d after a core reset during its write of %0d", value, written));
+      ring_write(0, ADDR_WINDOW, 16);
+      while (!lanes_idle())
+        #(100);
+      iteration++;
+    end
+  endtask
+
+  // a lane side may stay in reset until its core side is empty, which STATUS bit 0 shows
+  task automatic wait_lane_sides(real least);
+    real start = $realtime;
+    bit busy = 1'b1;
+    wait_until(start + least);
+    while (busy) begin
+      logic [53:0] frames [BATCH];
+      logic [53:0] replies [BATCH];
+      bit returned;
+      for (int hop = 1; hop <= 4; hop++)
+        frames[hop - 1] = make_frame(hop, 1'b0, 16'h0200, '0);
+      ring_batch(frames, 4, returned, replies);
+      busy = !returned;
+      for (int i = 0; i < 4; i++)
+        busy |= !replies[i][0] || replies[i][1];
+      if (busy && $realtime - start > 100000.0) begin
+        fail("a lane side is still in reset 100 us after lane_rst_n rose");
+        return;
+      end
+    end
+    if (verbose)
+      $display("lane sides out of reset %0.1f ns after lane_rst_n rose", $realtime - start);
+  endtask
+
+  task automatic sweep_lane();
+    int iteration = 0;
+    for (int offset = sweep_first; offset <= sweep_last; offset += sweep_step) begin
+      real end_time = $realtime + 70 * lane_period[0];
+      for (int k = 0; k < 4; k++)
+        enqueue_record(12 * iteration + k, end_time - 64 * lane_period[k]);
+      wait_until(end_time + offset * lane_period[0]);
+      lane_reset_pulse();
+      for (int k = 0; k < 4; k++)
+        enqueue_record(12 * iteration + 4 + k, $realtime);
+      wait_lane_sides(lane_late);
+      for (int k = 0; k < 4; k++)
+        enqueue_record(12 * iteration + 8 + k, $realtime);
+      while (!lanes_idle())
+        #(100);
+      #(lane_settle);
+      iteration++;
+    end
+  endtask
+
+  task automatic sweep_ring();
+    logic [31:0] offset_value;
+    logic [31:0] template_high = 32'h00C0FFEE;
+    logic [31:0] value;
+    int last = ring_latency + sweep_last;
+    int iteration = 0;
+    ring_read(0, 16'h0003, offset_value);
+    for (int offset = sweep_first; offset <= last; offset += sweep_step) begin
+      bit to_channel = iteration % 2;
+      logic [31:0] written = to_channel ? 32'hC0DE0000 + 32'(iteration) : 32'(100 + iteration);
+      int hop = to_channel ? 4 : 0;
+      logic [15:0] address = to_channel ? 16'(2 * 201 + 1) : 16'h0003;
+      real end_time;
+      logic [53:0] frames [BATCH];
+      logic [53:0] replies [BATCH];
+      bit returned;
+      if (to_channel)
+        ring_write(4, 16'(2 * 201), 32'h0BADF00D);
+      @(negedge ring_clk);
+      end_time = $realtime + 54 * ring_period;
+      fork
+        ring_send(make_frame(hop, 1'b1, address, written));
+        begin
+          wait_until(end_time + offset * ring_period - ring_period / 2);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          repeat (20) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+          ring_received = ring_sent;
+        end
+      join
+      frames[0] = make_frame(hop, 1'b0, address, '0);
+      ring_batch(frames, 1, returned, replies, 1'b1);
+      if (returned && replies[0][0]) begin
+        value = replies[0][32:1];
+      end else begin
+        repeat (5) @(negedge ring_clk);
+        ring_read(hop, address, value);
+      end
+      if (to_channel) begin
+        if (value != template_high && value != written)
+          fail($sformatf("template word reads %h after a ring reset during its write of %h (old %h)", value, written,
+                         template_high));
+        template_high = value;
+        ring_read(4, 16'(2 * 201), value);
+        if (value != 32'h0BADF00D)
+          fail($sformatf("template low half reads %h after a ring reset", value));
+      end else begin
+        if (value != offset_value && value != written)
+          fail($sformatf("OFFSET1 reads %0d after a ring reset during its write of %0d (old %0d)", value, written,
+                         offset_value));
+        offset_value = value;
+      end
+      iteration++;
+    end
+    $display("ring sweep: %0d resets, %0d cut frames seen", iteration, partial_frames);
+  endtask
+
+  task automatic run_sweep();
+    phase_start = $realtime;
+    phase_events = 0;
+    if (sweep_kind == "core")
+      sweep_core();
+    else if (sweep_kind == "lane")
+      sweep_lane();
+    else if (sweep_kind == "ring")
+      sweep_ring();
+    else
+      fail($sformatf("unknown sweep %s", sweep_kind));
+    settle(phase_drain, "sweep");
+    for (int a = 0; a < act_count; a++)
+      if (act_kind[a] == "expect" && !pl_seen[act_first[a]])
+        fail($sformatf("pulse %0d (beam %0d, time %h) of a record sent after the reset never came out", act_first[a],
+                       pl_beam[act_first[a]], pl_time[act_first[a]]));
+    $display("sweep %s at line %0d: %0d events, %0d truncated, in %0.1f us", sweep_kind, line_number, phase_events,
+             truncated, ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // counter checks
+
+  task automatic check_counter(string kind, int hop, logic [15:0] address, longint expected, logic [15:0] other);
+    logic [31:0] value;
+    logic [31:0] second;
+    longint seen;
+    ring_read(hop, address, value);
+    seen = longint'(value);
+    if (kind == "evs")
+      seen = seen - events_since;
+    else if (kind == "evp")
+      seen = seen + phase_events;
+    else if (kind == "evm")
+      seen = seen - phase_events;
+    else if (kind == "sum") begin
+      ring_read(hop, other, second);
+      seen = seen + longint'(second);
+    end else if (kind != "eq" && kind != "ge")
+      fail($sformatf("unknown check %s", kind));
+    if (kind == "ge" ? seen < expected : seen != expected)
+      fail($sformatf("register hop %0d address %h: check %s gives %0d, expected %0d (read %0d)", hop, address, kind,
+                     seen, expected, value));
+  endtask
+
+  task automatic check_pulses();
+    logic [31:0] value;
+    longint sent = 0;
+    longint accounted;
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, ADDR_PULSES, value);
+      sent += longint'(value);
+    end
+    accounted = blocks_since;
+    ring_read(0, ADDR_ABORT_DROPS, value);
+    accounted += longint'(value);
+    ring_read(0, ADDR_LATE, value);
+    accounted += longint'(value);
+    if (sent != accounted)
+      fail($sformatf("channels sent %0d pulses, output and drops account for %0d", sent, accounted));
+  endtask
+
+  // script
+
+  task automatic read_block_line(string kind);
+    if (kind == "rec") begin
+      int r = rec_count;
+      if (r >= MAX_RECORDS) begin
+        fail("too many records");
+        return;
+      end
+      rec_lane[r] = int'(number_token());
+      rec_tick[r] = number_token();
+      rec_framed[r] = int'(number_token());
+      for (int i = 0; i < 64; i++)
+        rec_words[r][i] = 16'(hex_token());
+      rec_count++;
+    end else if (kind == "act") begin
+      act_tick[act_count] = number_token();
+      act_kind[act_count] = token();
+      act_first[act_count] = number_token();
+      act_second[act_count] = number_token();
+      act_count++;
+    end else if (kind == "pt" || kind == "pm") begin
+      op_kind[op_count] = kind;
+      op_hop[op_count] = int'(number_token());
+      op_address[op_count] = 16'(hex_token());
+      op_data[op_count] = kind == "pm" ? 32'(number_token()) : 32'(hex_token());
+      op_count++;
+    end else if (kind == "ev") begin
+      exp_length[exp_count] = int'(number_token());
+      for (int i = 0; i < exp_length[exp_count]; i++)
+        exp_words[exp_count][i] = 32'(hex_token());
+      exp_count++;
+    end else if (kind == "pl") begin
+      pl_beam[pl_count] = int'(number_token());
+      pl_time[pl_count] = 40'(hex_token());
+      pl_raw[pl_count] = 40'(hex_token());
+      pl_flags[pl_count] = int'(number_token());
+      pl_amplitude[pl_count] = 16'(hex_token());
+      for (int i = 0; i < 16; i++)
+        pl_area[pl_count][i] = 16'(hex_token());
+      pl_seen[pl_count] = 1'b0;
+      pl_count++;
+    end
+  endtask
+
+  task automatic start_block(string kind);
+    block_kind = kind;
+    offsets_cleared = 1'b0;
+    if (kind == "sweep") begin
+      phase_mode = int'(number_token());
+      phase_drain = number_token();
+      phase_limit_us = number_token();
+      sweep_kind = token();
+      sweep_first = int'(number_token());
+      sweep_last = int'(number_token());
+      sweep_step = int'(number_token());
+    end else begin
+      phase_mode = int'(number_token());
+      phase_drain = number_token();
+      phase_limit_us = number_token();
+    end
+    rec_count = 0;
+    exp_count = 0;
+    act_count = 0;
+    op_count = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane_head[k] = 0;
+      lane_tail[k] = 0;
+    end
+  endtask
+
+  task automatic run_script();
+    string kind;
+    logic [31:0] value;
+    string pending_kind = "";
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0)
+        break;
+      line_number++;
+      position = 0;
+      kind = token();
+      if (kind == "" || kind.substr(0, 1) == "//")
+        continue;
+
+      if (kind != pending_kind && pending_kind != "") begin
+        if (pending_kind == "wt")
+          ring_operations(0, op_count);
+        else
+          ring_read_batch(op_count);
+        op_count = 0;
+        pending_kind = "";
+      end
+      if (kind == "wt" || kind == "r") begin
+        if (pending_kind == "")
+          op_count = 0;
+        if (op_count >= BATCH && kind == "r") begin
+          ring_read_batch(op_count);
+          op_count = 0;
+        end
+        pending_kind = kind;
+        op_kind[op_count] = kind;
+        op_hop[op_count] = int'(number_token());
+        op_address[op_count] = 16'(hex_token());
+        op_data[op_count] = 32'(hex_token());
+        op_count++;
+        continue;
+      end
+
+      if (kind == "clk") begin
+        string which = token();
+        if (which == "ring") begin
+          ring_period = real'(number_token()) / 1000.0;
+        end else begin
+          int k = int'(number_token());
+          lane_period[k] = real'(number_token()) / 1000.0;
+        end
+      end else if (kind == "w") begin
+        int hop = int'(number_token());
+        logic [15:0] address = 16'(hex_token());
+        ring_write(hop, address, 32'(hex_token()));
+      end else if (kind == "phase" || kind == "sweep") begin
+        start_block(kind);
+      end else if (kind == "rec" || kind == "act" || kind == "pt" || kind == "pm" || kind == "ev" || kind == "pl") begin
+        read_block_line(kind);
+      end else if (kind == "go") begin
+        if (block_kind == "sweep")
+          run_sweep();
+        else
+          run_phase();
+        op_count = 0;
+      end else if (kind == "chk") begin
+        string check = token();
+        int hop = int'(number_token());
+        logic [15:0] address = 16'(hex_token());
+        longint expected = number_token();
+        check_counter(check, hop, address, expected, 16'(hex_token()));
+      end else if (kind == "chkpulses") begin
+        check_pulses();
+      end else if (kind == "end") begin
+        return;
+      end else begin
+        fail($sformatf("unknown line %s", line));
+      end
+    end
+    fail("the case file ends without an end line");
+  endtask
+
+  initial begin
+    string path;
+    real started;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.695;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("lane_late=%f", lane_late))
+      lane_late = 1500.0;
+    if (!$value$plusargs("lane_settle=%f", lane_settle))
+      lane_settle = 3000.0;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 20;
+    void'($urandom(seed));
+    path = {"tests/cases/", test_name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("error: cannot open %s", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+
+    fork
+      run_core_clock();
+      run_ring_clock();
+      run_lane(0);
+      run_lane(1);
+      run_lane(2);
+      run_lane(3);
+    join_none
+
+    // power-on reset of every domain
+    #(2500);
+    @(negedge core_clk);
+    monitor_on = 1'b1;
+    core_rst_n = 1'b1;
+    lane_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    #(3000);
+
+    started = $realtime;
+    run_script();
+    settle(2000, "end of run");
+    $display("run took %0.1f us of simulated time, %0d truncated events", ($realtime - started) / 1000.0, truncated);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(20_000_000);
+    $display("error: watchdog expired at %0.1f ns", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
