@@ -304,14 +304,14 @@ Template store layout
 
 The single-port 256 x 64 store holds everything that the fit needs. Signed fields are two's complement.
 
-=========== =========================================================================================
-word        contents
-=========== =========================================================================================
-8w + j      class w (0 to 7), taps 4j to 4j+3 for j = 0 to 7: tap 4j in [15:0], 4j+1 in [31:16], 4j+2 in [47:32], 4j+3 in [63:48]
-64 + 16w + d class w, separation d (0 to 15): g11 in [63:48], g12 in [47:32], g22 in [31:16], all signed, F in [5:0]
-192 + w     class w: g0 in [63:48] (unsigned), f0 in [45:40], min_sep in [39:36], threshold in [35:0] (unsigned)
-200 to 255  unused; readable and writable
-=========== =========================================================================================
+============= =========================================================================================
+word          contents
+============= =========================================================================================
+8w + j        class w (0 to 7), taps 4j to 4j+3 for j = 0 to 7: tap 4j in [15:0], 4j+1 in [31:16], 4j+2 in [47:32], 4j+3 in [63:48]
+64 + 16w + d  class w, separation d (0 to 15): g11 in [63:48], g12 in [47:32], g22 in [31:16], all signed, F in [5:0]
+192 + w       class w: g0 in [63:48] (unsigned), f0 in [45:40], min_sep in [39:36], threshold in [35:0] (unsigned)
+200 to 255    unused, readable and writable
+============= =========================================================================================
 
 The store is not cleared by any reset.
 

@@ -19,3 +19,56 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# partition port budgets, derived from the top-level paths in constraints/beam_channel_func.sdc
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 50.0
+
+[[timing.port]]
+name = ["lane_data*", "lane_frame"]
+modes = ["func"]
+input_ns = [2.35, 7.72]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = ["link_valid", "link_first", "link_last", "link_data*", "link_pending"]
+modes = ["func"]
+output_ns = [-0.25, 5.0]
+
+[[timing.port]]
+name = ["link_ready", "core_rst_n"]
+modes = ["func"]
+input_ns = [-0.2, 3.5]
+
+[[timing.port]]
+name = ["ring_in_data", "ring_in_frame", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = ["ring_out_data", "ring_out_frame"]
+modes = ["func"]
+output_ns = [-1.0, 40.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["ring_in_data", "ring_in_frame", "ring_rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["ring_out_data", "ring_out_frame", "scan_out*"]
+modes = ["shift"]
+output_ns = [-1.0, 10.0]

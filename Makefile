@@ -1,0 +1,123 @@
+THREADS ?= 6
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+LEVEL ?= beam_channel
+REPAIR_TIMING ?= 1
+export THREADS PDK_ROOT FLOW_HOME
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOW_DIR := flow
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+.DELETE_ON_ERROR:
+.PHONY: all ci synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
+
+all: place
+
+# levels
+beam_channel_TOP := beam_channel
+beam_channel_RTL := $(shell tclsh flow/rtl_files.tcl beam_channel designs/beam_channel.json)
+beam_channel_MACRO_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+                           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+beam_channel_EXTRA_LIBS :=
+beam_channel_PERIOD_PS := 8695
+beam_channel_SDC := constraints/beam_channel_func.sdc
+beam_channel_SETTINGS := flow/beam_channel/settings.tcl
+beam_channel_FLOORPLAN := flow/beam_channel/floorplan.tcl
+beam_channel_PDN := flow/beam_channel/pdn.tcl
+
+# Each stage reruns when the content of its inputs changes: its hash file is rewritten only then, and the
+# stage's database depends on that file alone.
+# $(call update_hash,files,words)
+define update_hash
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call level_rules,LEVEL)
+define level_rules
+$(1)_BUILD := build/$(1)
+$(1)_ENV := LEVEL=$(1) BUILD=build/$(1) FLOW_DIR=$(FLOW_DIR) SETTINGS=$$($(1)_SETTINGS) SDC=$$($(1)_SDC)
+$(1)_COMMON := flow/common.tcl $$($(1)_SETTINGS)
+
+build/$(1)/hash/1_synth.md5: FORCE
+	$$(call update_hash,$$($(1)_RTL) flow/synth.tcl flow/rtl_files.tcl,$$($(1)_TOP) $$($(1)_PERIOD_PS) $$($(1)_MACRO_LIBS) $$($(1)_EXTRA_LIBS))
+
+build/$(1)/1_synth.v: build/$(1)/hash/1_synth.md5
+	@mkdir -p build/$(1)/logs
+	TOP=$$($(1)_TOP) OUT=build/$(1) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$$($(1)_MACRO_LIBS)" EXTRA_LIBS="$$($(1)_EXTRA_LIBS)" \
+	RTL_FILES="$$($(1)_RTL)" CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) \
+	$(YOSYS) -l build/$(1)/logs/1_synth.log -c flow/synth.tcl
+	@grep -E "^ +[0-9]+ .* cells$$$$" build/$(1)/1_synth.stat.txt | tail -1
+
+build/$(1)/hash/2_floorplan.md5: build/$(1)/1_synth.v FORCE
+	$$(call update_hash,$$< $$($(1)_COMMON) $$($(1)_FLOORPLAN) $$($(1)_SDC))
+
+build/$(1)/2_floorplan.odb: build/$(1)/hash/2_floorplan.md5
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/2_floorplan.log $$($(1)_FLOORPLAN)
+
+build/$(1)/hash/3_scan.md5: build/$(1)/2_floorplan.odb FORCE
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/scan_replace.tcl $$($(1)_SDC))
+
+build/$(1)/3_scan.odb: build/$(1)/hash/3_scan.md5
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/3_scan.log flow/scan_replace.tcl
+
+build/$(1)/hash/4_pdn.md5: build/$(1)/3_scan.odb FORCE
+	$$(call update_hash,$$< $$($(1)_COMMON) $$($(1)_PDN))
+
+build/$(1)/4_pdn.odb: build/$(1)/hash/4_pdn.md5
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/4_pdn.log $$($(1)_PDN)
+
+build/$(1)/hash/5_gplace.md5: build/$(1)/4_pdn.odb FORCE
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clock.tcl $$($(1)_SDC))
+
+build/$(1)/5_gplace.odb: build/$(1)/hash/5_gplace.md5
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/5_gplace.log flow/global_place.tcl
+
+build/$(1)/hash/6_place.md5: build/$(1)/5_gplace.odb FORCE
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/detail_place.tcl $$($(1)_SDC),$$(REPAIR_TIMING))
+
+build/$(1)/6_place.odb: build/$(1)/hash/6_place.md5
+	$$($(1)_ENV) REPAIR_TIMING=$$(REPAIR_TIMING) $(OPENROAD) -log build/$(1)/logs/6_place.log flow/detail_place.tcl
+
+build/$(1)/reports/%.summary.txt: build/$(1)/%.odb flow/report.tcl
+	$$($(1)_ENV) STAGE=$$* $(OPENROAD) -log build/$(1)/logs/$$*_report.log flow/report.tcl
+endef
+
+-include flow/algenib.mk
+
+LEVELS ?= beam_channel $(TOP_LEVELS)
+$(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))
+
+# stages of the chosen level
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+scan: build/$(LEVEL)/3_scan.odb
+pdn: build/$(LEVEL)/4_pdn.odb
+gplace: build/$(LEVEL)/5_gplace.odb
+place: build/$(LEVEL)/reports/6_place.summary.txt
+report: build/$(LEVEL)/reports/6_place.summary.txt
+
+# floorplan and scan targets held against the placed partition
+check-floorplan: build/beam_channel/6_place.odb flow/check_floorplan.tcl
+	DB=$< SETTINGS=$(beam_channel_SETTINGS) $(OPENROAD) flow/check_floorplan.tcl
+
+# the check must fail on settings that break the plan
+check-floorplan-wrong: build/beam_channel/6_place.odb flow/check_floorplan.tcl tests/cases/floorplan_wrong_settings.tcl
+	@if DB=$< SETTINGS=tests/cases/floorplan_wrong_settings.tcl $(OPENROAD) flow/check_floorplan.tcl > build/beam_channel/logs/check_floorplan_wrong.log 2>&1; then \
+		echo "check_floorplan passed wrong settings"; exit 1; \
+	fi
+	@for item in "pulse_buffer orientation" "signal layers" "chain settings"; do \
+		grep -q "^FAIL $$item:" build/beam_channel/logs/check_floorplan_wrong.log || { echo "check_floorplan missed: $$item"; exit 1; }; \
+	done
+	@grep "^FAIL" build/beam_channel/logs/check_floorplan_wrong.log
+	@echo "check_floorplan rejected the wrong settings"
+
+# synthesis through global placement, its timing, then the placed partition against the plan
+ci: build/beam_channel/reports/5_gplace.summary.txt check-floorplan-wrong check-floorplan
+
+clean-level:
+	rm -rf build/$(LEVEL)

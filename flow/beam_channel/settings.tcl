@@ -1,0 +1,56 @@
+set design_top beam_channel
+set macro_masters {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set extra_lefs {}
+set extra_libs {}
+
+# floorplan
+set die_area {0 0 1210 826.1}
+set core_area {2.4 3.78 1207.68 824.04}
+set capture_band 40
+set pin_band 40
+set pulse_buffer_master RM_IHPSG13_2P_512x16_c2_bm_bist
+set pulse_buffer_orient MX
+set template_store_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set template_store_orient R0
+set macro_halo 10
+set pin_band_density 0.5
+set utilization_range {50 75}
+
+# pins
+set pin_layer Metal4
+set pin_pitch 2.4
+set lane_pin_pitch 80
+set lane_pin_order {lane_data[0] lane_data[1] lane_data[2] lane_data[3] lane_clk lane_data[4] lane_data[5] lane_data[6] lane_data[7] lane_frame}
+set clock_pin core_clk
+set link_pins {link_valid link_ready link_first link_last link_data[*] link_pending}
+set control_pins {core_rst_n lane_rst_n test_mode scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+set ring_entry_pins {ring_clk ring_rst_n ring_in_data ring_in_frame scan_in[2]}
+set ring_exit_pins {ring_out_data ring_out_frame scan_out[2]}
+set pin_edge_margin 20
+
+# routing
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+
+# power
+set supply_pin_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 17.6
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+
+# scan chains, one per clock; a chain's clock is the port that its flops trace back to
+set scan_chains {
+    {scan_in[0] scan_out[0] core_clk}
+    {scan_in[1] scan_out[1] lane_clk}
+    {scan_in[2] scan_out[2] ring_clk}
+}
+set scan_enable scan_en
+set scan_flop_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+
+# placement
+set place_density 0.68
+set clock_period_ps 8695

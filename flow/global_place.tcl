@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db [stage_db 4_pdn]
+read_constraints $::env(SDC)
+layer_rc
+set_routing_layers -signal Metal2-$max_signal_layer
+
+# timing-driven placement is off: it crashes on this kit
+global_placement -density $place_density
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+check_macros
+
+# every endpoint constrained in this mode; an endpoint that only a set_max_delay bounds counts as timed
+utl::redirectStringBegin
+check_setup -unconstrained_endpoints -no_clock -loops -verbose
+set setup_report [utl::redirectStringEnd]
+set findings {}
+foreach line [split $setup_report "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && ![catch {get_pins $name} pins] && [llength $pins]} {
+        set paths [find_timing_paths -to $pins -path_delay max]
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] ne "INF"} continue
+    }
+    if {[string trim $line] ne "" && ![regexp {^Warning: There (is|are)} $line]} { lappend findings $line }
+}
+if {[llength $findings]} {
+    puts $setup_report
+    error "check_setup is not clean: [join [lrange $findings 0 9] {, }]"
+}
+
+write_db [stage_db 5_gplace]
