@@ -12,7 +12,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
+.PHONY: all ci ci-function ci-flow ci-early synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
 
 all: place
 
@@ -116,8 +116,20 @@ check-floorplan-wrong: build/beam_channel/6_place.odb flow/check_floorplan.tcl t
 	@grep "^FAIL" build/beam_channel/logs/check_floorplan_wrong.log
 	@echo "check_floorplan rejected the wrong settings"
 
-# synthesis through global placement, its timing, then the placed partition against the plan
-ci: build/beam_channel/reports/5_gplace.summary.txt check-floorplan-wrong check-floorplan
+# the landing checks: sign-off's function checks at both levels, the partition flow through placement
+# against the plan, and each level's constraints held to the limits
+SIGNOFF := signoff run
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) signoff/algenib.toml --only lock,design,bench --out build/ci/algenib_function
+	$(SIGNOFF) signoff/beam_channel.toml --only lock,design,bench --out build/ci/beam_channel_function
+
+ci-flow: build/beam_channel/reports/6_place.summary.txt check-floorplan-wrong check-floorplan
+
+ci-early: ci-flow algenib-synth
+	$(SIGNOFF) signoff/beam_channel.toml --early build/beam_channel/6_place.odb --out build/ci/beam_channel_early
+	$(SIGNOFF) signoff/algenib.toml --early build/algenib/1_synth.v --out build/ci/algenib_early
 
 clean-level:
 	rm -rf build/$(LEVEL)

@@ -351,9 +351,13 @@ lane_rst_n  Resets the lane side of every channel. A record being received is   
             empty. The other channels and the top carry on, and the merge does not
             wait for an empty channel, whose link_pending is low.
 ring_rst_n  Resets the ring nodes and the ring side of each crossing. Frames in the  2.0 us (20 ring_clk cycles)
-            ring are lost. A request already taken by a core side completes; the
-            core side never takes a reset as a request. Core registers keep their
-            values.
+            ring are lost. A frame leaving ring_out_data as the reset arrives is
+            cut short, and the host discards any frame shorter than 54 bits. A
+            frame that the host starts while ring_rst_n is low is lost or
+            returns whole. Frames started from the first cycle after ring_rst_n
+            rises are handled normally. A request already taken by a core side
+            completes, and the core side never takes a reset as a request. Core
+            registers keep their values.
 =========== ======================================================================== ==========================
 
 A lane whose clock stops sends nothing more. Its channel finishes the records that it has committed, and the rest of the chip carries on. A lane reset takes effect once the lane clock runs again.

@@ -19,7 +19,6 @@ module ring_node (
   localparam DELAY_STAGES = 15;
 
   // ring side state
-  reg                     idle_seen;
   reg  [5:0]              in_count;
   reg  [52:0]             in_shift;
   reg  [3:0]              frame_hop;
@@ -99,20 +98,10 @@ module ring_node (
   );
 
   // input framing
-  wire in_valid = ring_in_frame & idle_seen;
-
+  // the input side has no reset, because the reset pipeline holds a node in reset for a few
+  // cycles after the host may already send its next frame
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      idle_seen <= 1'b0;
-    end else if (!ring_in_frame) begin
-      idle_seen <= 1'b1;
-    end
-  end
-
-  always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      in_count <= 6'd0;
-    end else if (!in_valid) begin
+    if (!ring_in_frame) begin
       in_count <= 6'd0;
     end else if (in_count != 6'd63) begin
       in_count <= in_count + 6'd1;
@@ -120,7 +109,7 @@ module ring_node (
   end
 
   always @(posedge ring_clk) begin
-    if (in_valid && in_count < 6'd53) begin
+    if (ring_in_frame && in_count < 6'd53) begin
       in_shift <= {in_shift[51:0], ring_in_data};
     end
   end
@@ -135,8 +124,9 @@ module ring_node (
   wire busy       = request_toggle ^ ack_toggle_sync;
   wire ring_ready = ~ring_hold & ~ring_ack & ~core_hold_sync & ~core_ack_sync;
 
-  wire read_launch = (in_count == 6'd21) & (in_shift[20:17] == 4'd0) & ~in_shift[16] & ring_ready & ~busy;
-  wire write_launch = (in_count == 6'd53) & (in_shift[52:49] == 4'd0) & in_shift[48] & ring_ready & ~busy;
+  // only a frame that is being forwarded may start a request
+  wire read_launch = (in_count == 6'd21) & (in_shift[20:17] == 4'd0) & ~in_shift[16] & out_frame & ring_ready & ~busy;
+  wire write_launch = (in_count == 6'd53) & (in_shift[52:49] == 4'd0) & in_shift[48] & out_frame & ring_ready & ~busy;
   wire launch = read_launch | write_launch;
 
   // the toggle is cleared only once the core side has taken part in a reset handshake
@@ -168,22 +158,19 @@ module ring_node (
   end
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      delay_frame <= {DELAY_STAGES{1'b0}};
-    end else begin
-      delay_frame <= {delay_frame[DELAY_STAGES-2:0], in_valid};
-    end
+    delay_frame <= {delay_frame[DELAY_STAGES-2:0], ring_in_frame};
   end
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      out_count <= 6'd0;
-    end else if (!tail_frame) begin
+    if (!tail_frame) begin
       out_count <= 6'd0;
     end else if (out_count != 6'd63) begin
       out_count <= out_count + 6'd1;
     end
   end
+
+  // a frame leaves whole or not at all, and only if its first bit reaches the tail out of reset
+  wire forward = tail_frame & (out_frame | (out_count == 6'd0));
 
   // outcome of this frame's request
   wire request_done  = tracking & ~busy & ready_held & ring_ready;
@@ -255,8 +242,8 @@ module ring_node (
       out_data  <= 1'b0;
       out_frame <= 1'b0;
     end else begin
-      out_data  <= tail_frame & next_bit;
-      out_frame <= tail_frame;
+      out_data  <= forward & next_bit;
+      out_frame <= forward;
     end
   end
 

@@ -28,19 +28,16 @@ load_ff = 50.0
 
 [[timing.port]]
 name = ["lane_data*", "lane_frame"]
-modes = ["func"]
 input_ns = [2.35, 7.72]
 both_edges = true
 against = "pin"
 
 [[timing.port]]
 name = ["link_valid", "link_first", "link_last", "link_data*", "link_pending"]
-modes = ["func"]
 output_ns = [-0.25, 5.0]
 
 [[timing.port]]
 name = ["link_ready", "core_rst_n"]
-modes = ["func"]
 input_ns = [-0.2, 3.5]
 
 [[timing.port]]
