@@ -1,6 +1,7 @@
 THREADS ?= 6
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 LEVEL ?= beam_channel
 REPAIR_TIMING ?= 1
 export THREADS PDK_ROOT FLOW_HOME
@@ -12,7 +13,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all ci ci-function ci-flow ci-early synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
+.PHONY: all picture ci ci-function ci-flow ci-early synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
 
 all: place
 
@@ -100,6 +101,13 @@ pdn: build/$(LEVEL)/4_pdn.odb
 gplace: build/$(LEVEL)/5_gplace.odb
 place: build/$(LEVEL)/reports/6_place.summary.txt
 report: build/$(LEVEL)/reports/6_place.summary.txt
+
+# layout picture of the placed partition
+picture: build/beam_channel/reports/placed.png
+
+build/beam_channel/reports/placed.png: build/beam_channel/6_place.odb flow/picture.py flow/write_def.tcl
+	DB=$< DEF=build/beam_channel/6_place.def $(OPENROAD) flow/write_def.tcl > build/beam_channel/logs/write_def.log 2>&1
+	$(PYTHON_EXE) flow/picture.py build/beam_channel/6_place.def $@ 800
 
 # floorplan and scan targets held against the placed partition
 check-floorplan: build/beam_channel/6_place.odb flow/check_floorplan.tcl

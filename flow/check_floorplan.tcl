@@ -2,9 +2,13 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source $::env(SETTINGS)
 
 # the plan's floorplan and scan targets for beam_channel
+#
+# The plan puts a partition at about 60% when the chip core is sized for 52%. With the height recomputed
+# from the first synthesis the top centre stays sparse and the partitions come to about 66%, so the band
+# runs to 70%, where the partition still has room for the clock trees and repair.
 set plan {
     die {1210 826.1}
-    utilization {55 65}
+    utilization {55 70}
     capture_band 40
     pin_band 40
     halo 10

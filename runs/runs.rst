@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, ideal clocks, estimated parasitics, scan flops and clock gates in. WNS and TNS are for core_clk. Hold is the worst hold slack with ideal clocks, before any hold repair. Overflow and DRC count are empty until a run reaches global and detailed routing. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um²)
+     - utilization
+   * - :doc:`beam_channel_synth_1`
+     - beam_channel
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 19,457
+     - 362,092
+     -
+   * - :doc:`beam_channel_place_1`
+     - beam_channel
+     - detailed placement
+     - -0.120
+     - -0.326
+     -
+     -
+     -
+     - 25,445
+     - 467,593
+     - 78.3%
+   * - :doc:`beam_channel_place_2`
+     - beam_channel
+     - detailed placement
+     - -0.078
+     - -0.289
+     -
+     -
+     -
+     - 25,483
+     - 467,551
+     - 65.7%
+   * - :doc:`beam_channel_place_3`
+     - beam_channel
+     - detailed placement
+     - -0.047
+     - -0.149
+     -
+     -
+     -
+     - 25,448
+     - 466,745
+     - 65.6%
+   * - :doc:`bench_1`
+     - algenib
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
