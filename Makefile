@@ -135,9 +135,11 @@ ci-function:
 
 ci-flow: build/beam_channel/reports/6_place.summary.txt check-floorplan-wrong check-floorplan
 
-ci-early: ci-flow algenib-synth
+ci-early: ci-flow
 	$(SIGNOFF) signoff/beam_channel.toml --early build/beam_channel/6_place.odb --out build/ci/beam_channel_early
-	$(SIGNOFF) signoff/algenib.toml --early build/algenib/1_synth.v --out build/ci/algenib_early
+	$(MAKE) algenib-views
+	$(MAKE) algenib-place
+	$(SIGNOFF) signoff/algenib.toml --early build/algenib/3_place.odb --out build/ci/algenib_early
 
 clean-level:
 	rm -rf build/$(LEVEL)

@@ -1,0 +1,108 @@
+set design_top algenib
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+set io_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+set bondpad_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+set partition_dir $::env(BUILD)/views
+set extra_lefs [list $io_dir/lef/sg13g2_io.lef $bondpad_lef $partition_dir/beam_channel.lef]
+set extra_libs [list $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+if {[file exists $partition_dir/beam_channel_slow.lib]} {
+    lappend extra_libs $partition_dir/beam_channel_slow.lib
+}
+
+# die: the south pad row sets the width, 52% utilization the height
+set seal_ring 70
+set bondpad_size 70
+set pad_height 180
+set pad_width 80
+set supply_gap 10
+set core_margin 40
+set core_width 5760
+set core_height $::env(CORE_HEIGHT)
+set io_offset [expr {$seal_ring + $bondpad_size}]
+set core_offset [expr {$io_offset + $pad_height + $core_margin}]
+# rows start on the 3.78 um row grid counted from the die's edge, so the core's
+# lower edge moves up by 2.88 um and the die grows by as much
+set row_height 3.78
+set core_bottom [expr {ceil($core_offset / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_offset}]
+set die_height [expr {$core_bottom + $core_height + $core_offset}]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $core_offset $core_bottom [expr {$core_offset + $core_width}] [expr {$core_bottom + $core_height}]]
+
+# regions in core coordinates; the partitions' height is their abstract's, the
+# north strip takes the rest of the core
+set south_strip 40
+set partitions {
+    u_channel0 {0 40}
+    u_channel1 {1250 40}
+    u_channel2 {3300 40}
+    u_channel3 {4550 40}
+}
+set top_centre_x {2460 3300}
+set north_strip_height 60
+set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set fifo_orient MX
+set macro_halo 10
+
+# pads, west to east on north and south, south to north on east and west
+proc lane_pads {lane} {
+    set names {}
+    foreach bit {0 1 2 3} { lappend names u_pad_lane${lane}_data$bit.u_cell }
+    lappend names u_pad_lane${lane}_clk.u_cell
+    foreach bit {4 5 6 7} { lappend names u_pad_lane${lane}_data$bit.u_cell }
+    lappend names u_pad_lane${lane}_frame.u_cell
+    return $names
+}
+set output_pads {}
+foreach bit {0 1 2 3 4 5 6 7} { lappend output_pads u_pad_out_data$bit.u_cell }
+lappend output_pads u_pad_out_valid.u_cell u_pad_out_clk.u_cell
+foreach bit {8 9 10 11 12 13 14 15} { lappend output_pads u_pad_out_data$bit.u_cell }
+
+set south_pads [concat \
+    u_pad_south_lane0_iovdd u_pad_south_lane0_iovss [lane_pads 0] \
+    u_pad_south_lane1_iovdd u_pad_south_lane1_iovss [lane_pads 1] \
+    u_pad_south_output_iovdd0 u_pad_south_output_iovss0 $output_pads u_pad_south_output_iovss1 u_pad_south_output_iovdd1 \
+    [lane_pads 2] u_pad_south_lane2_iovss u_pad_south_lane2_iovdd \
+    [lane_pads 3] u_pad_south_lane3_iovss u_pad_south_lane3_iovdd]
+
+# north: each channel's scan pads above its control pins, the ring and reset pads beside core_clk,
+# which stands at the centre above the clock tree's root, and the ring's return above u_channel3's exit
+set north_runs {
+    900 {u_pad_scan_in0.u_cell u_pad_scan_out0.u_cell u_pad_scan_in4.u_cell u_pad_scan_out4.u_cell}
+    1520 {u_pad_north_vdd0 u_pad_north_vss0}
+    2150 {u_pad_scan_in1.u_cell u_pad_scan_out1.u_cell u_pad_scan_in5.u_cell u_pad_scan_out5.u_cell}
+    2600 {u_pad_ring_in_data.u_cell u_pad_ring_in_frame.u_cell u_pad_ring_rst_n.u_cell u_pad_ring_clk.u_cell
+          u_pad_scan_in9.u_cell u_pad_north_iovdd0 u_pad_north_iovss0}
+    3200 {u_pad_core_clk.u_cell u_pad_core_rst_n.u_cell u_pad_lane_rst_n.u_cell u_pad_test_mode.u_cell
+          u_pad_scan_en.u_cell u_pad_scan_in8.u_cell u_pad_scan_out8.u_cell}
+    4200 {u_pad_scan_in2.u_cell u_pad_scan_out2.u_cell u_pad_scan_in6.u_cell u_pad_scan_out6.u_cell}
+    4830 {u_pad_north_vdd1 u_pad_north_vss1}
+    5450 {u_pad_scan_in3.u_cell u_pad_scan_out3.u_cell u_pad_scan_in7.u_cell u_pad_scan_out7.u_cell}
+    5880 {u_pad_ring_out_data.u_cell u_pad_ring_out_frame.u_cell u_pad_scan_out9.u_cell}
+}
+set east_pads {u_pad_east_vdd0 u_pad_east_vss0}
+set west_pads {u_pad_west_vdd0 u_pad_west_vss0}
+set supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# routing
+set min_signal_layer Metal2
+set max_signal_layer TopMetal2
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+
+# power
+set ring_width 10
+set ring_spacing 4
+set ring_offset 4
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm2_width 10
+set strap_tm2_pitch 60
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+
+# placement
+set place_density 0.6
+set clock_period_ps 8695
