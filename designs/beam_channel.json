@@ -81,7 +81,18 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=errors",
+      "+test=doublets",
+      "+test=ringload",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_ring",
+      "+test=reset_all",
+      "+test=dark",
+      "+test=merge",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

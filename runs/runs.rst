@@ -61,6 +61,28 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,448
      - 466,745
      - 65.6%
+   * - :doc:`algenib_place_1`
+     - algenib
+     - detailed placement
+     - -0.034
+     -
+     -
+     -
+     -
+     - 12,226
+     -
+     -
+   * - :doc:`algenib_place_2`
+     - algenib
+     - detailed placement
+     - +0.017
+     - 0
+     - -0.537
+     -
+     -
+     - 16,464
+     - 272,583
+     - 56.6% (chip)
    * - :doc:`bench_1`
      - algenib
      - RTL bench
