@@ -182,7 +182,7 @@ Among the held heads, the one with the earliest corrected time (the lower beam n
 - when all four links hold a head, or
 - when its age has reached its beam's timeout and no link without a complete head has link_pending high or a header partly received.
 
-A released pulse goes to the coincidence resolver, and its 16 area beats are then taken from the link. The order and timeout conditions are registered, so a release is decided two or three cycles after the state that it reads, and a header that starts to arrive in that time does not stop a timeout release already decided.
+A released pulse goes to the coincidence resolver and its area words to the record emitter. A link receiver takes up to 13 area beats of its head while the head waits, so that the channel can prepare its next pulse, and the rest after the release. The order and timeout conditions are registered, so a release is decided two or three cycles after the state that it reads, and a header that starts to arrive in that time does not stop a timeout release already decided.
 
 The rule for MERGE_WAIT: it must exceed the largest offset spread plus the largest difference between the beams' commit times for one particle beyond that spread. Records still inside a channel are covered by link_pending.
 

@@ -38,7 +38,7 @@ The window loader reads the header, the timestamp and the 32 samples of a commit
 
 The doublet splitter finds up to two peaks among the 16 correlation values, fits both amplitudes with the stored inverse-Gram coefficients and computes the split ratio with a sequential divider. It then reads the 16 areas from the pulse buffer a second time and splits them. A slot is released only after these reads. The link sender sends each pulse to the top as 21 beats on a valid/ready link. The template store holds the taps of eight width classes, the fit coefficients for each class and peak separation, and the thresholds.
 
-In the top, a link receiver for each channel corrects the time of the pulse at the head of its link by the beam's delay offset and holds its header. The time-order merge releases one head at a time, the one with the earliest corrected time, and then takes its 16 area beats from the link. The coincidence resolver joins released pulses into events and aborts ambiguous ones. Its decision is a 40-bit compare, a select and the window update, and it must complete in one core_clk cycle. The record emitter writes each pulse's area words into the output FIFO behind four reserved words, and fills those words when the event is committed. The output port sends a committed event on tx_clk as two 16-bit beats for each 32-bit word, with no idle beat inside an event or between events.
+In the top, a link receiver for each channel corrects the time of the pulse at the head of its link by the beam's delay offset and holds its header. The time-order merge releases one head at a time, the one with the earliest corrected time. Each link receiver holds up to 13 of its head's 16 area beats while the head waits, so that the channel can fit its next record, and passes them to the record emitter after the release. The coincidence resolver joins released pulses into events and aborts ambiguous ones. Its decision is a 40-bit compare, a select and the window update, and it must complete in one core_clk cycle. The record emitter writes each pulse's area words into the output FIFO behind four reserved words, and fills those words when the event is committed. The output port sends a committed event on tx_clk as two 16-bit beats for each 32-bit word, with no idle beat inside an event or between events.
 
 Throughput
 ----------
@@ -74,8 +74,8 @@ The lane sets the rate. A record is 64 rx_clk cycles of 20 ns, which is 1.28 us 
      - 42
      - 144
    * - merge, four-beam event
-     - 16 area beats for each released pulse, one pulse at a time
-     - at least 64
+     - 20 core cycles for each released pulse, one pulse at a time (measured in the throughput run)
+     - 80
      - 147.2
    * - output, four-beam event
      - 36 words of 32 bits, 72 beats on tx_clk

@@ -822,7 +822,6 @@ module algenib (
         .rst_n           (core_rst_n_top),
         .link_valid      (link_valid[k]),
         .link_ready      (link_ready[k]),
-        .link_first      (link_first[k]),
         .link_data       (link_data[16 * k +: 16]),
         .link_pending    (link_pending[k]),
         .cycle_count     (cycle_count),

@@ -145,11 +145,11 @@ module coincidence_resolver (
     end
   end
 
-  // cycles without a released pulse
+  // cycles since the last area word of the last pulse
   always @(posedge clk) begin
     if (!rst_n)
       quiet <= 16'd0;
-    else if (pulse_valid)
+    else if (pulse_valid | in_flight)
       quiet <= 16'd0;
     else if (quiet != 16'hffff)
       quiet <= quiet + 16'd1;

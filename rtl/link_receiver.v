@@ -4,7 +4,6 @@ module link_receiver (
 
   input  wire        link_valid,
   output wire        link_ready,
-  input  wire        link_first,
   input  wire [15:0] link_data,
   input  wire        link_pending,
 
@@ -28,113 +27,94 @@ module link_receiver (
   output wire        area_last
 );
 
-  localparam HEADER  = 2'd0;
-  localparam CORRECT = 2'd1;
-  localparam HELD    = 2'd2;
-  localparam STREAM  = 2'd3;
-
-  reg [1:0]  state;
-  reg [1:0]  next_state;
   reg        ready_q;
-  reg [2:0]  beat_count;
-  reg [3:0]  area_count;
+  reg [4:0]  position;
+  reg        head_held;
 
   reg        unresolved_q;
   reg        doublet_q;
   reg [39:0] pulse_time;
   reg [15:0] amplitude_q;
   reg [39:0] end_q;
-  reg        head_valid_q;
   reg [15:0] age;
   reg        timed_out_q;
   reg        blocking_q;
 
-  reg [15:0] low_half;
-  reg        area_valid_q;
-  reg [31:0] area_data_q;
-  reg        area_last_q;
+  // position is the beat index (0 to 20) of the next beat on the link
+  wire       transfer    = link_valid & ready_q;
+  wire       header_beat = (position < 5'd5);
+  wire       head_taken  = transfer & (position == 5'd4);
+  wire       head_next   = (head_held & ~release_head) | head_taken;
 
-  wire       transfer = link_valid & ready_q;
-  wire [2:0] position = link_first ? 3'd0 : beat_count;
+  reg  [4:0] next_position;
 
-  // state sequence
   always @(*) begin
-    next_state = state;
-    case (state)
-      HEADER:  if (transfer && position == 3'd4) next_state = CORRECT;
-      CORRECT: next_state = HELD;
-      HELD:    if (release_head) next_state = STREAM;
-      STREAM:  if (transfer && area_count == 4'd15) next_state = HEADER;
-      default: next_state = HEADER;
-    endcase
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      state   <= HEADER;
-      ready_q <= 1'b0;
-    end else begin
-      state   <= next_state;
-      ready_q <= (next_state == HEADER) | (next_state == STREAM);
-    end
-  end
-
-  // header beats
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      beat_count <= 3'd0;
-    end else if (state == HEADER && transfer) begin
-      if (position == 3'd4)
-        beat_count <= 3'd0;
+    next_position = position;
+    if (transfer) begin
+      if (position == 5'd20)
+        next_position = 5'd0;
       else
-        beat_count <= position + 3'd1;
+        next_position = position + 5'd1;
     end
   end
 
+  // area beats are taken while the head waits, up to six words and a low half, so
+  // that the channel, which holds back five beats of its own, can prepare its next pulse
+  wire       word_space;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q   <= 1'b0;
+      position  <= 5'd0;
+      head_held <= 1'b0;
+    end else begin
+      if (next_position < 5'd5)
+        ready_q <= ~head_next;
+      else if (next_position[0])
+        ready_q <= 1'b1;
+      else
+        ready_q <= word_space;
+      position  <= next_position;
+      head_held <= head_next;
+    end
+  end
+
+  // header beats; the offset is applied in place with beat 4
   always @(posedge clk) begin
     if (!rst_n) begin
       unresolved_q <= 1'b0;
       doublet_q    <= 1'b0;
       pulse_time   <= 40'd0;
       amplitude_q  <= 16'd0;
-    end else if (state == CORRECT) begin
-      // the beam's delay offset is applied in place, one cycle after the commit count
-      pulse_time <= pulse_time - {30'd0, offset};
-    end else if (state == HEADER && transfer) begin
+    end else if (transfer) begin
       case (position)
-        3'd0: begin
+        5'd0: begin
           unresolved_q      <= link_data[15];
           doublet_q         <= link_data[14];
           pulse_time[39:32] <= link_data[7:0];
         end
-        3'd1: pulse_time[31:16] <= link_data;
-        3'd2: pulse_time[15:0]  <= link_data;
-        3'd3: amplitude_q       <= link_data;
+        5'd1: pulse_time[31:16] <= link_data;
+        5'd2: pulse_time[15:0]  <= link_data;
+        5'd3: amplitude_q       <= link_data;
+        5'd4: pulse_time        <= pulse_time - {30'd0, offset};
         default: ;
       endcase
     end
   end
 
-  // window end, computed beside the corrected time
+  // window end from the raw time: time + WINDOW - offset
   always @(posedge clk) begin
     if (!rst_n)
       end_q <= 40'd0;
-    else if (state == CORRECT)
+    else if (head_taken)
       end_q <= pulse_time + {{23{end_offset[16]}}, end_offset};
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      head_valid_q <= 1'b0;
-    else
-      head_valid_q <= (next_state == HELD);
   end
 
   // age since commit, saturating
   always @(posedge clk) begin
     if (!rst_n)
       age <= 16'd0;
-    else if (state == HEADER && transfer && position == 3'd4)
+    else if (head_taken)
       age <= cycle_count - link_data;
     else if (age != 16'hffff)
       age <= age + 16'd1;
@@ -146,36 +126,83 @@ module link_receiver (
       blocking_q  <= 1'b0;
     end else begin
       timed_out_q <= (age >= timeout);
-      blocking_q  <= (state == CORRECT) | (state == HEADER && (beat_count != 3'd0 || link_pending));
+      blocking_q  <= ~head_held & (link_pending | (header_beat & (position != 5'd0)));
     end
   end
 
-  // area beats, paired into words
+  // area beats, paired into words, in a queue of six
+  reg [15:0] low_half;
+  reg [31:0] area_word [0:5];
+  reg [2:0]  fill_index;
+  reg [2:0]  drain_index;
+  reg [2:0]  words;
+  reg        draining;
+  reg [2:0]  drained;
+  reg        drain_gap;
+  reg        area_valid_q;
+  reg [31:0] area_data_q;
+  reg        area_last_q;
+
+  wire       area_beat = transfer & ~header_beat;
+  wire       word_beat = area_beat & ~position[0];
+  wire       drain     = draining & ~drain_gap & (words != 3'd0);
+  wire [2:0] next_words = words + {2'd0, word_beat} - {2'd0, drain};
+
+  assign word_space = (next_words != 3'd6);
+
+  always @(posedge clk) begin
+    if (area_beat & position[0])
+      low_half <= link_data;
+    if (word_beat)
+      area_word[fill_index] <= {link_data, low_half};
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      area_count   <= 4'd0;
-      low_half     <= 16'd0;
+      fill_index  <= 3'd0;
+      drain_index <= 3'd0;
+      words       <= 3'd0;
+    end else begin
+      words <= next_words;
+      if (word_beat)
+        fill_index <= (fill_index == 3'd5) ? 3'd0 : fill_index + 3'd1;
+      if (drain)
+        drain_index <= (drain_index == 3'd5) ? 3'd0 : drain_index + 3'd1;
+    end
+  end
+
+  // drain of the released pulse's eight words, one every other cycle
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      draining  <= 1'b0;
+      drained   <= 3'd0;
+      drain_gap <= 1'b0;
+    end else begin
+      drain_gap <= drain;
+      if (release_head)
+        draining <= 1'b1;
+      else if (drain & (drained == 3'd7))
+        draining <= 1'b0;
+      if (drain)
+        drained <= drained + 3'd1;
+    end
+  end
+
+  // zero between words, so the merge can combine the links with an or
+  always @(posedge clk) begin
+    if (!rst_n) begin
       area_valid_q <= 1'b0;
       area_data_q  <= 32'd0;
       area_last_q  <= 1'b0;
     end else begin
-      area_valid_q <= 1'b0;
-      area_last_q  <= 1'b0;
-      if (state == STREAM && transfer) begin
-        area_count <= area_count + 4'd1;
-        if (!area_count[0]) begin
-          low_half <= link_data;
-        end else begin
-          area_valid_q <= 1'b1;
-          area_data_q  <= {link_data, low_half};
-          area_last_q  <= (area_count == 4'd15);
-        end
-      end
+      area_valid_q <= drain;
+      area_data_q  <= drain ? area_word[drain_index] : 32'd0;
+      area_last_q  <= drain & (drained == 3'd7);
     end
   end
 
   assign link_ready      = ready_q;
-  assign head_valid      = head_valid_q;
+  assign head_valid      = head_held;
   assign head_time       = pulse_time;
   assign head_end        = end_q;
   assign head_unresolved = unresolved_q;

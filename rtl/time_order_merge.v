@@ -100,19 +100,14 @@ module time_order_merge (
       winner = {candidate[3], 3'b000};
   end
 
-  // release rule
-  // one pulse is in flight at a time; the next release waits until the emitter has
-  // taken the last area word, so the FIFO room seen here is exact
-  reg in_flight_q;
-
-  wire all_held  = &valid;
-  wire stable    = (valid == head_valid);
-  wire timed_out = |(winner & head_timed_out);
-  wire waiting   = |blocking;
-  wire release_now = ~in_flight_q & stable & (|valid) & room & emitter_idle & (all_held | (timed_out & ~waiting));
-
-  reg [3:0]  release_q;
-  reg [3:0]  streaming;
+  // chosen head, registered, then copied, so that neither the order logic nor the
+  // release decision drives the 96 header bits; a release needs the set of heads
+  // unchanged through all three stages and a copy taken after the last release
+  reg [3:0]  winner_q;
+  reg [3:0]  chosen_valid;
+  reg [3:0]  copied_valid;
+  reg        copy_fresh;
+  reg        in_flight_q;
   reg        pulse_valid_q;
   reg [1:0]  beam_q;
   reg [39:0] time_q;
@@ -121,60 +116,68 @@ module time_order_merge (
   reg        doublet_q;
   reg [15:0] amplitude_q;
 
-  wire [1:0] winner_beam = {winner[3] | winner[2], winner[3] | winner[1]};
+  wire [1:0] chosen_beam = {winner_q[3] | winner_q[2], winner_q[3] | winner_q[1]};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      winner_q     <= 4'd0;
+      chosen_valid <= 4'd0;
+    end else begin
+      winner_q     <= winner;
+      chosen_valid <= compared_valid;
+    end
+  end
+
+  // release rule
+  // one pulse is in flight at a time; the next release waits until the emitter has
+  // taken the last area word, so the FIFO room seen here is exact
+  wire all_held    = &copied_valid;
+  wire stable      = (head_valid == compared_valid) & (compared_valid == chosen_valid) & (chosen_valid == copied_valid);
+  wire timed_out   = |(winner_q & head_timed_out);
+  wire waiting     = |blocking;
+  wire release_now = ~in_flight_q & copy_fresh & stable & (|copied_valid) & room & emitter_idle & (all_held | (timed_out & ~waiting));
+  wire hold        = release_now | in_flight_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       in_flight_q   <= 1'b0;
-      release_q     <= 4'd0;
-      streaming     <= 4'd0;
+      copy_fresh    <= 1'b0;
       pulse_valid_q <= 1'b0;
     end else begin
-      release_q     <= release_now ? winner : 4'd0;
+      copy_fresh    <= ~hold;
       pulse_valid_q <= release_now;
-      if (release_now) begin
+      if (release_now)
         in_flight_q <= 1'b1;
-        streaming   <= winner;
-      end else if (pulse_done) begin
+      else if (pulse_done)
         in_flight_q <= 1'b0;
-        streaming   <= 4'd0;
-      end
     end
   end
 
-  // released pulse
+  // copy of the chosen head, held from the release on
   always @(posedge clk) begin
     if (!rst_n) begin
+      copied_valid <= 4'd0;
       beam_q       <= 2'd0;
       time_q       <= 40'd0;
       end_q        <= 40'd0;
       unresolved_q <= 1'b0;
       doublet_q    <= 1'b0;
       amplitude_q  <= 16'd0;
-    end else if (release_now) begin
-      beam_q       <= winner_beam;
-      time_q       <= head_time[winner_beam * 40 +: 40];
-      end_q        <= head_end[winner_beam * 40 +: 40];
-      unresolved_q <= head_unresolved[winner_beam];
-      doublet_q    <= head_doublet[winner_beam];
-      amplitude_q  <= head_amplitude[winner_beam * 16 +: 16];
+    end else if (~hold) begin
+      copied_valid <= chosen_valid;
+      beam_q       <= chosen_beam;
+      time_q       <= head_time[chosen_beam * 40 +: 40];
+      end_q        <= head_end[chosen_beam * 40 +: 40];
+      unresolved_q <= head_unresolved[chosen_beam];
+      doublet_q    <= head_doublet[chosen_beam];
+      amplitude_q  <= head_amplitude[chosen_beam * 16 +: 16];
     end
   end
 
-  // area words of the streaming link
+  // area words; only the released link drains, and the others send zero
   reg        word_valid_q;
   reg [31:0] word_data_q;
   reg        word_last_q;
-  reg [31:0] selected_data;
-  integer    link;
-
-  always @(*) begin
-    selected_data = 32'd0;
-    for (link = 0; link < 4; link = link + 1) begin
-      if (streaming[link])
-        selected_data = selected_data | area_data[link * 32 +: 32];
-    end
-  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -182,13 +185,13 @@ module time_order_merge (
       word_data_q  <= 32'd0;
       word_last_q  <= 1'b0;
     end else begin
-      word_valid_q <= |(streaming & area_valid);
-      word_data_q  <= selected_data;
-      word_last_q  <= |(streaming & area_last);
+      word_valid_q <= |area_valid;
+      word_data_q  <= area_data[31:0] | area_data[63:32] | area_data[95:64] | area_data[127:96];
+      word_last_q  <= |area_last;
     end
   end
 
-  assign release_head     = release_q;
+  assign release_head     = release_now ? winner_q : 4'd0;
   assign in_flight        = in_flight_q;
   assign pulse_valid      = pulse_valid_q;
   assign pulse_beam       = beam_q;

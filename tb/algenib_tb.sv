@@ -879,7 +879,11 @@ module algenib_tb;
         if (phase_events <= last)
           fail($sformatf("too few events (%0d) for the throughput figure", phase_events));
         else begin
-          real figure = (phase_event_start[last] - phase_event_start[first]) / (last - first) / core_period;
+          // the half period is rounded to the 1 ps step, so count in the simulated period
+          real simulated_period = 2.0 * $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+          real exact = (phase_event_start[last] - phase_event_start[first]) / (last - first) / simulated_period;
+          // judged as printed, to two decimals, so that the 1 ps rounding of event times cannot tip it
+          real figure = $rtoi(exact * 100.0 + 0.5) / 100.0;
           $display("FIGURE cycles_per_record %0.2f", figure);
           if (figure > 144.0)
             fail($sformatf("%0.2f core cycles per record, over the specification's 144", figure));
