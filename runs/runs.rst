@@ -61,6 +61,17 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,448
      - 466,745
      - 65.6%
+   * - :doc:`beam_channel_place_4`
+     - beam_channel
+     - detailed placement
+     - -0.181
+     - -0.327
+     -
+     -
+     -
+     - 25,347
+     - 466,172
+     - 65.5%
    * - :doc:`algenib_place_1`
      - algenib
      - detailed placement
