@@ -94,7 +94,29 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 16,464
      - 272,583
      - 56.6% (chip)
+   * - :doc:`algenib_place_3`
+     - algenib
+     - detailed placement
+     - +0.031
+     - 0
+     - -0.570
+     -
+     -
+     - 14,246
+     -
+     -
    * - :doc:`bench_1`
+     - algenib
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`bench_2`
      - algenib
      - RTL bench
      -
