@@ -352,7 +352,9 @@ lane_rst_n  Resets the lane side of every channel. A record being received is   
             wait for an empty channel, whose link_pending is low.
 ring_rst_n  Resets the ring nodes and the ring side of each crossing. Frames in the  2.0 us (20 ring_clk cycles)
             ring are lost. A frame leaving ring_out_data as the reset arrives is
-            cut short, and the host discards any frame shorter than 54 bits. A
+            cut short, and the host discards any frame shorter than 54 bits.
+            At power-up ring_out_frame may carry such pieces until ring_rst_n
+            has been low for 8 ring_clk cycles. A
             frame that the host starts while ring_rst_n is low is lost or
             returns whole. Frames started from the first cycle after ring_rst_n
             rises are handled normally. A request already taken by a core side

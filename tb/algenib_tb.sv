@@ -1282,6 +1282,8 @@ module algenib_tb;
     lane_rst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    // pieces of frames that the ring sent from its power-up state before the reset reached it are discarded
+    ring_received = ring_sent;
     #(3000);
 
     started = $realtime;
