@@ -67,11 +67,27 @@ module record_emitter (
       event_time       <= command_time;
       amplitudes       <= {48'd0, command_amplitude};
     end else if (join_event) begin
-      pulses                        <= pulses + 3'd1;
-      block_beams[6 - 2 * block +: 2] <= command_beam;
-      unresolved_flags[block]       <= command_unresolved;
-      doublet_flags[block]          <= command_doublet;
-      amplitudes[16 * block +: 16]  <= command_amplitude;
+      pulses                  <= pulses + 3'd1;
+      unresolved_flags[block] <= command_unresolved;
+      doublet_flags[block]    <= command_doublet;
+
+      // blocks 1 to 3 through fixed part-selects, since block 0 is set when the event
+      // opens. Yosys writes a part-select target with a variable base as a shift by a
+      // negative amount, which Verilator evaluates wrongly.
+      case (block)
+        2'd1: begin
+          block_beams[5:4]  <= command_beam;
+          amplitudes[31:16] <= command_amplitude;
+        end
+        2'd2: begin
+          block_beams[3:2]  <= command_beam;
+          amplitudes[47:32] <= command_amplitude;
+        end
+        default: begin
+          block_beams[1:0]  <= command_beam;
+          amplitudes[63:48] <= command_amplitude;
+        end
+      endcase
     end else if (command_valid & (command_commit | command_rewind)) begin
       pulses <= 3'd0;
     end

@@ -154,22 +154,36 @@ module window_loader #(
   end
 
   // descriptors
+  // each bank's fields are written through fixed part-selects. Yosys turns a part-select
+  // target with a variable base into a shift by a negative amount, and Verilator
+  // evaluates that shift wrongly in the Verilog that Yosys writes.
   always @(posedge clk) begin
-    if (start_load) begin
-      bank_slot[3*next_bank +: 3] <= load_ptr[2:0];
-      bank_commit_count[16*next_bank +: 16] <= load_commit_count;
+    if (start_load && !next_bank) begin
+      bank_slot[2:0] <= load_ptr[2:0];
+      bank_commit_count[15:0] <= load_commit_count;
     end
-    if (data_window && data_word == 6'd0) begin
-      bank_class[3*data_bank +: 3] <= pb_data[2:0];
+    if (start_load && next_bank) begin
+      bank_slot[5:3] <= load_ptr[2:0];
+      bank_commit_count[31:16] <= load_commit_count;
     end
-    if (data_window && data_word == 6'd1) begin
-      bank_time[40*data_bank+32 +: 8] <= pb_data[7:0];
+
+    if (data_window && !data_bank) begin
+      case (data_word)
+        6'd0: bank_class[2:0] <= pb_data[2:0];
+        6'd1: bank_time[39:32] <= pb_data[7:0];
+        6'd2: bank_time[31:16] <= pb_data;
+        6'd3: bank_time[15:0] <= pb_data;
+        default: ;
+      endcase
     end
-    if (data_window && data_word == 6'd2) begin
-      bank_time[40*data_bank+16 +: 16] <= pb_data;
-    end
-    if (data_window && data_word == 6'd3) begin
-      bank_time[40*data_bank +: 16] <= pb_data;
+    if (data_window && data_bank) begin
+      case (data_word)
+        6'd0: bank_class[5:3] <= pb_data[2:0];
+        6'd1: bank_time[79:72] <= pb_data[7:0];
+        6'd2: bank_time[71:56] <= pb_data;
+        6'd3: bank_time[55:40] <= pb_data;
+        default: ;
+      endcase
     end
   end
 
