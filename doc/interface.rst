@@ -367,7 +367,7 @@ A lane whose clock stops sends nothing more. Its channel finishes the records th
 Test mode
 ---------
 
-test_mode and scan_en are 0 in functional operation. With test_mode at 1 the tx_clk registers are clocked by core_clk, the reset synchronizers are bypassed, and clock gates are enabled. scan_en selects the scan path of every scan flip-flop.
+test_mode and scan_en are 0 in functional operation. With test_mode at 1 the tx_clk registers are clocked by core_clk, the reset synchronizers are bypassed, and clock gates are enabled. scan_en selects the scan path of every scan flip-flop. Because the clock gates pass every edge in test mode, the registers behind them load in every cycle, so events are not computed correctly with test_mode at 1. Only the clocking, the reset paths and the output framing are defined then.
 
 ================ ===============================================================
 scan port        chain

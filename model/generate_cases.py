@@ -15,7 +15,7 @@ RING_PS = 100000
 FAST_RING_PS = 20000
 RECORD_TICKS = 64 * LANE_PS / CORE_PS
 
-EXACT, SUBSEQUENCE, OPEN = 0, 1, 2
+EXACT, SUBSEQUENCE, OPEN, FREE = 0, 1, 2, 3
 
 # latency variants of the timing model; an exact expectation is written only when all of them agree
 VARIANTS = [
@@ -339,7 +339,7 @@ class Case:
                     print(len(found), counters, file=sys.stderr)
                 raise ScenarioError(f"{self.name}: the outcome depends on latency; make the case robust")
             events, counters = outcomes[0]
-            if phase["mode"] == OPEN:
+            if phase["mode"] in (OPEN, FREE):
                 self.forget_counters()
             else:
                 for name, value in counters.items():
@@ -374,6 +374,14 @@ class Case:
         self.phase = None
         return produced, indices
 
+    def align(self, modulus, cycle):
+        self.emit("align", modulus, cycle)
+
+    # a full reset of every domain around a change of test_mode
+    def test_mode(self, on):
+        self.emit("testmode", int(on))
+        self.core_reset_model()
+
     def end(self):
         self.emit("end")
 
@@ -402,6 +410,15 @@ def particles(case, count, start, spacing, offsets, beams=(0, 1, 2, 3), width_cl
 
 def full_rate_spacing():
     return RECORD_TICKS + 0.05
+
+
+# three beams arrive one after another, each earlier in time than the one before, then the last beam, earliest
+# of all; each head must wait for the next beam, whose commit comes after the head is complete at the top
+def timeout_chain(case, start, last, base_time, spacing=420):
+    early = [(last + 1 + i) % 4 for i in range(3)]
+    for i, beam in enumerate(early):
+        case.record(beam, start + i * spacing, 0, base_time + 12 - 4 * i, [(4, 6000 + 100 * i + beam)])
+    case.record(last, start + 3 * spacing, 0, base_time, [(4, 5000 + last)])
 
 
 # records for a reset sweep, in the order the bench takes them: per iteration a group of records for each
@@ -464,6 +481,9 @@ def run_errors():
     bad = {(2, 1): {"corrupt": (20, 0x0100)}, (4, 2): {"corrupt": (63, 0x8000)}, (5, 3): {"corrupt": (0, 0x0008)},
            (7, 0): {"framed": 40}, (9, 1): {"framed": 63}, (11, 3): {"corrupt": (2, 0x0001)},
            (12, 2): {"corrupt": (55, 0x0400)}}
+    for i, beam in ((1, 0), (3, 0), (10, 0), (12, 0), (13, 0), (0, 1), (5, 1), (12, 1), (13, 1), (1, 2), (7, 2),
+                    (10, 2), (13, 2), (0, 3), (3, 3), (8, 3), (13, 3)):
+        bad[(i, beam)] = {"corrupt": (4 + 3 * i + beam, 1 << ((i + beam) % 16))} if (i + beam) % 3 else {"framed": 20 + i}
     for i in range(14):
         p = case.random.randrange(0, 16)
         time = 0x20_0000 + int(i * spacing)
@@ -646,6 +666,18 @@ def run_merge():
     case.check_counters()
     case.lane_clock(0, LANE_PS)
 
+    # a head of the beam with the smallest offset waits its full timeout for a later, earlier-timed pulse
+    case.configure(merge_wait=1500, offsets=[0, 200, 300, 400])
+    case.begin(EXACT, drain=2000, limit_us=100)
+    base = 0x75_0000
+    case.record(0, 100, 2, base + 108, [(0, 6000)])
+    case.record(1, 800, 2, base + 100 + 200, [(0, 6500)])
+    case.record(0, 3000, 2, base + 3008, [(0, 5000)])
+    case.record(1, 3700, 2, base + 3000 + 200, [(0, 5500)])
+    case.finish()
+    case.check_counters()
+    case.configure(merge_wait=1024, offsets=[0, 0, 0, 0])
+
     # window 46 with particles every record time and one ambiguous group
     case.configure(merge_wait=1024, window=46)
     case.begin(EXACT, drain=3000, limit_us=200)
@@ -736,6 +768,17 @@ def run_wrap():
             case.record(beam, 100 + (2 + i) * spacing + offsets[beam], 0, 400 + 200 * i + offsets[beam], [(2, 5000)])
     case.finish()
     case.check_counters()
+
+    # heads whose commit count has bit 13 set wait their timeout; each phase starts early in the upper half of a
+    # 16384-cycle turn of the cycle counter, and the beam that comes last moves on so that every slot is tried
+    case.configure(merge_wait=600, window=16, offsets=[0, 0, 0, 0])
+    for turn in range(4):
+        case.align(16384, 8192 + 60)
+        case.begin(EXACT, drain=800, limit_us=100)
+        for r in range(4):
+            timeout_chain(case, 40 + 1700 * r, (r + turn) % 4, 0xD0_0000 + 0x1000 * (4 * turn + r))
+        case.finish()
+    case.check_counters()
     case.end()
     return case
 
@@ -795,6 +838,24 @@ def run_reset_core():
     case.finish()
     case.check("evs", 0, model.TOP_REGISTERS["EVENTS"], 0)
     case.emit("chkpulses")
+
+    # test mode without scan: tx_clk registers on core_clk and resets not synchronized; the forced clock gates
+    # leave the pulse fit undefined, so events are only framed, not matched
+    case.test_mode(True)
+    case.configure(window=20, offsets=offsets)
+    case.begin(FREE, drain=2000, limit_us=100)
+    particles(case, 6, 100, spacing, offsets, base_time=0x96_0000)
+    case.action(0, "corebeat", 41)
+    case.finish()
+    case.core_reset_model()
+    case.forget_counters()
+    case.emit("chklatency")
+    case.test_mode(False)
+    case.configure(window=20, offsets=offsets)
+    case.begin(EXACT, drain=2000, limit_us=100)
+    particles(case, 4, 100, spacing, offsets, base_time=0x97_0000)
+    case.finish()
+    case.check_counters(names=("EVENTS", "RECORDS", "PULSES"))
     case.end()
     return case
 
@@ -819,6 +880,22 @@ def run_reset_lane():
         case.check("eq", channel + 1, model.CHANNEL_REGISTERS["CRC_ERRORS"], 0)
         case.check("eq", channel + 1, model.CHANNEL_REGISTERS["FULL_DROPS"], 0)
     case.check_config()
+
+    # lane reset while three beams hold heads that wait for a silent fourth beam, with each beam's next pulse
+    # queued behind its head: the heads on the links come out, the queued pulses never
+    case.configure(merge_wait=3000, offsets=[0, 0, 0, 0])
+    for silent in (3, 0):
+        case.begin(OPEN, drain=9000, limit_us=200)
+        base = 0xA6_0000 + 0x1000 * silent
+        beams = [beam for beam in range(4) if beam != silent]
+        first = [case.record(beam, 100, 0, base + 4 * beam, [(4, 6000 + beam)]) for beam in beams]
+        second = [case.record(beam, 300, 0, base + 400 + 4 * beam, [(4, 7000 + beam)]) for beam in beams]
+        case.action(1500, "lanerst")
+        case.finish(extra=lambda produced, indices: [
+            (0, "expect" if record in first else "forbid", indices[id(pulse)]) for record, pulses in produced
+            for pulse in pulses])
+        case.emit("chkpulses")
+    case.configure(merge_wait=1024, offsets=offsets)
 
     case.begin(EXACT, drain=2000, limit_us=100)
     particles(case, 6, 100, spacing, offsets, base_time=0xA1_0000)

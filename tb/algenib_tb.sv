@@ -27,6 +27,7 @@ module algenib_tb;
   logic ring_clk = 1'b0;
   logic ring_in_data = 1'b0;
   logic ring_in_frame = 1'b0;
+  logic test_mode = 1'b0;
   wire ring_out_data;
   wire ring_out_frame;
   wire out_clk;
@@ -59,7 +60,7 @@ module algenib_tb;
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (10'b0),
     .scan_out       (scan_out)
@@ -163,6 +164,14 @@ module algenib_tb;
 
   real core_reset_fall = -1.0e9;
   real core_reset_rise = -1.0e9;
+  int reset_latency [2] = '{-1, -1};
+  int align_modulus = 0;
+  int align_cycle = 0;
+
+  // out_clk
+  real out_rise_last = -1.0;
+  real out_check_from = 0.0;
+  int out_periods [2] = '{0, 0};
 
   // ring state
 
@@ -646,7 +655,8 @@ module algenib_tb;
     phase_events++;
     events_since++;
     blocks_since += n;
-    check_well_formed(words);
+    if (phase_mode != 3)
+      check_well_formed(words);
     if (phase_mode == 0 && block_kind == "phase") begin
       if (exp_next >= exp_count) begin
         fail($sformatf("unexpected event %h %h (%0d words), all %0d expected had arrived", words[0], words[1],
@@ -719,6 +729,21 @@ module algenib_tb;
     end
   end
 
+  // out_clk is core_clk divided by two, or core_clk itself in test mode; it may stop, but never runs faster
+  always @(posedge out_clk) begin
+    real expected;
+    real interval;
+    expected = test_mode ? core_period : 2.0 * core_period;
+    interval = $realtime - out_rise_last;
+    if (out_rise_last >= 0.0 && $realtime >= out_check_from) begin
+      if (interval < expected - 0.01)
+        fail($sformatf("out_clk period %0.3f ns, expected %0.3f ns (test_mode %b)", interval, expected, test_mode));
+      else if (interval < expected + 0.01)
+        out_periods[test_mode]++;
+    end
+    out_rise_last = $realtime;
+  end
+
   // resets at the specification's minimum lengths
 
   function automatic int core_reset_cycles();
@@ -738,13 +763,23 @@ module algenib_tb;
 
   task automatic core_reset_pulse();
     int cycles = core_reset_cycles();
+    bit was_valid;
+    int latency = -1;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_reset_fall = $realtime;
-    repeat (9) @(posedge core_clk);
-    @(negedge core_clk);
+    was_valid = out_valid === 1'b1;
+    for (int i = 1; i <= 9; i++) begin
+      @(negedge core_clk);
+      if (out_valid === 1'b0 && latency < 0)
+        latency = i;
+    end
     if (out_valid !== 1'b0)
       fail("out_valid is still high 8 core_clk cycles after the first low sample of core_rst_n");
+    if (was_valid) begin
+      reset_latency[test_mode] = latency;
+      $display("out_valid fell %0d core_clk cycles after core_rst_n (test_mode %b)", latency, test_mode);
+    end
     for (int i = 10; i < cycles; i++) begin
       @(negedge core_clk);
       if (out_valid !== 1'b0)
@@ -757,6 +792,35 @@ module algenib_tb;
     window_value = 16;
     window_known = 1'b1;
     offsets_cleared = 1'b1;
+  endtask
+
+  task automatic switch_test_mode(bit on);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    lane_rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    // the clock mux may cut a short pulse while it switches
+    out_check_from = $realtime + 4.0 * core_period;
+    test_mode = on;
+    repeat (20) @(negedge ring_clk);
+    #(lane_reset_length());
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    lane_rst_n = 1'b1;
+    core_reset_rise = $realtime;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_received = ring_sent;
+    events_since = 0;
+    blocks_since = 0;
+    window_value = 16;
+    window_known = 1'b1;
+    offsets_cleared = 1'b1;
+    #(3000);
+    $display("test_mode %b from %0.1f ns", on, core_reset_rise);
   endtask
 
   task automatic lane_reset_pulse();
@@ -812,14 +876,30 @@ module algenib_tb;
     act_done++;
   endtask
 
+  task automatic run_actions();
+    bit taken [MAX_ACTIONS];
+    for (int a = 0; a < act_count; a++)
+      taken[a] = 1'b0;
+    for (int n = 0; n < act_count; n++) begin
+      int next = -1;
+      for (int a = 0; a < act_count; a++)
+        if (!taken[a] && (next < 0 || act_tick[a] < act_tick[next]))
+          next = a;
+      taken[next] = 1'b1;
+      run_action(next);
+    end
+  endtask
+
   // phases
 
   function automatic bit phase_over_time();
     return $realtime - phase_start > phase_limit_us * 1000.0;
   endfunction
 
-  task automatic settle(longint drain_ticks, string what);
-    while (!(cur_beats == 0 && $realtime - last_beat >= drain_ticks * core_period)) begin
+  // the drain counts from the last beat, and not from before the call, since a held head may not have left yet
+  task automatic settle(longint drain_ticks, string what, input bit from_now = 1'b0);
+    real quiet_from = from_now ? $realtime : 0.0;
+    while (!(cur_beats == 0 && $realtime - (last_beat > quiet_from ? last_beat : quiet_from) >= drain_ticks * core_period)) begin
       if (phase_over_time()) begin
         fail($sformatf("%s: output still busy at the phase's time limit", what));
         return;
@@ -829,18 +909,27 @@ module algenib_tb;
   endtask
 
   task automatic run_phase();
+    if (align_modulus > 0) begin
+      // the cycle counters count from the rise of core_rst_n, give or take the reset pipeline
+      real simulated_period = 2.0 * $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+      longint now = longint'(($realtime - core_reset_rise) / simulated_period);
+      longint ahead = (longint'(align_cycle) - now) % align_modulus;
+      if (ahead < 0)
+        ahead += align_modulus;
+      #(ahead * simulated_period);
+      align_modulus = 0;
+    end
     phase_start = $realtime;
     phase_events = 0;
     exp_next = 0;
     act_done = 0;
     for (int r = 0; r < rec_count; r++)
       enqueue_record(r, phase_start + rec_tick[r] * core_period);
-    for (int a = 0; a < act_count; a++) begin
-      automatic int index = a;
-      fork
-        run_action(index);
-      join_none
-    end
+    // one process takes the actions in time order: Verilator shares the frame of an automatic task among
+    // concurrent calls, so forked calls of run_action would all see the last action
+    fork
+      run_actions();
+    join_none
     ops_done = op_count == 0;
     if (op_count > 0)
       fork
@@ -866,13 +955,16 @@ module algenib_tb;
         end
         #(100);
       end
-    settle(phase_drain, "phase");
+    settle(phase_drain, "phase", 1'b1);
     if (phase_mode == 0 && exp_next < exp_count)
       fail($sformatf("only %0d of %0d expected events arrived", exp_next, exp_count));
     for (int a = 0; a < act_count; a++) begin
       if (act_kind[a] == "expect" && !pl_seen[act_first[a]])
         fail($sformatf("pulse %0d (beam %0d, time %h) never came out", act_first[a], pl_beam[act_first[a]],
                        pl_time[act_first[a]]));
+      if (act_kind[a] == "forbid" && pl_seen[act_first[a]])
+        fail($sformatf("pulse %0d (beam %0d, time %h) came out, but it was to be discarded", act_first[a],
+                       pl_beam[act_first[a]], pl_time[act_first[a]]));
       if (act_kind[a] == "figure") begin
         int first = int'(act_first[a]);
         int last = int'(act_second[a]);
@@ -1230,6 +1322,19 @@ module algenib_tb;
         check_counter(check, hop, address, expected, 16'(hex_token()));
       end else if (kind == "chkpulses") begin
         check_pulses();
+      end else if (kind == "align") begin
+        align_modulus = int'(number_token());
+        align_cycle = int'(number_token());
+      end else if (kind == "testmode") begin
+        switch_test_mode(1'(number_token()));
+      end else if (kind == "chklatency") begin
+        if (reset_latency[0] < 0 || reset_latency[1] < 0)
+          fail("a core reset during an event was not seen in both modes");
+        else if (reset_latency[1] >= reset_latency[0])
+          fail($sformatf("out_valid fell %0d cycles after a core reset in test mode, %0d in functional mode", reset_latency[1],
+                         reset_latency[0]));
+        if (out_periods[1] < 100)
+          fail($sformatf("out_clk ran only %0d periods at the core_clk rate in test mode", out_periods[1]));
       end else if (kind == "end") begin
         return;
       end else begin
@@ -1280,6 +1385,7 @@ module algenib_tb;
     monitor_on = 1'b1;
     core_rst_n = 1'b1;
     lane_rst_n = 1'b1;
+    core_reset_rise = $realtime;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     // pieces of frames that the ring sent from its power-up state before the reset reached it are discarded
@@ -1289,6 +1395,8 @@ module algenib_tb;
     started = $realtime;
     run_script();
     settle(2000, "end of run");
+    if (out_periods[0] < 100)
+      fail($sformatf("out_clk ran only %0d periods at half the core_clk rate", out_periods[0]));
     $display("run took %0.1f us of simulated time, %0d truncated events", ($realtime - started) / 1000.0, truncated);
     if (errors == 0)
       $display("BENCH PASS");
