@@ -130,8 +130,8 @@ SIGNOFF := signoff run
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) signoff/algenib.toml --only lock,design,bench,coverage --out build/ci/algenib_function
-	$(SIGNOFF) signoff/beam_channel.toml --only lock,design,bench --out build/ci/beam_channel_function
+	$(SIGNOFF) signoff/algenib.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/algenib_function
+	$(SIGNOFF) signoff/beam_channel.toml --only lock,design,bench,mutants -j 3 --out build/ci/beam_channel_function
 
 ci-flow: build/beam_channel/reports/6_place.summary.txt check-floorplan-wrong check-floorplan
 

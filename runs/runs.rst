@@ -127,3 +127,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - :doc:`bench_3`
+     - algenib
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
