@@ -23,3 +23,15 @@ The run took 465 s with three jobs. The bench's twelve runs take 17.5 s together
 - the lane-side reset synchronizer's test-mode bypass in u_channel3, since no lane reset is timed in test mode;
 - the pulse buffer's write clock inverted, which changes nothing in a simulation without delays;
 - in control logic, three ring node conditions that only back-to-back frames to a busy node would show.
+
+At the partition, whose draw takes only beam_channel's modules and whose runs are the same twelve, the check took 286 s with three jobs::
+
+    all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+    control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Its survivors, each a test still to write:
+
+- the lane reset synchronizer's test-mode bypass stuck at 1 (no lane reset is timed against the synchronizer);
+- bit 5 of CRC_ERRORS stuck at 0 (no channel sees 32 or more CRC errors in a run);
+- the serial divider's running flag stuck at 1 in its done condition;
+- in control logic, the splitter's CLASSIFY case match inverted in the second pulse's time.
