@@ -31,6 +31,7 @@ At the partition, whose draw takes only beam_channel's modules and whose runs ar
 
 Its survivors, each a test still to write:
 
+- bit 4 of the ring node's output counter stuck at 0 in its saturation test;
 - the lane reset synchronizer's test-mode bypass stuck at 1 (no lane reset is timed against the synchronizer);
 - bit 5 of CRC_ERRORS stuck at 0 (no channel sees 32 or more CRC errors in a run);
 - the serial divider's running flag stuck at 1 in its done condition;

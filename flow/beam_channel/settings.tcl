@@ -54,3 +54,22 @@ set scan_flop_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_
 # placement
 set place_density 0.68
 set clock_period_ps 8695
+
+# clock tree and routing
+set fast_stdcell_lib sg13g2_stdcell_fast_1p32V_m40C
+set fast_macro_corner fast_1p32V_m55C
+set fast_extra_libs {}
+set lane_clock rx_clk
+set lane_clock_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_setup_margin 0.4
+set setup_margin 0.1
+set hold_margin 0.03
+set route_setup_limit -0.1
+set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
