@@ -1,7 +1,7 @@
 Algenib-EVB design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the specification now carries, and the run that covers it. Cases 15 to 19 were found later in the same way, while the interface was being specified. Bench runs are named by their test (workload, throughput, errors, doublets, ring_load, resets, lane_stop, wrap and review).
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the specification now carries, and the run that covers it. Cases 15 to 19 were found later in the same way, while the interface was being specified. Bench runs are named by their test (workload, throughput, errors, doublets, ringload, reset_core, reset_lane, reset_ring, reset_all, dark, merge and wrap). The project's own scripts for lane spread, output skew, clock insertion and skew, flat timing and the four-state simulation need the clock trees and routing and are not written yet, so the rows that name them are not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -16,22 +16,22 @@ The plan was reviewed against the requirements before design work, by working co
      - With offsets of 0, 0, 0 and 5 us, a quiet gap and two cells 3 us apart, the merge releases three pulses of the first cell because link 3 is idle. The first event leaves without beam 3 and the second is aborted by the late pulse.
      - high
      - Each pulse carries its commit count. A head is released when every link holds a head, or when it has itself waited its timeout. A pulse earlier than the open event's start is dropped as late and counted.
-     - bench run review, case with unequal offsets, a quiet gap and two cells closer than the spread
+     - bench run merge, unequal offsets, a quiet gap and two cells closer than the spread
    * - 2
      - Two cells 4 ticks apart inside a window of 20 give the order A0 A1 B0 A2 B1 A3 B2 B3. After the first abort, A2, B1 and A3 open a new event, which leaves as one event of two cells.
      - high
      - After an abort the resolver drops and counts every pulse up to the window end and moves the end out for each pulse that it drops. WINDOW is shorter than 4 x min_sep.
-     - bench runs review (two cells in one window, interleaved and with a missing beam) and doublets (a resolved doublet on all four beams)
+     - bench run doublets, two cells in one window (interleaved and with a missing beam) and a resolved doublet on all four beams
    * - 3
      - A lane reset alone sets the commit pointer from 5 to 0, three Gray bits change at once and the core reads 13 records from eight slots. A ring reset alone flips a request toggle and the core makes a write that nobody sent.
      - high
      - Each crossing is reset as a unit through a held and acknowledged request. Toggle receivers load their last-seen value in reset. A channel stays empty while its lane side is in reset or its clock is stopped, and a ring node does not accept a frame while its core side is in reset or busy.
-     - bench runs resets (each reset alone in mid-traffic and in each cycle of a crossing transfer, with an access in the first cycle after it) and lane_stop
+     - bench runs reset_core, reset_lane, reset_ring and reset_all (each reset alone in mid-traffic and in each cycle of a crossing transfer, with an access in the first cycle after it, and all together at minimum length) and dark (a stopped lane clock)
    * - 4
      - A divider reset with core_rst_n holds tx_clk low, so the tx_clk registers never see an edge in reset. After a reset in mid-traffic the read pointer keeps its old value and stale words go out as valid.
      - high
      - The divider is released at least two core cycles before the tx_clk registers.
-     - four-state simulation (out_clk and out_valid known after reset) and bench run resets (a core reset in mid-stream)
+     - bench run reset_core (a core reset in mid-stream); the four-state simulation is not written yet
    * - 5
      - At 10 pF the output pad takes 4.1 ns at slow. With 5% OCV and the clock-to-output on data only, the skew is about 0.88 ns before the pad's rise and fall difference and any wire, and one tx_clk leaf for 18 loads breaks the fanout limit.
      - high
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A core reset after 41 of 72 beats leaves the host taking the next header as the rest of the old event, and its beat pairing stays shifted.
      - medium
      - out_valid is high from the first to the last beat of an event and any core reset forces it low. A fall inside an event marks it as truncated.
-     - bench run resets, a core reset inside an event, checking the truncation and the next event
+     - bench run reset_core, a core reset inside an event, checking the truncation and the next event
    * - 8
      - An event opens at 2^40 - 3, and an unsigned compare places the next cell at corrected time 20 before it.
      - medium
@@ -86,22 +86,22 @@ The plan was reviewed against the requirements before design work, by working co
      - With one beam dark and the offsets at the supported spread, every head waits for the timeout and the later beams wait the spread again, so the earliest beam's buffer overflows.
      - high
      - Each beam's timeout is MERGE_WAIT less that beam's offset above the smallest, so one particle's heads time out together.
-     - bench run review, one beam dark at the supported spread and the full rate, with no drops
+     - bench run dark, one beam dark at the supported spread and the full rate, with no drops
    * - 16
      - A head times out and is released while an earlier pulse is committed but still inside another channel, which then arrives late.
      - high
      - A timeout release waits while a link without a complete head has link_pending high or a header partly received. The MERGE_WAIT rule counts every difference in channel latency up to commit.
-     - bench run review, an earlier pulse held in another channel past the timeout
+     - bench run merge, an earlier pulse held in another channel past the timeout
    * - 17
      - After an abort the end moves out by a whole window for each dropped pulse. When pulses come more often than once a window the abort never ends, and every later event is dropped.
      - high
      - The abort end becomes the dropped pulse's time plus one window, and the abort state ends after MERGE_WAIT cycles without a released pulse.
-     - bench run review, an abort followed by separate events
+     - bench run merge, window 46 ticks with an ambiguous group, then an abort and a long idle
    * - 18
      - A lane reset while a pulse is halfway over the link leaves that link stalled with a partial header, and the merge then waits on all four beams.
      - high
      - The channel finishes the pulse already on the link, then empties and acknowledges, and holds its lane side in reset until then.
-     - bench run resets, a lane reset in each beat of a link transfer
+     - bench run reset_lane, a lane reset while a pulse is part-sent, and with pulses held and queued at a stalled top
    * - 19
      - A template that reaches past the end of the window at the larger shifts changes the Gram matrix, so the stored coefficients give wrong amplitudes.
      - medium
