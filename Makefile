@@ -89,6 +89,7 @@ build/$(1)/reports/%.summary.txt: build/$(1)/%.odb flow/report.tcl
 endef
 
 -include flow/algenib.mk
+-include flow/route.mk
 
 LEVELS ?= beam_channel $(TOP_LEVELS)
 $(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, ideal clocks, estimated parasitics, scan flops and clock gates in. WNS and TNS are for core_clk. Hold is the worst hold slack with ideal clocks, before any hold repair. Overflow and DRC count are empty until a run reaches global and detailed routing. Area is standard-cell area without the SRAMs.
+Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, ideal clocks, estimated parasitics, scan flops and clock gates in. WNS and TNS are for core_clk. Hold is the worst hold slack, with ideal clocks and before any hold repair where the run has no clock tree. Overflow and DRC count are empty until a run reaches global and detailed routing. Area is standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -136,5 +136,38 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+     -
+     -
+   * - :doc:`beam_channel_place_5`
+     - beam_channel
+     - detailed placement
+     - -0.062
+     - -0.267
+     -
+     -
+     -
+     - 25,359
+     - 466,422
+     - 65.6%
+   * - :doc:`beam_channel_route_1`
+     - beam_channel
+     - global routing
+     - -0.605
+     - -4.495
+     - +0.031
+     - 0
+     -
+     - 27,384
+     - 501,077
+     - 69.1%
+   * - :doc:`algenib_place_4`
+     - algenib
+     - detailed placement
+     - +0.036
+     - 0
+     - -0.578
+     -
+     -
+     - 14,226
      -
      -

@@ -1,0 +1,233 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# corners: setup at slow, hold at both; the fast views are read beside the slow ones that common.tcl read
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/$fast_stdcell_lib.lib]
+foreach macro $macro_masters {
+    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_$fast_macro_corner.lib
+}
+lappend slow_libs {*}$extra_libs
+lappend fast_libs {*}$fast_extra_libs
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+define_scene slow -mode default -liberty $slow_libs
+define_scene fast -mode default -liberty $fast_libs
+
+read_db [stage_db 6_place]
+read_constraints $::env(SDC)
+layer_rc
+set_routing_layers -signal Metal2-$max_signal_layer
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+
+set block [ord::get_db_block]
+set lane_port [get_full_name [get_property [get_clocks $lane_clock] sources]]
+
+# capture registers beside their lane pins
+#
+# The placer pulls the DDR capture flops up to the word register above the pulse buffer, 280 um from the
+# pins. Move each pin's two flops into the south band right above it, so that the pad-to-flop delays of a
+# lane stay matched, and drop the repeaters that repair had put on the long input wires.
+set capture_flops {}
+set input_repeaters {}
+set row_height 3.78
+set core_y0 [lindex $core_area 1]
+foreach name $lane_pin_order {
+    if {$name eq $lane_port} continue
+    set bterm [$block findBTerm $name]
+    set nets [list [$bterm getNet]]
+    set flops {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend input_repeaters [$inst getName]
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {$master in $scan_flop_masters && [[$iterm getMTerm] getName] eq "D"} {
+                lappend flops $inst
+            } else {
+                error "lane input $name reaches [$inst getName] ($master)"
+            }
+        }
+    }
+    if {[llength $flops] != 2} {
+        error "lane input $name reaches [llength $flops] capture flops, expected two"
+    }
+    set pin_x [ord::dbu_to_microns [[$bterm getBBox] xCenter]]
+    set row 0
+    foreach inst $flops {
+        set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        set x [expr {round(($pin_x - $width / 2) / 0.48) * 0.48}]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$core_y0 + $row * $row_height}]]
+        $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+        incr row
+    }
+    lappend capture_flops {*}$flops
+}
+if {[llength $input_repeaters]} {
+    remove_buffers {*}$input_repeaters
+}
+puts "capture flops: [llength $capture_flops] moved beside the lane pins, [llength $input_repeaters] input repeaters removed"
+detailed_placement
+
+# scan enable tree
+#
+# The functional constraints hold scan_en at 0, so repair leaves its net alone: one port with a load on every
+# scan flop, far past the fanout limit, on which antenna repair also stalls. Lift the case analysis for one
+# repair, which builds the tree; the constraints are read again after the clock tree.
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# falling-edge capture flops get an inverter each, beside them
+repair_clock_inverters
+
+# lane clock: one tree local to the capture flops in the band, one for port A of the pulse buffer and the
+# rest of the lane logic above it, both from buffers at the lane_clk pin
+#
+# The two buffers are of a master outside the tree builder's list. It takes a net that a listed buffer
+# drives or loads as built already and leaves it as it is (CTS-0105).
+set lane_net [[$block findBTerm $lane_port] getNet]
+set capture_names [lmap inst $capture_flops {$inst getName}]
+set capture_loads {}
+set write_loads {}
+foreach iterm [$lane_net getITerms] {
+    set inst [$iterm getInst]
+    set sinks [list $inst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set sinks {}
+        foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$sink isInputSignal]} { lappend sinks [$sink getInst] }
+        }
+    }
+    set capture 1
+    foreach sink $sinks {
+        if {[$sink getName] ni $capture_names} { set capture 0 }
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$capture} { lappend capture_loads $pin } else { lappend write_loads $pin }
+}
+set pin_x [ord::dbu_to_microns [[[$block findBTerm $lane_port] getBBox] xCenter]]
+set buffer_y [expr {$core_y0 + 2 * $row_height}]
+insert_buffer -buffer_cell $lane_clock_buffer -net [$lane_net getName] -load_pins $capture_loads \
+    -location [list [expr {$pin_x - 10}] $buffer_y] -buffer_name lane_capture_clock -net_name lane_capture_clock
+insert_buffer -buffer_cell $lane_clock_buffer -net [$lane_net getName] -load_pins $write_loads \
+    -location [list [expr {$pin_x + 10}] $buffer_y] -buffer_name lane_write_clock -net_name lane_write_clock
+puts "lane clock: [llength $capture_loads] capture loads, [llength $write_loads] write loads"
+detailed_placement
+
+# clock trees
+#
+# The kit's fanout limit of 8 binds the trees too, so leaves take at most 8 sinks. Non-default rules stay
+# off, since repair after the tree stopped on them (ODB-0445), and so do dummy loads, which would drive nothing.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer
+report_cts
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup, then hold at both corners
+#
+# The margin covers the setup that global-route parasitics take away, since repair there is slow. repair_timing
+# strings rebuffer cells along side paths and then misses on them: strip chains of three or more and repair
+# again by sizing only.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set run [list [$inst getName]]
+    set driver [$inst findITerm A]
+    while {1} {
+        set source ""
+        foreach iterm [[$driver getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        if {$source eq "" || ![string match rebuffer* [$source getName]]} break
+        lappend run [$source getName]
+        set driver [$source findITerm A]
+    }
+    if {[llength $run] >= 3} { lappend chained {*}$run }
+}
+set chained [lsort -unique $chained]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $cts_setup_margin -skip_buffering
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# summary
+estimate_parasitics -placement
+set reports $::env(BUILD)/reports
+file mkdir $reports
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/7_cts.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/7_cts.hold.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 >> $reports/7_cts.hold.txt
+
+set out [open $reports/7_cts.summary.txt w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach {scene delay} {slow max fast min slow min} {
+        set worst none
+        set total 0.0
+        foreach end [find_timing_paths -path_group $name -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "none" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} { set total [expr {$total + $slack}] }
+        }
+        set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+        puts $out [format "%-9s %-5s %-4s worst %8.3f ns  total %9.3f ns" $name $kind $scene $worst $total]
+    }
+}
+foreach {clock pins} [::clock_arrival::latencies] {
+    foreach scene {slow fast} {
+        set times {}
+        dict for {pin corners} $pins {
+            if {[dict exists $corners $scene]} { lappend times [dict get $corners $scene] }
+        }
+        set times [lsort -real $times]
+        puts $out [format "%-9s clock %-4s sinks %5d  latency %.3f to %.3f ns  spread %.3f ns" $clock $scene \
+            [llength $times] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] \
+            [expr {([lindex $times end] - [lindex $times 0]) * 1e9}]]
+    }
+}
+set core [$block getCoreArea]
+set core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts $out [format "cells %d  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
+    $cells $cell_area $macro_area $core_area_um2 [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]]
+close $out
+puts [read [open $reports/7_cts.summary.txt]]
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db [stage_db 7_cts]

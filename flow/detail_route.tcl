@@ -1,0 +1,112 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# corners: setup at slow, hold at both; the fast views are read beside the slow ones that common.tcl read
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/$fast_stdcell_lib.lib]
+foreach macro $macro_masters {
+    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_$fast_macro_corner.lib
+}
+lappend slow_libs {*}$extra_libs
+lappend fast_libs {*}$fast_extra_libs
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+define_scene slow -mode default -liberty $slow_libs
+define_scene fast -mode default -liberty $fast_libs
+
+read_db [stage_db 8_grt]
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+layer_rc
+set_routing_layers -signal Metal2-$max_signal_layer -clock Metal2-$max_signal_layer
+
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+if {![grt::have_routes]} {
+    error "[stage_db 8_grt] holds no global routes"
+}
+
+# detailed routing only once setup is nearly met at global route
+estimate_parasitics -global_routing
+set worst [sta::worst_slack_cmd max]
+set worst_ns [sta::time_sta_ui $worst]
+puts [format "worst setup slack at global route: %.3f ns" $worst_ns]
+if {$worst_ns < $route_setup_limit} {
+    error [format "setup misses by %.3f ns at global route, more than the %.3f ns from which detailed routing starts" \
+        [expr {-$worst_ns}] [expr {-$route_setup_limit}]]
+}
+
+# decap and fill before the wires, so that no cell lands on a finished route
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+proc route {report} {
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+route $reports/9_route.drc.rpt
+
+# antennas left by the router: diodes, then route again
+set rounds 0
+while {[check_antennas -report_file $reports/9_route.antennas.txt] && $rounds < 3} {
+    repair_antennas $antenna_diode -iterations 1
+    route $reports/9_route.drc.rpt
+    incr rounds
+}
+set antenna_violations [check_antennas -report_file $reports/9_route.antennas.txt]
+
+set drc_count 0
+if {[file exists $reports/9_route.drc.rpt]} {
+    set drc_count [regexp -all -line {^violation type:} [read [open $reports/9_route.drc.rpt]]]
+}
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db [stage_db 9_route]
+
+# summary on extracted parasitics; the database is written first, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/9_route.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/9_route.hold.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 >> $reports/9_route.hold.txt
+
+set block [ord::get_db_block]
+set out [open $reports/9_route.summary.txt w]
+puts $out "router violations $drc_count  antenna violations $antenna_violations"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach {scene delay} {slow max fast min slow min} {
+        set worst none
+        set total 0.0
+        foreach end [find_timing_paths -path_group $name -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "none" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} { set total [expr {$total + $slack}] }
+        }
+        set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+        puts $out [format "%-9s %-5s %-4s worst %8.3f ns  total %9.3f ns" $name $kind $scene $worst $total]
+    }
+}
+set core [$block getCoreArea]
+set core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts $out [format "cells %d  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
+    $cells $cell_area $macro_area $core_area_um2 [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]]
+close $out
+puts [read [open $reports/9_route.summary.txt]]

@@ -1,0 +1,115 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# corners: setup at slow, hold at both; the fast views are read beside the slow ones that common.tcl read
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/$fast_stdcell_lib.lib]
+foreach macro $macro_masters {
+    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_$fast_macro_corner.lib
+}
+lappend slow_libs {*}$extra_libs
+lappend fast_libs {*}$fast_extra_libs
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+define_scene slow -mode default -liberty $slow_libs
+define_scene fast -mode default -liberty $fast_libs
+
+read_db [stage_db 7_cts]
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+layer_rc
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# The tracks lie on the cells' grid (floorplan). Metal2 and Metal3 carry most pin access, so global routing
+# leaves more of their tracks to the detailed router.
+set_routing_layers -signal Metal2-$max_signal_layer -clock Metal2-$max_signal_layer
+foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# overflow stops the stage once the congestion report is written
+utl::redirectStringBegin
+set failed [catch {global_route -allow_congestion -congestion_iterations 50 \
+    -congestion_report_file $reports/8_grt.congestion.rpt -verbose} result]
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+if {$failed} {
+    error "global routing failed: $result"
+}
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $messages -> overflow]} {
+    error "global routing printed no overflow figure"
+}
+puts "global routing overflow: $overflow"
+if {$overflow > 0} {
+    write_db $::env(BUILD)/8_grt_overflow.odb
+    error "global routing overflows by $overflow; see $reports/8_grt.congestion.rpt"
+}
+
+# repair on global-route parasitics, rerouting only what moved
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt.repair_design.rpt
+
+# Setup is repaired by sizing only: buffering here strung rebuffer chains onto critical paths, and
+# stripping them inside the incremental route ran the session out of memory.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt.repair_timing.rpt
+check_placement -verbose
+
+# summary
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/8_grt.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/8_grt.hold.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 >> $reports/8_grt.hold.txt
+
+set block [ord::get_db_block]
+set out [open $reports/8_grt.summary.txt w]
+puts $out "overflow $overflow"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach {scene delay} {slow max fast min slow min} {
+        set worst none
+        set total 0.0
+        foreach end [find_timing_paths -path_group $name -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "none" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} { set total [expr {$total + $slack}] }
+        }
+        set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+        puts $out [format "%-9s %-5s %-4s worst %8.3f ns  total %9.3f ns" $name $kind $scene $worst $total]
+    }
+}
+set core [$block getCoreArea]
+set core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts $out [format "cells %d  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
+    $cells $cell_area $macro_area $core_area_um2 [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]]
+close $out
+puts [read [open $reports/8_grt.summary.txt]]
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db [stage_db 8_grt]
