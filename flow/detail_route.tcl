@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/stage_summary.tcl
 
 # corners: setup at slow, hold at both; the fast views are read beside the slow ones that common.tcl read
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -74,39 +75,9 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/9_route.hold.txt
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 >> $reports/9_route.hold.txt
 
-set block [ord::get_db_block]
 set out [open $reports/9_route.summary.txt w]
 puts $out "router violations $drc_count  antenna violations $antenna_violations"
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    foreach {scene delay} {slow max fast min slow min} {
-        set worst none
-        set total 0.0
-        foreach end [find_timing_paths -path_group $name -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
-            set slack [get_property $end slack]
-            if {$worst eq "none" || $slack < $worst} { set worst $slack }
-            if {$slack < 0} { set total [expr {$total + $slack}] }
-        }
-        set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-        puts $out [format "%-9s %-5s %-4s worst %8.3f ns  total %9.3f ns" $name $kind $scene $worst $total]
-    }
-}
-set core [$block getCoreArea]
-set core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
-        set cell_area [expr {$cell_area + $area}]
-        incr cells
-    }
-}
-puts $out [format "cells %d  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
-    $cells $cell_area $macro_area $core_area_um2 [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]]
+write_slack_summary $out
+write_area_summary $out
 close $out
 puts [read [open $reports/9_route.summary.txt]]

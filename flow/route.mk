@@ -8,20 +8,20 @@ ROUTE_OPENROAD = $(if $(ROUTE_CPUS),taskset -c $(ROUTE_CPUS) )$(OPENROAD)
 # $(call route_rules,LEVEL)
 define route_rules
 build/$(1)/hash/7_cts.md5: build/$(1)/6_place.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/cts.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/cts.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/7_cts.odb: build/$(1)/hash/7_cts.md5
 	@mkdir -p build/$(1)/logs
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/7_cts.log flow/cts.tcl
 
 build/$(1)/hash/8_grt.md5: build/$(1)/7_cts.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_route.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_route.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/8_grt.odb: build/$(1)/hash/8_grt.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/8_grt.log flow/global_route.tcl
 
 build/$(1)/hash/9_route.md5: build/$(1)/8_grt.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/detail_route.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/detail_route.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/9_route.odb: build/$(1)/hash/9_route.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/9_route.log flow/detail_route.tcl
