@@ -175,6 +175,19 @@ foreach bterm [$block getBTerms] {
 }
 result "north pins" [expr {![llength $wrong_side]}] "pins off the north edge: [lrange $wrong_side 0 4]"
 result "pin layers" [expr {![llength $wrong_layer]}] "pins outside $bottom to $top: [lrange $wrong_layer 0 4]"
+
+# every pin shape inside the die, since a pin centred on the edge is half outside it
+set outside {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+                lappend outside [$bterm getName]
+            }
+        }
+    }
+}
+result "pins inside" [expr {![llength $outside]}] "pin shapes outside the die: [llength $outside] [lrange $outside 0 4]"
 lassign [pin_box [dict get $plan clock_pin]] x y
 result "clock pin" [expr {$x ne "" && abs($x - $middle) <= 1.0 && abs($y - [um [$die yMax]]) <= 1.0}] \
     "[dict get $plan clock_pin] at $x $y, plan the middle of the north edge"

@@ -85,7 +85,7 @@ proc ports_of {patterns} {
 proc place_row {names x_start pitch y} {
     set x $x_start
     foreach name $names {
-        place_pin -pin_name $name -layer $::pin_layer -location [list [snap $x 0.48] $y] -pin_size {0.3 1.2}
+        place_pin -pin_name $name -layer $::pin_layer -location [list [snap $x 0.48] $y] -pin_size {0.3 1.2} -force_to_die_boundary
         set x [expr {$x + $pitch}]
     }
 }
@@ -98,7 +98,7 @@ place_row $lane [expr {$middle - ([llength $lane] - 1) * $lane_pin_pitch / 2.0}]
 # north edge: core_clk in the middle where the top's clock tree ends, the link beside it on the west and
 # resets and test controls on the east, all near the middle because the top centre lies east of two
 # channels and west of the other two
-place_pin -pin_name $clock_pin -layer $pin_layer -location [list [snap $middle 0.48] $die_y1] -pin_size {0.3 1.2}
+place_pin -pin_name $clock_pin -layer $pin_layer -location [list [snap $middle 0.48] $die_y1] -pin_size {0.3 1.2} -force_to_die_boundary
 set link [ports_of $link_pins]
 place_row $link [expr {$middle - 10 - ([llength $link] - 1) * $pin_pitch}] $pin_pitch $die_y1
 place_row [ports_of $control_pins] [expr {$middle + 10}] $pin_pitch $die_y1
