@@ -17,7 +17,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - cells
      - area (um²)
      - utilization
-   * - :doc:`beam_channel_synth_1`
+   * - `beam_channel_synth_1 <beam_channel_synth_1.rst>`_
      - beam_channel
      - synthesis
      -
@@ -28,7 +28,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 19,457
      - 362,092
      -
-   * - :doc:`beam_channel_place_1`
+   * - `beam_channel_place_1 <beam_channel_place_1.rst>`_
      - beam_channel
      - detailed placement
      - -0.120
@@ -39,7 +39,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,445
      - 467,593
      - 78.3%
-   * - :doc:`beam_channel_place_2`
+   * - `beam_channel_place_2 <beam_channel_place_2.rst>`_
      - beam_channel
      - detailed placement
      - -0.078
@@ -50,7 +50,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,483
      - 467,551
      - 65.7%
-   * - :doc:`beam_channel_place_3`
+   * - `beam_channel_place_3 <beam_channel_place_3.rst>`_
      - beam_channel
      - detailed placement
      - -0.047
@@ -61,7 +61,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,448
      - 466,745
      - 65.6%
-   * - :doc:`beam_channel_place_4`
+   * - `beam_channel_place_4 <beam_channel_place_4.rst>`_
      - beam_channel
      - detailed placement
      - -0.181
@@ -72,7 +72,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,347
      - 466,172
      - 65.5%
-   * - :doc:`algenib_place_1`
+   * - `algenib_place_1 <algenib_place_1.rst>`_
      - algenib
      - detailed placement
      - -0.034
@@ -83,7 +83,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 12,226
      -
      -
-   * - :doc:`algenib_place_2`
+   * - `algenib_place_2 <algenib_place_2.rst>`_
      - algenib
      - detailed placement
      - +0.017
@@ -94,7 +94,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 16,464
      - 272,583
      - 56.6% (chip)
-   * - :doc:`algenib_place_3`
+   * - `algenib_place_3 <algenib_place_3.rst>`_
      - algenib
      - detailed placement
      - +0.031
@@ -105,7 +105,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 14,246
      -
      -
-   * - :doc:`bench_1`
+   * - `bench_1 <bench_1.rst>`_
      - algenib
      - RTL bench
      -
@@ -116,7 +116,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
-   * - :doc:`bench_2`
+   * - `bench_2 <bench_2.rst>`_
      - algenib
      - RTL bench
      -
@@ -127,7 +127,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
-   * - :doc:`bench_3`
+   * - `bench_3 <bench_3.rst>`_
      - algenib
      - RTL bench, coverage, mutants
      -
@@ -138,7 +138,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
-   * - :doc:`beam_channel_place_5`
+   * - `beam_channel_place_5 <beam_channel_place_5.rst>`_
      - beam_channel
      - detailed placement
      - -0.062
@@ -149,7 +149,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,359
      - 466,422
      - 65.6%
-   * - :doc:`beam_channel_route_1`
+   * - `beam_channel_route_1 <beam_channel_route_1.rst>`_
      - beam_channel
      - global routing
      - -0.605
@@ -160,7 +160,7 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 27,384
      - 501,077
      - 69.1%
-   * - :doc:`algenib_place_4`
+   * - `algenib_place_4 <algenib_place_4.rst>`_
      - algenib
      - detailed placement
      - +0.036
@@ -169,5 +169,27 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      - 14,226
+     -
+     -
+   * - `beam_channel_place_6 <beam_channel_place_6.rst>`_
+     - beam_channel
+     - detailed placement
+     - -0.193
+     - -0.352
+     -
+     -
+     -
+     - 25,380
+     - 466,493
+     - 65.6%
+   * - `algenib_place_5 <algenib_place_5.rst>`_
+     - algenib
+     - detailed placement
+     - +0.042
+     - 0
+     - -0.604
+     -
+     -
+     - 15,043
      -
      -

@@ -18,7 +18,14 @@ hierarchy -check -top algenib
 setattr -set keep 1 t:sg13g2_IOPad*
 
 synth -top algenib -flatten -run :fine
-synth -top algenib -run fine:check -noabc
+
+# parallel-prefix carries, as in the partition: the 40-bit time and window-end adders ripple otherwise
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+synth -top algenib -run check: -noabc
 
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
