@@ -22,9 +22,6 @@ The worst core_clk path runs from the correlator's broadcast tap register throug
                            -0.457    7.988   library setup time
                                     -0.047   slack (VIOLATED)
 
-The figure is within the placed target of -0.43 ns. The picture shows the template store under the north pin band (pins facing south), the pulse buffer above the south capture band (MX, pins facing north) and the logic between them.
-
-.. image:: images/beam_channel_place_3.png
-   :width: 600
+The figure is within the placed target of -0.43 ns. This run's database was replaced by the next run before its picture was drawn, so beam_channel_place_4 has the first picture of the placed partition.
 
 Not checked in this run: hold repair, clock trees, global routing and congestion, IR drop.

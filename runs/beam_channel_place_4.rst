@@ -28,6 +28,8 @@ The worst path now starts at the core_rst_n input, whose budget leaves 5.2 ns in
 
 The figure is within the placed target of -0.43 ns. A register stage on core_rst_n inside the partition, matched by one more stage on the top's own reset pipeline so that every core register still leaves reset in the same cycle, would take this path out. The worst paths of the previous run, in the correlator's tap broadcast, are about 0.1 ns behind it.
 
+The picture shows the template store under the north pin band (pins facing south), the pulse buffer above the south capture band (MX, pins facing north) and the logic between them.
+
 .. image:: images/beam_channel_place_4.png
    :width: 600
 
