@@ -119,7 +119,7 @@ module doublet_splitter #(
   reg [4:0] beat_index;
   reg [2:0] credit;
 
-  // shared multiplier: operand, product and accumulate stages
+  // shared multiplier: operand, partial product, product and accumulate stages
   reg signed [16:0] operand_a;
   reg signed [16:0] operand_b;
   reg               operand_fit;
@@ -133,6 +133,19 @@ module doublet_splitter #(
   reg               operand_last;
   reg               operand_record_end;
   reg               operand_second;
+  reg signed [25:0] partial_low;
+  reg signed [25:0] partial_high;
+  reg               partial_fit;
+  reg               partial_sum;
+  reg [1:0]         partial_column;
+  reg               partial_term;
+  reg               partial_beat;
+  reg               partial_header;
+  reg [15:0]        partial_value;
+  reg               partial_first;
+  reg               partial_last;
+  reg               partial_record_end;
+  reg               partial_second;
   reg signed [33:0] product;
   reg               product_fit;
   reg               product_sum;
@@ -256,7 +269,7 @@ module doublet_splitter #(
 
   assign coefficient_read = state == COEFFICIENT;
   assign coefficient_addr = 8'd64 + {1'b0, hand_class, separation};
-  assign pulse_busy = ((state == SEND) && (beat_index != 5'd0)) || operand_beat || product_beat;
+  assign pulse_busy = ((state == SEND) && (beat_index != 5'd0)) || operand_beat || partial_beat || product_beat;
 
   always @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -494,6 +507,8 @@ module doublet_splitter #(
     if (!rst_n || clear) begin
       operand_fit <= 1'b0;
       operand_beat <= 1'b0;
+      partial_fit <= 1'b0;
+      partial_beat <= 1'b0;
       product_fit <= 1'b0;
       product_beat <= 1'b0;
       sum_ready <= 1'b0;
@@ -502,8 +517,10 @@ module doublet_splitter #(
     end else begin
       operand_fit <= state == PRODUCTS;
       operand_beat <= issue;
-      product_fit <= operand_fit;
-      product_beat <= operand_beat;
+      partial_fit <= operand_fit;
+      partial_beat <= operand_beat;
+      product_fit <= partial_fit;
+      product_beat <= partial_beat;
       sum_ready <= product_fit && (product_column == 2'd2) && product_term;
       coarse_valid <= sum_ready;
       if (state == TIME) begin
@@ -532,16 +549,29 @@ module doublet_splitter #(
     operand_record_end <= (beat_index == 5'd0) && (pulse_second || !doublet);
     operand_second <= pulse_second;
 
-    product <= operand_a * operand_b;
-    product_sum <= operand_sum;
-    product_column <= operand_column;
-    product_term <= operand_term;
-    product_header <= operand_header;
-    product_value <= operand_value;
-    product_first <= operand_first;
-    product_last <= operand_last;
-    product_record_end <= operand_record_end;
-    product_second <= operand_second;
+    // two 17 x 9 partial products, added in the next stage
+    partial_low <= operand_a * $signed({1'b0, operand_b[7:0]});
+    partial_high <= operand_a * $signed(operand_b[16:8]);
+    partial_sum <= operand_sum;
+    partial_column <= operand_column;
+    partial_term <= operand_term;
+    partial_header <= operand_header;
+    partial_value <= operand_value;
+    partial_first <= operand_first;
+    partial_last <= operand_last;
+    partial_record_end <= operand_record_end;
+    partial_second <= operand_second;
+
+    product <= {{8{partial_low[25]}}, partial_low} + {partial_high, 8'd0};
+    product_sum <= partial_sum;
+    product_column <= partial_column;
+    product_term <= partial_term;
+    product_header <= partial_header;
+    product_value <= partial_value;
+    product_first <= partial_first;
+    product_last <= partial_last;
+    product_record_end <= partial_record_end;
+    product_second <= partial_second;
   end
 
   // column sums: carries move up sixteen bits per column

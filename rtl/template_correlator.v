@@ -55,7 +55,6 @@ module template_correlator #(
   reg       product_bank;
   reg [1:0] product_pass;
   reg       accumulate_valid;
-  reg       accumulate_first;
   reg       accumulate_last;
   reg       accumulate_bank;
   reg [1:0] accumulate_pass;
@@ -132,7 +131,6 @@ module template_correlator #(
       product_first <= 1'b0;
       product_last <= 1'b0;
       accumulate_valid <= 1'b0;
-      accumulate_first <= 1'b0;
       accumulate_last <= 1'b0;
       streaming <= 1'b0;
       stream_valid <= 1'b0;
@@ -156,7 +154,6 @@ module template_correlator #(
       product_pass <= operand_pass;
 
       accumulate_valid <= product_valid;
-      accumulate_first <= product_first;
       accumulate_last <= product_last;
       accumulate_bank <= product_bank;
       accumulate_pass <= product_pass;
@@ -198,6 +195,15 @@ module template_correlator #(
   );
 
   wire [6:0] window_base = operand_pass * MAC_LANES + operand_phase;
+
+  // the first-product flag runs on the lane clock, as the sums do, so that the
+  // gate's tree adds no skew to the accumulate path; it is read only at a lane
+  // clock edge, and the edge that follows a first product always comes
+  reg accumulate_first;
+
+  always @(posedge lane_clk) begin
+    accumulate_first <= product_first;
+  end
 
   always @(posedge lane_clk) begin
     case (operand_phase[1:0])
