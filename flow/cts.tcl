@@ -1,20 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage_summary.tcl
+source $::env(FLOW_DIR)/corners.tcl
 
-# corners: setup at slow, hold at both; the fast views are read beside the slow ones that common.tcl read
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $kit/sg13g2_stdcell/lib/$fast_stdcell_lib.lib]
-foreach macro $macro_masters {
-    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_$fast_macro_corner.lib
-}
-lappend slow_libs {*}$extra_libs
-lappend fast_libs {*}$fast_extra_libs
-foreach lib $fast_libs {
-    read_liberty $lib
-}
-define_scene slow -mode default -liberty $slow_libs
-define_scene fast -mode default -liberty $fast_libs
+define_corners
 
 read_db [stage_db 6_place]
 read_constraints $::env(SDC)
@@ -25,54 +13,10 @@ set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_a
 set block [ord::get_db_block]
 set lane_port [get_full_name [get_property [get_clocks $lane_clock] sources]]
 
-# capture registers beside their lane pins
-#
-# The placer pulls the DDR capture flops up to the word register above the pulse buffer, 280 um from the
-# pins. Move each pin's two flops into the south band right above it, so that the pad-to-flop delays of a
-# lane stay matched, and drop the repeaters that repair had put on the long input wires.
-set capture_flops {}
-set input_repeaters {}
+source $::env(FLOW_DIR)/capture_band.tcl
+set capture_flops [place_capture_flops]
 set row_height 3.78
 set core_y0 [lindex $core_area 1]
-foreach name $lane_pin_order {
-    if {$name eq $lane_port} continue
-    set bterm [$block findBTerm $name]
-    set nets [list [$bterm getNet]]
-    set flops {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                lappend input_repeaters [$inst getName]
-                lappend nets [[$inst findITerm X] getNet]
-            } elseif {$master in $scan_flop_masters && [[$iterm getMTerm] getName] eq "D"} {
-                lappend flops $inst
-            } else {
-                error "lane input $name reaches [$inst getName] ($master)"
-            }
-        }
-    }
-    if {[llength $flops] != 2} {
-        error "lane input $name reaches [llength $flops] capture flops, expected two"
-    }
-    set pin_x [ord::dbu_to_microns [[$bterm getBBox] xCenter]]
-    set row 0
-    foreach inst $flops {
-        set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-        set x [expr {round(($pin_x - $width / 2) / 0.48) * 0.48}]
-        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$core_y0 + $row * $row_height}]]
-        $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
-        incr row
-    }
-    lappend capture_flops {*}$flops
-}
-if {[llength $input_repeaters]} {
-    remove_buffers {*}$input_repeaters
-}
-puts "capture flops: [llength $capture_flops] moved beside the lane pins, [llength $input_repeaters] input repeaters removed"
 detailed_placement
 
 # scan enable tree

@@ -1,20 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage_summary.tcl
+source $::env(FLOW_DIR)/corners.tcl
 
-# corners: setup at slow, hold at both; the fast views are read beside the slow ones that common.tcl read
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $kit/sg13g2_stdcell/lib/$fast_stdcell_lib.lib]
-foreach macro $macro_masters {
-    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_$fast_macro_corner.lib
-}
-lappend slow_libs {*}$extra_libs
-lappend fast_libs {*}$fast_extra_libs
-foreach lib $fast_libs {
-    read_liberty $lib
-}
-define_scene slow -mode default -liberty $slow_libs
-define_scene fast -mode default -liberty $fast_libs
+define_corners
 
 read_db [stage_db 8_grt]
 set ::clock_tree_built 1
@@ -39,6 +27,9 @@ if {$worst_ns < $route_setup_limit} {
         [expr {-$worst_ns}] [expr {-$route_setup_limit}]]
 }
 
+# diodes where the global routes already break the antenna rule, with a margin for the detailed wires
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+
 # decap and fill before the wires, so that no cell lands on a finished route
 filler_placement $fill_cells
 global_connect
@@ -52,7 +43,10 @@ route $reports/9_route.drc.rpt
 # antennas left by the router: diodes, then route again
 set rounds 0
 while {[check_antennas -report_file $reports/9_route.antennas.txt] && $rounds < 3} {
+    remove_fillers
     repair_antennas $antenna_diode -iterations 1
+    filler_placement $fill_cells
+    global_connect
     route $reports/9_route.drc.rpt
     incr rounds
 }
@@ -69,8 +63,7 @@ check_power_grid -net VSS
 write_db [stage_db 9_route]
 
 # summary on extracted parasitics; the database is written first, since extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract $::env(BUILD)/9_route.spef
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/9_route.setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/9_route.hold.txt
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 >> $reports/9_route.hold.txt

@@ -8,6 +8,9 @@ set_routing_layers -signal Metal2-$max_signal_layer
 # timing-driven placement is off: it crashes on this kit
 global_placement -density $place_density
 
+source $::env(FLOW_DIR)/capture_band.tcl
+place_capture_flops
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 check_macros

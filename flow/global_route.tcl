@@ -1,20 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage_summary.tcl
+source $::env(FLOW_DIR)/corners.tcl
 
-# corners: setup at slow, hold at both; the fast views are read beside the slow ones that common.tcl read
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $kit/sg13g2_stdcell/lib/$fast_stdcell_lib.lib]
-foreach macro $macro_masters {
-    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_$fast_macro_corner.lib
-}
-lappend slow_libs {*}$extra_libs
-lappend fast_libs {*}$fast_extra_libs
-foreach lib $fast_libs {
-    read_liberty $lib
-}
-define_scene slow -mode default -liberty $slow_libs
-define_scene fast -mode default -liberty $fast_libs
+define_corners
 
 read_db [stage_db 7_cts]
 set ::clock_tree_built 1

@@ -2,34 +2,41 @@ ROUTE_LEVELS ?= beam_channel
 ROUTE_CPUS ?=
 ROUTE_OPENROAD = $(if $(ROUTE_CPUS),taskset -c $(ROUTE_CPUS) )$(OPENROAD)
 
-.PHONY: cts grt route route-picture
+.PHONY: cts grt route eco route-picture
 
 # clock tree, global and detailed routing, each stage rerun when the content of its inputs changes
 # $(call route_rules,LEVEL)
 define route_rules
 build/$(1)/hash/7_cts.md5: build/$(1)/6_place.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/cts.tcl flow/stage_summary.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/cts.tcl flow/capture_band.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/7_cts.odb: build/$(1)/hash/7_cts.md5
 	@mkdir -p build/$(1)/logs
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/7_cts.log flow/cts.tcl
 
 build/$(1)/hash/8_grt.md5: build/$(1)/7_cts.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_route.tcl flow/stage_summary.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_route.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/8_grt.odb: build/$(1)/hash/8_grt.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/8_grt.log flow/global_route.tcl
 
 build/$(1)/hash/9_route.md5: build/$(1)/8_grt.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/detail_route.tcl flow/stage_summary.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/detail_route.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/9_route.odb: build/$(1)/hash/9_route.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/9_route.log flow/detail_route.tcl
+
+build/$(1)/hash/10_eco.md5: build/$(1)/9_route.odb FORCE
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
+
+build/$(1)/final.odb: build/$(1)/hash/10_eco.md5
+	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/10_eco.log flow/eco.tcl
 
 # each stage writes its own summary with propagated clocks; the placement report rule would time ideal ones
 build/$(1)/reports/7_cts.summary.txt: build/$(1)/7_cts.odb ;
 build/$(1)/reports/8_grt.summary.txt: build/$(1)/8_grt.odb ;
 build/$(1)/reports/9_route.summary.txt: build/$(1)/9_route.odb ;
+build/$(1)/reports/10_eco.summary.txt: build/$(1)/final.odb ;
 endef
 
 $(foreach level,$(sort $(ROUTE_LEVELS)),$(eval $(call route_rules,$(level))))
@@ -39,6 +46,8 @@ cts: build/$(LEVEL)/reports/7_cts.summary.txt
 grt: build/$(LEVEL)/reports/8_grt.summary.txt
 	@cat $<
 route: build/$(LEVEL)/reports/9_route.summary.txt
+	@cat $<
+eco: build/$(LEVEL)/reports/10_eco.summary.txt
 	@cat $<
 
 # layout picture of the routed partition

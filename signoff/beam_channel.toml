@@ -1,10 +1,14 @@
 include = "signoff/beam_channel.limits.toml"
 design = "designs/beam_channel.json"
 
+# a trial on a copy of the layout: -D build=FOLDER
+[vars]
+build = "build/beam_channel"
+
 [files]
-synth = "build/beam_channel/1_synth.v"
-odb = "build/beam_channel/6_final.odb"
-gds = "build/beam_channel/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

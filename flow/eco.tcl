@@ -1,0 +1,158 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/stage_summary.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+define_corners
+read_db [stage_db 9_route]
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+layer_rc
+set_routing_layers -signal Metal2-$max_signal_layer -clock Metal2-$max_signal_layer
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+
+# worst slack over every path group, in ns
+proc worst_slack {scene delay} {
+    set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        error "no $delay paths at $scene"
+    }
+    set worst {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq {} || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Setup and hold are repaired to small margins, and slew and capacitance 20% inside their limits, since
+# repair estimates the wires that it changes: the extracted wires of the first trials came out up to 20%
+# heavier, and a round with no margin left setup 0.034 ns short.
+set eco_rounds 3
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+set eco_electrical_margin 20
+
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+proc electrical_violations {} {
+    set count 0
+    foreach kind {-max_slew -max_capacitance -max_fanout} {
+        utl::redirectStringBegin
+        report_check_types $kind -violators
+        set text [utl::redirectStringEnd]
+        incr count [regexp -all -line {\(VIOLATED\)} $text]
+    }
+    return $count
+}
+
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+        }
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $snapshot
+}
+
+# nets whose pins were added, removed, resized or moved between two snapshots
+proc touched_nets {before after} {
+    set names {}
+    dict for {name entry} $after {
+        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
+            lappend names {*}[lindex $entry 3]
+            if {[dict exists $before $name]} { lappend names {*}[lindex [dict get $before $name] 3] }
+        }
+    }
+    dict for {name entry} $before {
+        if {![dict exists $after $name]} { lappend names {*}[lindex $entry 3] }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+
+# the routed database's parasitics, extracted in a session of its own
+proc judge {spef} {
+    if {$spef eq ""} {
+        set spef $::env(BUILD)/10_eco.spef
+        write_db $::env(BUILD)/10_eco_round.odb
+        set log $::env(BUILD)/logs/10_eco_extract.log
+        if {[catch {exec env EXTRACT_DB=$::env(BUILD)/10_eco_round.odb EXTRACT_SPEF=$spef \
+                openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl > $log 2>@1} result]} {
+            error "extraction failed: $result (see $log)"
+        }
+    }
+    read_spef $spef
+    return [list [worst_slack slow max] [worst_slack fast min] [worst_slack slow min] [electrical_violations]]
+}
+
+# rounds of repair on the routed database, until nothing misses or the rounds run out
+lassign [judge $::env(BUILD)/9_route.spef] setup hold_fast hold_slow electrical
+puts [format "routed: setup %.3f ns, hold fast %.3f ns, hold slow %.3f ns, electrical violations %d" \
+    $setup $hold_fast $hold_slow $electrical]
+set rounds 0
+while {($setup < 0 || $hold_fast < 0 || $hold_slow < 0 || $electrical > 0) && $rounds < $eco_rounds} {
+    incr rounds
+    set before [placement_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    set nets [touched_nets $before [placement_snapshot]]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    puts "eco round $rounds: [llength $nets] nets rerouted"
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
+    if {[check_antennas -report_file $reports/10_eco.antennas.txt]} {
+        remove_fillers
+        repair_antennas $antenna_diode -iterations 1
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    lassign [judge ""] setup hold_fast hold_slow electrical
+    puts [format "after eco round %d: setup %.3f ns, hold fast %.3f ns, hold slow %.3f ns, electrical violations %d" \
+        $rounds $setup $hold_fast $hold_slow $electrical]
+}
+
+set drc_count 0
+if {$rounds && [file exists $reports/10_eco.drc.rpt]} {
+    set drc_count [regexp -all -line {^violation type:} [read [open $reports/10_eco.drc.rpt]]]
+}
+set antenna_violations [check_antennas -report_file $reports/10_eco.antennas.txt]
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(BUILD)/final.odb
+write_verilog $::env(BUILD)/final.v
+if {$rounds} {
+    file copy -force $::env(BUILD)/10_eco.spef $::env(BUILD)/final.spef
+} else {
+    file copy -force $::env(BUILD)/9_route.spef $::env(BUILD)/final.spef
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/10_eco.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/10_eco.hold.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 >> $reports/10_eco.hold.txt
+set out [open $reports/10_eco.summary.txt w]
+puts $out "eco rounds $rounds  router violations $drc_count  antenna violations $antenna_violations  electrical violations $electrical"
+write_slack_summary $out
+write_area_summary $out
+close $out
+puts [read [open $reports/10_eco.summary.txt]]
