@@ -73,7 +73,7 @@ build/$(1)/4_pdn.odb: build/$(1)/hash/4_pdn.md5
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/4_pdn.log $$($(1)_PDN)
 
 build/$(1)/hash/5_gplace.md5: build/$(1)/4_pdn.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clock.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_place.tcl flow/capture_band.tcl flow/scan_stitch.tcl flow/scan_clock.tcl $$($(1)_SDC))
 
 build/$(1)/5_gplace.odb: build/$(1)/hash/5_gplace.md5
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/5_gplace.log flow/global_place.tcl
@@ -90,6 +90,8 @@ endef
 
 -include flow/algenib.mk
 -include flow/route.mk
+-include flow/gds.mk
+-include checks/checks.mk
 
 LEVELS ?= beam_channel $(TOP_LEVELS)
 $(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))
@@ -138,7 +140,7 @@ ci-flow: build/beam_channel/reports/6_place.summary.txt check-floorplan-wrong ch
 
 ci-early: ci-flow
 	$(SIGNOFF) signoff/beam_channel.toml --early build/beam_channel/6_place.odb --out build/ci/beam_channel_early
-	$(MAKE) algenib-views
+	$(MAKE) algenib-views ALGENIB_PARTITION_DB=build/beam_channel/6_place.odb ALGENIB_PARTITION_SPEF=
 	$(MAKE) algenib-place
 	$(SIGNOFF) signoff/algenib.toml --early build/algenib/3_place.odb --out build/ci/algenib_early
 

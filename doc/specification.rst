@@ -36,7 +36,7 @@ A lane record is 64 words of 16 bits. The lane receiver captures one byte on eac
 
 The window loader reads the header, the timestamp and the 32 samples of a committed record (36 reads) into one of two window banks, so that the next record loads while the current one correlates. The correlator spreads its MAC_LANES lanes over the 16 shifts. Lane j computes the shifts j, j + MAC_LANES and so on, every lane takes the same template tap in each cycle, and the window moves through a shift register. The template store is therefore read for one 16-bit tap a cycle, which is one 64-bit word every four cycles whatever MAC_LANES is. Multiply and accumulate are separate pipeline stages. A record takes 512/MAC_LANES + 16 core cycles.
 
-The doublet splitter finds up to two peaks among the 16 correlation values, fits both amplitudes with the stored inverse-Gram coefficients and computes the split ratio with a sequential divider. It then reads the 16 areas from the pulse buffer a second time and splits them. A slot is released only after these reads. The link sender sends each pulse to the top as 21 beats on a valid/ready link. The template store holds the taps of eight width classes, the fit coefficients for each class and peak separation, and the thresholds.
+The doublet splitter finds up to two peaks among the 16 correlation values, fits both amplitudes with the stored inverse-Gram coefficients and computes the split ratio with a sequential divider. One shared 17 x 17 multiplier serves the fit and the area split. It forms two 17 x 9 partial products in one stage and adds them in the next, since the whole product takes more than a core_clk period at slow. It then reads the 16 areas from the pulse buffer a second time and splits them. A slot is released only after these reads. The link sender sends each pulse to the top as 21 beats on a valid/ready link. The template store holds the taps of eight width classes, the fit coefficients for each class and peak separation, and the thresholds.
 
 In the top, a link receiver for each channel corrects the time of the pulse at the head of its link by the beam's delay offset and holds its header. The time-order merge releases one head at a time, the one with the earliest corrected time. Each link receiver holds up to 13 of its head's 16 area beats while the head waits, so that the channel can fit its next record, and passes them to the record emitter after the release. The coincidence resolver joins released pulses into events and aborts ambiguous ones. Its decision is a 40-bit compare, a select and the window update, and it must complete in one core_clk cycle. The record emitter writes each pulse's area words into the output FIFO behind four reserved words, and fills those words when the event is committed. The output port sends a committed event on tx_clk as two 16-bit beats for each 32-bit word, with no idle beat inside an event or between events.
 
@@ -241,13 +241,20 @@ total                                             9                             
      - 5.323
      - 924.1 (926.1 in whole rows)
      - 1,649
+   * - RTL freeze
+     - 4 x 19,525 + 14,927
+     - 2.020
+     - 0.877
+     - 5.572
+     - 967.3 (967.68 in whole rows)
+     - 1,690.56
 
-The die was about 6,480 x 1,517 um from the first estimate. The first synthesis, with scan flops counted at their scan cells' area, gives a core of 245 rows (926.1 um) and a die of 6,480 x 1,649 um, which the floorplan now uses. The partitions take the extra height and are 1,210 x 826.1 um. The height is recomputed once more and fixed at RTL freeze.
+The die was about 6,480 x 1,517 um from the first estimate. The first synthesis, with scan flops counted at their scan cells' area, gave a core of 245 rows (926.1 um) and a die of 6,480 x 1,649 um; the partitions took the extra height and are 1,210 x 826.1 um. At RTL freeze the same count (flow/die_height.py on both levels' synthesized netlists, each flop at its scan twin's area, tie cells as synthesis leaves them) gives 427,106 um² for each partition and 311,560 um² for the top, 2,019,986 um² of cells in all. The core is then 256 rows (967.68 um) and the die 6,480 x 1,690.56 um, 10,954,829 um². The partitions keep their size, and the north strip takes the extra 41.58 um.
 
 Regions
 ~~~~~~~
 
-The partitions stand side by side along the south edge, each near its own lane pads, with the top centre between lanes 1 and 2 above the output pads. The coordinates below are core coordinates for the first estimate. With the first synthesis the partitions and the top centre end at y = 866.1 and the north strip lies from 866.1 to 926.1.
+The partitions stand side by side along the south edge, each near its own lane pads, with the top centre between lanes 1 and 2 above the output pads. The coordinates below are core coordinates for the first estimate. With the first synthesis the partitions and the top centre ended at y = 866.1 and the north strip lay from 866.1 to 926.1. From RTL freeze the north strip lies from 866.1 to 967.68.
 
 ================================================================= ================ ==============
 region                                                            x (um)           y (um)

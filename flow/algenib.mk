@@ -6,18 +6,16 @@ ALGENIB_THREADS := 4
 ALGENIB_CPUS ?= 0-3
 ALGENIB_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Core height from 52% utilization: 233,511 um2 of the top's cells with scan
-# flops, 4 x 414,276 um2 of beam_channel's and 877,298 um2 of SRAM give
-# 2,767,912 um2, so the 5,760 um wide core needs 924.1 um, rounded up to
-# 245 rows (926.1 um). The die is then 6,480 x 1,648.98 um.
-ALGENIB_CORE_HEIGHT := 926.1
+# Core height from 52% utilization on the netlists of RTL freeze (flow/die_height.py,
+# make check-utilization): 256 rows, and a die of 6,480 x 1,690.56 um.
+ALGENIB_CORE_HEIGHT := 967.68
 
 # The partition's database is only read here. It is rebuilt by its own level
 # (make place), so it is no prerequisite: its content hash decides when the
 # views are written again.
-ALGENIB_PARTITION_DB ?= build/beam_channel/6_place.odb
+ALGENIB_PARTITION_DB ?= build/beam_channel/final.odb
 ALGENIB_PARTITION_SDC ?= constraints/beam_channel_func.sdc
-ALGENIB_PARTITION_SPEF ?= build/beam_channel/6_final.spef
+ALGENIB_PARTITION_SPEF ?= build/beam_channel/final.spef
 
 ALGENIB_SRAM_LIBS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(ALGENIB_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 ALGENIB_RTL = $(shell tclsh flow/rtl_files.tcl algenib)

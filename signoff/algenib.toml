@@ -3,8 +3,8 @@ design = "designs/algenib.json"
 
 [files]
 synth = "build/algenib/1_synth.v"
-odb = "build/algenib/6_final.odb"
-gds = "build/algenib/6_final.gds"
+odb = "build/algenib/final.odb"
+gds = "build/algenib/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +26,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "beam_channel"
 lef = "build/algenib/views/beam_channel.lef"
-gds = "build/beam_channel/6_final.gds"
+gds = "build/beam_channel/final.gds"
 lib = { slow = "build/algenib/views/beam_channel_slow.lib", typical = "build/algenib/views/beam_channel_typ.lib", fast = "build/algenib/views/beam_channel_fast.lib" }
 
 [[corner]]
@@ -43,7 +43,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 # Port budgets beyond the specification's. In func mode a tester neither drives
 # scan_in nor samples scan_out, so those ports only need the pad and its board
-# load within one period of their chain's clock.
+# load within one period of their chain's clock, or two for the core_clk chains,
+# whose clock tree and output pad alone take more than one.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
@@ -52,7 +53,7 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, -8.695]
 
 # While shifting at 50 ns the tester drives scan_in and the resets 10 ns after
 # the clock and samples scan_out 10 ns before the next one.

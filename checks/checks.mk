@@ -1,0 +1,115 @@
+# the project's own checks of what signoff does not measure
+
+.PHONY: checks checks-wrong check-scan-shift check-scan-shift-wrong check-reset-x check-reset-x-wrong
+
+# scan shift through every chain, the partition alone and the whole chip
+SCAN_PARTITION_DB ?= build/beam_channel/final.odb
+SCAN_TOP_DB ?= build/algenib/final.odb
+SCAN_WRONG := build/checks_sim/scan_shift_wrong
+export SIM_CPUS ?= 12-13
+
+check-scan-shift:
+	$(PYTHON_EXE) checks/sim/scan_shift.py --partition-db $(SCAN_PARTITION_DB) --top-db $(SCAN_TOP_DB)
+
+# the check must fail on a partition whose lane chain skips one flop
+check-scan-shift-wrong:
+	@mkdir -p $(SCAN_WRONG)
+	DB=$(SCAN_PARTITION_DB) NETLIST=$(SCAN_WRONG)/beam_channel_good.v taskset -c $(SIM_CPUS) \
+		openroad -no_init -threads 1 -exit checks/sim/write_netlist.tcl > $(SCAN_WRONG)/write_netlist.log 2>&1
+	$(PYTHON_EXE) checks/sim/break_chain.py $(SCAN_WRONG)/beam_channel_good.v beam_channel 1 60 $(SCAN_WRONG)/beam_channel.v
+	@if $(PYTHON_EXE) checks/sim/scan_shift.py --levels beam_channel --partition-netlist $(SCAN_WRONG)/beam_channel.v \
+		--out $(SCAN_WRONG) > $(SCAN_WRONG)/check.log 2>&1; then \
+		echo "scan_shift passed a broken lane chain"; exit 1; \
+	fi
+	@grep -q "^  beam_channel chain 1 lane: FAIL" $(SCAN_WRONG)/check.log || { echo "scan_shift missed the broken lane chain"; exit 1; }
+	@grep -q "^  beam_channel chain 0 core: ok" $(SCAN_WRONG)/check.log || { echo "scan_shift failed the intact core chain"; exit 1; }
+	@grep -q "^  beam_channel chain 2 ring: ok" $(SCAN_WRONG)/check.log || { echo "scan_shift failed the intact ring chain"; exit 1; }
+	@grep "FAIL" $(SCAN_WRONG)/check.log
+	@echo "scan_shift rejected the broken lane chain"
+
+# four-state simulation of the chip after reset, on the RTL and on both levels' synthesized netlists
+RESET_X_WRONG := build/checks_sim/reset_x_wrong
+
+check-reset-x: build/algenib/1_synth.v build/beam_channel/1_synth.v
+	$(PYTHON_EXE) checks/sim/reset_x.py --top-netlist build/algenib/1_synth.v --partition-netlist build/beam_channel/1_synth.v
+
+# the check must fail on RTL in which out_valid, or the tx_clk divider, keeps its value through reset
+check-reset-x-wrong:
+	@mkdir -p $(RESET_X_WRONG)
+	$(PYTHON_EXE) checks/sim/remove_reset.py rtl/output_port.v out_valid_q $(RESET_X_WRONG)/output_port.v
+	$(PYTHON_EXE) checks/sim/remove_reset.py rtl/clock_reset_gen.v divider $(RESET_X_WRONG)/clock_reset_gen.v
+	@if $(PYTHON_EXE) checks/sim/reset_x.py --runs rtl --replace rtl/output_port.v=$(RESET_X_WRONG)/output_port.v \
+		--out $(RESET_X_WRONG)/out_valid > $(RESET_X_WRONG)/out_valid.log 2>&1; then \
+		echo "reset_x passed an out_valid without reset"; exit 1; \
+	fi
+	@grep -q "^  rtl out_valid: FAIL" $(RESET_X_WRONG)/out_valid.log || { echo "reset_x missed out_valid"; exit 1; }
+	@if $(PYTHON_EXE) checks/sim/reset_x.py --runs rtl --replace rtl/clock_reset_gen.v=$(RESET_X_WRONG)/clock_reset_gen.v \
+		--out $(RESET_X_WRONG)/divider > $(RESET_X_WRONG)/divider.log 2>&1; then \
+		echo "reset_x passed a tx_clk divider without reset"; exit 1; \
+	fi
+	@grep -q "^  rtl out_clk: FAIL" $(RESET_X_WRONG)/divider.log || { echo "reset_x missed out_clk"; exit 1; }
+	@grep -h "^FAIL" $(RESET_X_WRONG)/out_valid.log $(RESET_X_WRONG)/divider.log
+	@echo "reset_x rejected both resets removed"
+
+# timing and layout checks on signoff's final views of both levels
+CHECK_CPUS ?= 14
+CHECK_STA = taskset -c $(CHECK_CPUS) sta -no_init -no_splash -threads 1 -exit
+CHECK_OPENROAD = taskset -c $(CHECK_CPUS) openroad -no_init -threads 1 -exit
+CHECK_INPUTS := TOP_OUT PARTITION_OUT TOP_NETLIST PARTITION_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST \
+	PARTITION_SPEF_SLOW PARTITION_SPEF_FAST SDC_FUNC SDC_SHIFT TOP_DB CHECK_LOG_DIR
+export $(CHECK_INPUTS)
+STA_CHECKS := check-flat-timing check-lane-spread check-output-skew check-clock-insertion check-channels check-utilization
+.PHONY: $(STA_CHECKS) $(addsuffix -wrong,$(STA_CHECKS))
+
+checks: check-scan-shift check-reset-x $(STA_CHECKS)
+checks-wrong: check-scan-shift-wrong check-reset-x-wrong $(addsuffix -wrong,$(STA_CHECKS))
+
+check-flat-timing:
+	$(CHECK_STA) checks/sta/flat_timing.tcl
+
+check-lane-spread:
+	$(CHECK_STA) checks/sta/lane_spread.tcl
+
+check-output-skew:
+	$(CHECK_STA) checks/sta/output_skew.tcl
+
+check-clock-insertion:
+	$(CHECK_STA) checks/sta/clock_insertion.tcl
+
+check-channels:
+	$(CHECK_OPENROAD) checks/sta/channels.tcl
+
+# each check must fail on a bad input: $(call expect_fail,command,expected text of the FAIL line)
+define expect_fail
+	@mkdir -p build/checks_sta/wrong
+	@if CHECK_LOG_DIR=build/checks_sta/wrong $(1) > build/checks_sta/wrong/$@.log 2>&1; then \
+		echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "^FAIL .*$(2)" build/checks_sta/wrong/$@.log || { echo "$@: no FAIL line naming '$(2)'"; exit 1; }
+	@grep "^FAIL" build/checks_sta/wrong/$@.log
+endef
+
+check-flat-timing-wrong:
+	$(call expect_fail,FLAT_SLACK_LIMIT=20 $(CHECK_STA) checks/sta/flat_timing.tcl,func slow setup WNS)
+
+check-lane-spread-wrong:
+	$(call expect_fail,LANE_SPREAD_LIMIT=0.1 $(CHECK_STA) checks/sta/lane_spread.tcl,lane 0 (u_channel0) spread)
+
+check-output-skew-wrong:
+	$(call expect_fail,OUTPUT_SKEW_LIMIT=0.1 $(CHECK_STA) checks/sta/output_skew.tcl,skew)
+
+check-clock-insertion-wrong:
+	$(call expect_fail,CLOCK_INSERTION_LIMIT=0.5 CLOCK_SKEW_LIMIT=0.01 $(CHECK_STA) checks/sta/clock_insertion.tcl,insertion)
+
+check-channels-wrong:
+	$(call expect_fail,CHANNEL_LIMIT=10 $(CHECK_OPENROAD) checks/sta/channels.tcl,channel u_channel0 to u_channel1)
+
+# starting utilization of the floorplan's core, from both levels' synthesized netlists
+UTILIZATION_INPUTS = $(SLOW_LIB) build/beam_channel/1_synth.stat.txt build/algenib/1_synth.stat.txt
+
+check-utilization: build/beam_channel/1_synth.v build/algenib/1_synth.v
+	$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) $(ALGENIB_CORE_HEIGHT)
+
+# the check must fail on the core of the first synthesis, which the netlist has outgrown
+check-utilization-wrong: build/beam_channel/1_synth.v build/algenib/1_synth.v
+	$(call expect_fail,$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) 926.1,utilization)

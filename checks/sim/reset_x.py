@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from simtools import HERE, CheckFailure, kit_file, macros_in, run, sram_models
+
+CHECK = "reset-x"
+
+
+def icarus_cells(out_dir):
+    # Icarus rejects the kit's edge-sensitive ifnone paths, so the specify blocks go (their delays
+    # are all zero) and each timing check's delayed pin is tied to its pin. Flop outputs get 10 ps,
+    # because the kit's flops are primitives that change in the same step as their clock, and a
+    # flop behind a clock buffer would otherwise take its neighbour's new value.
+    source = kit_file("sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
+    text = open(source).read()
+    text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
+    text = re.sub(r"\bwire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;",
+                  lambda match: match.group(0) + "".join(
+                      f"\n\tassign {name.strip()} = {name.strip()[len('delayed_'):]};"
+                      for name in match.group(1).split(",")), text)
+
+    def delay_outputs(match):
+        body = re.sub(r"\bbuf\s*\(\s*(Q|Q_N)\s*,", r"buf #(0.01) (\1,", match.group(0))
+        return body
+
+    text = re.sub(r"\bmodule\s+\w+.*?\bendmodule\b",
+                  lambda match: delay_outputs(match) if "ihp_dff" in match.group(0) else match.group(0),
+                  text, flags=re.S)
+    if "delayed_" in text and "assign delayed_" not in text:
+        raise CheckFailure(f"could not tie the delayed pins in {source}")
+    os.makedirs(out_dir, exist_ok=True)
+    path = os.path.join(out_dir, "sg13g2_stdcell_icarus.v")
+    with open(path, "w") as output:
+        output.write(text)
+    return path
+
+
+def rtl_files(replacements):
+    try:
+        result = subprocess.run(["tclsh", "flow/rtl_files.tcl", "algenib"], capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckFailure(f"rtl file list: {error}")
+    if result.returncode != 0 or not result.stdout.split():
+        raise CheckFailure(f"rtl file list failed: {result.stderr.strip()}")
+    files = result.stdout.split()
+    for original, copy in replacements.items():
+        if original not in files:
+            raise CheckFailure(f"{original} is not in the RTL file list")
+        if not os.path.isfile(copy):
+            raise CheckFailure(f"missing replacement {copy}")
+        files[files.index(original)] = copy
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        raise CheckFailure(f"missing RTL file {missing[0]}")
+    return files
+
+
+def simulate(name, design_files, out_dir, macros):
+    os.makedirs(out_dir, exist_ok=True)
+    cells = icarus_cells(os.path.join(out_dir, "cells"))
+    files = [os.path.join(HERE, "reset_x_tb.sv"), *design_files, cells,
+             kit_file("sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
+             kit_file("sg13g2_io", "verilog", "sg13g2_io.v"), *sram_models(macros)]
+    image = os.path.join(out_dir, "sim.vvp")
+    if os.path.exists(image):
+        os.remove(image)
+    start = time.time()
+    run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_x_tb", "-o", image, *files],
+        os.path.join(out_dir, "iverilog.log"), 600)
+    compile_seconds = time.time() - start
+    log = os.path.join(out_dir, "sim.log")
+    start = time.time()
+    run(["vvp", "-n", image], log, 300)
+    sim_seconds = time.time() - start
+
+    lines = [line.rstrip() for line in open(log) if line.startswith("RESETX")]
+    verdict = [line for line in lines if line in ("RESETX PASS",) or line.startswith("RESETX FAIL")]
+    print(f"{name}: iverilog {compile_seconds:.0f} s, simulation {sim_seconds:.0f} s")
+    for line in lines:
+        if line not in verdict:
+            print(f"  {name} {line[len('RESETX '):]}")
+    if not verdict:
+        raise CheckFailure(f"{name}: the simulation gave no verdict, see {log}")
+    failures = [line[len("RESETX "):] for line in lines if re.match(r"RESETX [\w\[\]]+: FAIL", line)]
+    if verdict[-1] != "RESETX PASS" and not failures:
+        failures = [f"{verdict[-1]} (see {log})"]
+    if verdict[-1] == "RESETX PASS" and failures:
+        failures.append("the testbench passed with failed items")
+    return [f"{name} {failure}" for failure in failures]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--runs", default="rtl,netlist")
+    parser.add_argument("--replace", action="append", default=[], metavar="RTL_FILE=COPY")
+    parser.add_argument("--top-netlist", default=os.environ.get("RESET_X_TOP_NETLIST", "build/algenib/1_synth.v"))
+    parser.add_argument("--partition-netlist",
+                        default=os.environ.get("RESET_X_PARTITION_NETLIST", "build/beam_channel/1_synth.v"))
+    parser.add_argument("--out", default="build/checks_sim/reset_x")
+    args = parser.parse_args()
+
+    failed = []
+    try:
+        replacements = {}
+        for item in args.replace:
+            if "=" not in item:
+                raise CheckFailure(f"--replace wants RTL_FILE=COPY, not {item}")
+            original, copy = item.split("=", 1)
+            replacements[original] = copy
+        runs = args.runs.split(",")
+        for name in runs:
+            if name == "rtl":
+                files = rtl_files(replacements)
+            elif name == "netlist":
+                files = [args.top_netlist, args.partition_netlist]
+                for path in files:
+                    if not os.path.isfile(path):
+                        raise CheckFailure(f"missing netlist {path}")
+            else:
+                raise CheckFailure(f"unknown run {name}")
+            failed += simulate(name, files, os.path.join(args.out, name), macros_in(files))
+    except CheckFailure as error:
+        print(f"FAIL {CHECK}: {error}")
+        return 1
+    except Exception as error:
+        print(f"FAIL {CHECK}: {type(error).__name__}: {error}")
+        return 1
+
+    if failed:
+        more = f" (and {len(failed) - 1} more)" if len(failed) > 1 else ""
+        print(f"FAIL {CHECK}: {failed[0]}{more}")
+        return 1
+    print(f"PASS {CHECK}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
