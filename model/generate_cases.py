@@ -13,6 +13,13 @@ CORE_PS = 8695
 LANE_PS = 20000
 RING_PS = 100000
 FAST_RING_PS = 20000
+FRAMING_RUN = 100
+
+# core reset offsets of the fit sweep: a doublet's division runs about 230 to 265 core cycles after its record
+# ends, in the four channels together; the bench writes FIT_MERGE_WAIT after each of those resets
+FIT_FIRST = 238
+FIT_LAST = 272
+FIT_MERGE_WAIT = 100
 RECORD_TICKS = 64 * LANE_PS / CORE_PS
 
 EXACT, SUBSEQUENCE, OPEN, FREE = 0, 1, 2, 3
@@ -385,10 +392,12 @@ class Case:
     def end(self):
         self.emit("end")
 
+    # written whole and renamed, so that a bench reading the old file never sees a mix of both
     def save(self, folder):
         path = os.path.join(folder, f"{self.name}.txt")
-        with open(path, "w") as handle:
+        with open(path + ".new", "w") as handle:
             handle.write("\n".join(self.lines) + "\n")
+        os.replace(path + ".new", path)
         return path
 
 
@@ -419,6 +428,20 @@ def timeout_chain(case, start, last, base_time, spacing=420):
     for i, beam in enumerate(early):
         case.record(beam, start + i * spacing, 0, base_time + 12 - 4 * i, [(4, 6000 + 100 * i + beam)])
     case.record(last, start + 3 * spacing, 0, base_time, [(4, 5000 + last)])
+
+
+# the queued beam sends a record every 280 ticks for each of count particles, the next beam commits the same
+# particle 1290 ticks after it for every third particle from the fifth on, and the two others send one record each
+# that is later in time than all of them
+def timeout_queue(case, queued, base_time, count=26):
+    other = (queued + 1) % 4
+    for i in range(count):
+        time = base_time + 1000 * i
+        case.record(queued, 100 + 280 * i, 0, time + 8, [(4, 5000 + 10 * i + queued)])
+        if i >= 4 and i % 3 == 1:
+            case.record(other, 1390 + 280 * i, 0, time, [(4, 6000 + 10 * i + other)])
+    for n, beam in enumerate(beam for beam in range(4) if beam not in (queued, other)):
+        case.record(beam, 200, 0, base_time + 1000 * count + 2 * n, [(4, 7000 + beam)])
 
 
 # records for a reset sweep, in the order the bench takes them: per iteration a group of records for each
@@ -495,7 +518,14 @@ def run_errors():
     case.glitch(2, tail, 1, 0)
     case.glitch(2, tail + 10, 0, 1)
     case.record(2, tail + 20, 0, 0x20_0000 + int(tail) + 20, [(3, 7000)])
+    # runs of one framed word and one idle word, so that CRC_ERRORS counts past 96 in every channel
+    word_ticks = 2 * LANE_PS / CORE_PS
+    for beam in range(4):
+        for i in range(FRAMING_RUN):
+            case.record(beam, tail + 400 + i * word_ticks, 0, 0x21_0000, [(3, 7000)], framed=1)
     case.finish()
+    for channel in case.counters["channels"]:
+        assert channel["CRC_ERRORS"] >= 96, "the framing run must set the upper bits of CRC_ERRORS"
     case.check_counters()
 
     # lane 1 faster than its channel: records dropped for lack of a slot
@@ -779,6 +809,18 @@ def run_wrap():
             timeout_chain(case, 40 + 1700 * r, (r + turn) % 4, 0xD0_0000 + 0x1000 * (4 * turn + r))
         case.finish()
     case.check_counters()
+
+    # the same with commit counts that are read long after the commit: the queued beam's heads wait for their
+    # timeout, so that its channel holds records behind each of them, and from the fifth head on, an earlier pulse
+    # of another beam is committed while every third head waits at the top; the two other beams hold a late head
+    # throughout, so that the earlier pulse leaves as soon as it arrives
+    case.configure(merge_wait=1400, window=16, offsets=[0, 0, 0, 0])
+    for queued in (3, 0, 1, 2):
+        case.align(16384, 8192 + 60)
+        case.begin(EXACT, drain=3000, limit_us=120)
+        timeout_queue(case, queued, 0xE0_0000 + 0x10_0000 * queued)
+        case.finish(expect_kinds=["singlet"] * 36)
+    case.check_counters()
     case.end()
     return case
 
@@ -831,6 +873,21 @@ def run_reset_core():
     case.check("evs", 0, model.TOP_REGISTERS["EVENTS"], 0)
     case.emit("chkpulses")
     case.readback_class(0, (3, 64 + 7))
+
+    # core reset in each cycle of the fits of doublets, then a doublet in every channel, whose pulses must come out
+    case.begin(OPEN, drain=2500, limit_us=1200, keyword="sweep", arguments=("fit", FIT_FIRST, FIT_LAST, 1))
+    for i in range(FIT_LAST - FIT_FIRST + 1):
+        for n in range(8):
+            amplitude = 7000 + 40 * i + 500 * n
+            case.record(n % 4, 8 * i + n, 0, 0x98_0000 + 2000 * i + 600 * (n // 4), [(2, amplitude), (10, 9000)])
+    case.finish(expect_kinds=["doublet"] * (8 * (FIT_LAST - FIT_FIRST + 1)), extra=lambda produced, indices: [
+        (0, "expect", indices[id(pulse)]) for n, (record, pulses) in enumerate(produced) if n % 8 >= 4
+        for pulse in pulses])
+    case.core_reset_model()
+    case.chip.merge_wait = FIT_MERGE_WAIT
+    case.forget_counters()
+    case.check_config()
+    case.configure(merge_wait=model.MERGE_WAIT_RESET)
 
     case.configure(window=20, offsets=offsets)
     case.begin(EXACT, drain=2000, limit_us=100)
@@ -906,12 +963,16 @@ def run_reset_lane():
     case.ring_clock(10000)
     for first, last, step in ((-2, 12, 1), (40, 130, 5)):
         count = (last - first) // step + 1
+        for name in ("RECORDS", "CRC_ERRORS", "FULL_DROPS"):
+            case.check("mark", 1, model.CHANNEL_REGISTERS[name], 0)
         case.begin(OPEN, drain=12000, limit_us=600, keyword="sweep", arguments=("lane", first, last, step))
         lanes = (0, 1, 2, 3)
         sweep_records(case, count, (lanes, lanes, lanes), 0xA2_0000 + 0x10_0000 * (first > 0), [0, 0, 0, 0])
         case.finish(extra=lambda produced, indices: [
             (0, "expect", indices[id(pulse)]) for n, (record, pulses) in enumerate(produced) if n % 12 >= 8
             for pulse in pulses])
+        for name in ("RECORDS", "CRC_ERRORS", "FULL_DROPS"):
+            case.check("alike", 1, model.CHANNEL_REGISTERS[name], 0)
     case.ring_clock(FAST_RING_PS)
     case.emit("chkpulses")
     case.check("evs", 0, model.TOP_REGISTERS["EVENTS"], 0)

@@ -5,7 +5,7 @@ module algenib_tb;
   localparam int MAX_RECORDS = 1024;
   localparam int MAX_EVENTS = 512;
   localparam int MAX_PULSES = 4096;
-  localparam int MAX_ACTIONS = 256;
+  localparam int MAX_ACTIONS = 512;
   localparam int MAX_OPERATIONS = 2048;
   localparam int BATCH = 48;
 
@@ -14,6 +14,9 @@ module algenib_tb;
   localparam logic [15:0] ADDR_LATE = 16'h0012;
   localparam logic [15:0] ADDR_ABORT_DROPS = 16'h0013;
   localparam logic [15:0] ADDR_PULSES = 16'h0213;
+
+  // short enough that the events of one reset leave before the next
+  localparam logic [31:0] FIT_MERGE_WAIT = 32'd100;
 
   // chip pins
 
@@ -140,6 +143,7 @@ module algenib_tb;
   int op_count = 0;
   bit ops_done = 1'b1;
   longint monitor_last [int];
+  longint alike_mark [int];
 
   // output monitor state
 
@@ -1020,6 +1024,47 @@ module algenib_tb;
     end
   endtask
 
+  // a core reset in each cycle of the fits of a doublet on every lane, then a doublet on every lane after it; lane k
+  // ends its record 3k lane cycles after lane 0, so that the channels are at different cycles of their fits
+  task automatic sweep_fit();
+    int iteration = 0;
+    int iterations = (sweep_last - sweep_first) / sweep_step + 1;
+    int expected = 0;
+    for (int a = 0; a < act_count; a++)
+      if (act_kind[a] == "expect")
+        expected++;
+    for (int offset = sweep_first; offset <= sweep_last; offset += sweep_step) begin
+      real end_time = $realtime + 70 * lane_period[0];
+      for (int k = 0; k < 4; k++)
+        enqueue_record(8 * iteration + k, end_time + (3 * k - 64) * lane_period[k]);
+      wait_until(end_time + offset * core_period);
+      core_reset_pulse();
+      // the write also lets the lane sides empty before the next records start
+      ring_write(0, ADDR_MERGE_WAIT, FIT_MERGE_WAIT);
+      for (int k = 0; k < 4; k++)
+        enqueue_record(8 * iteration + 4 + k, $realtime);
+      while (!lanes_idle())
+        #(100);
+      wait_expected((iteration + 1) * expected / iterations, phase_drain);
+      iteration++;
+    end
+  endtask
+
+  // waits until count pulses of expect actions have come out, or for at most limit ticks
+  task automatic wait_expected(int count, longint limit);
+    real give_up = $realtime + limit * core_period;
+    forever begin
+      int seen = 0;
+      for (int a = 0; a < act_count; a++)
+        if (act_kind[a] == "expect" && pl_seen[act_first[a]])
+          seen++;
+      if (seen >= count || $realtime > give_up)
+        break;
+      #(100);
+    end
+    settle(20, "fit sweep", 1'b1);
+  endtask
+
   // a lane side may stay in reset until its core side is empty, which STATUS bit 0 shows
   task automatic wait_lane_sides(real least);
     real start = $realtime;
@@ -1050,7 +1095,10 @@ module algenib_tb;
       real end_time = $realtime + 70 * lane_period[0];
       for (int k = 0; k < 4; k++)
         enqueue_record(12 * iteration + k, end_time - 64 * lane_period[k]);
+      // the reset changes half way between lane clock edges, so that every channel samples it in the same cycle
       wait_until(end_time + offset * lane_period[0]);
+      @(negedge lane_clk[0]);
+      #(lane_period[0] / 4.0);
       lane_reset_pulse();
       for (int k = 0; k < 4; k++)
         enqueue_record(12 * iteration + 4 + k, $realtime);
@@ -1131,6 +1179,8 @@ module algenib_tb;
       sweep_lane();
     else if (sweep_kind == "ring")
       sweep_ring();
+    else if (sweep_kind == "fit")
+      sweep_fit();
     else
       fail($sformatf("unknown sweep %s", sweep_kind));
     settle(phase_drain, "sweep");
@@ -1148,6 +1198,27 @@ module algenib_tb;
     logic [31:0] value;
     logic [31:0] second;
     longint seen;
+    // the four channels are identical, so lanes in phase that carry the same records add the same counts
+    // between a mark and the check
+    if (kind == "mark" || kind == "alike") begin
+      longint added [5];
+      for (int channel = 1; channel <= 4; channel++) begin
+        int key = channel * 65536 + int'(address);
+        ring_read(channel, address, value);
+        if (kind == "mark")
+          alike_mark[key] = longint'(value);
+        else if (!alike_mark.exists(key))
+          fail($sformatf("channel register %h was not marked", address));
+        else
+          added[channel] = (longint'(value) - alike_mark[key]) & 64'hFFFFFFFF;
+      end
+      if (kind == "alike")
+        for (int channel = 2; channel <= 4; channel++)
+          if (added[channel] != added[1])
+            fail($sformatf("channel register %h counted %0d at hop %0d and %0d at hop 1 for the same lane traffic",
+                           address, added[channel], channel, added[1]));
+      return;
+    end
     ring_read(hop, address, value);
     seen = longint'(value);
     if (kind == "evs")
