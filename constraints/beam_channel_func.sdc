@@ -86,19 +86,20 @@ set_output_delay {*}$ring_outside -max 40.0 [get_ports {ring_out_data ring_out_f
 set_output_delay {*}$ring_outside -min -1.0 [get_ports {ring_out_data ring_out_frame}]
 
 # scan ports, each on its chain's clock; in this mode they only carry the last flops' outputs
+# The outputs take the shift mode's hold budget here too, since the flow repairs hold in this mode only.
 set lane_outside [at_mean_arrival rx_clk]
 set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 2.0 [get_ports {scan_out[0]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_outside -min -1.0 [get_ports {scan_out[0]}]
 set_input_delay {*}$lane_outside -max 2.0 [get_ports {scan_in[1]}]
 set_input_delay {*}$lane_outside -min 0.0 [get_ports {scan_in[1]}]
 set_output_delay {*}$lane_outside -max 2.0 [get_ports {scan_out[1]}]
-set_output_delay {*}$lane_outside -min 0.0 [get_ports {scan_out[1]}]
+set_output_delay {*}$lane_outside -min -1.0 [get_ports {scan_out[1]}]
 set_input_delay {*}$ring_outside -max 2.0 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[2]}]
 set_output_delay {*}$ring_outside -max 2.0 [get_ports {scan_out[2]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring_outside -min -1.0 [get_ports {scan_out[2]}]
 
 # lane reset, asynchronous
 #

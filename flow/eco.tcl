@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage_summary.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/eco_nets.tcl
 
 define_corners
 read_db [stage_db 9_route]
@@ -45,40 +46,6 @@ proc electrical_violations {} {
         incr count [regexp -all -line {\(VIOLATED\)} $text]
     }
     return $count
-}
-
-proc placement_snapshot {} {
-    set snapshot {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} continue
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
-        }
-        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-    }
-    return $snapshot
-}
-
-# nets whose pins were added, removed, resized or moved between two snapshots
-proc touched_nets {before after} {
-    set names {}
-    dict for {name entry} $after {
-        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
-            lappend names {*}[lindex $entry 3]
-            if {[dict exists $before $name]} { lappend names {*}[lindex [dict get $before $name] 3] }
-        }
-    }
-    dict for {name entry} $before {
-        if {![dict exists $after $name]} { lappend names {*}[lindex $entry 3] }
-    }
-    set nets {}
-    foreach name [lsort -unique $names] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL"} { lappend nets $net }
-    }
-    return $nets
 }
 
 # the routed database's parasitics, extracted in a session of its own

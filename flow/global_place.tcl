@@ -8,6 +8,10 @@ set_routing_layers -signal Metal2-$max_signal_layer
 # timing-driven placement is off: it crashes on this kit
 global_placement -density $place_density
 
+# a buffer at every port that switches, so that no port meets logic directly; the tool leaves out ports
+# under case analysis (test_mode, scan_en) and clocks
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 source $::env(FLOW_DIR)/capture_band.tcl
 place_capture_flops
 

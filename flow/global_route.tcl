@@ -41,7 +41,7 @@ if {$overflow > 0} {
 # repair on global-route parasitics, rerouting only what moved
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt.repair_design.rpt
 

@@ -24,6 +24,48 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# scan chains are stitched after global placement; the netlists are compared with shifting off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops by scan flops before placement and stitches the chains by location after it"
+
+# clock-domain crossings, as the interface specification's section on clocks and crossings gives them
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the lane reset enters raw and is synchronized to rx_clk in the channel"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_receiver.commit_gray", "u_lane_receiver.crc_drop_gray", "u_lane_receiver.full_drop_gray", "u_slot_crossing.release_gray"]
+reason = "Gray-coded slot pointers and drop counts, one bit changing at a time, each bit through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_receiver.lane_ack", "u_lane_receiver.lane_hold", "u_slot_crossing.core_ack", "u_slot_crossing.core_hold", "u_ring_node.core_ack", "u_ring_node.core_hold", "u_ring_node.ring_ack", "u_ring_node.ring_hold"]
+reason = "held reset requests and their acknowledgements, levels that stay until the far side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.ack_toggle"]
+reason = "request and acknowledge toggles of the ring node's register access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write", "u_ring_node.held_wdata", "u_ring_node.held_addr"]
+to = ["u_ring_node.request_write", "u_ring_node.request_wdata", "u_ring_node.request_addr"]
+reason = "a request word held in the ring domain, taken by the core side once the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+to = ["u_ring_node.read_shift"]
+reason = "read data held in the core domain, taken by the ring side once the synchronized acknowledge toggle changes"
+
 # partition port budgets, derived from the top-level paths in constraints/beam_channel_func.sdc
 [[timing.port]]
 name = "*"

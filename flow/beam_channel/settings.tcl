@@ -61,6 +61,7 @@ set fast_macro_corner fast_1p32V_m55C
 set fast_extra_libs {}
 set lane_clock rx_clk
 set lane_clock_buffer sg13g2_buf_16
+set port_buffer sg13g2_buf_4
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
@@ -69,6 +70,9 @@ set cts_buffer_distance 200
 set cts_setup_margin 0.4
 set setup_margin 0.1
 set hold_margin 0.03
+# slew and capacitance held 20% inside their limits from global routing on: the extracted wires came out
+# heavier than the estimate, and sign-off's slow corner adds 12% to their capacitance
+set electrical_margin 20
 set route_setup_limit -0.1
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp

@@ -1,0 +1,34 @@
+# cells and their signal nets, to find what an ECO round must reroute
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+        }
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $snapshot
+}
+
+# nets whose pins were added, removed, resized or moved between two snapshots
+proc touched_nets {before after} {
+    set names {}
+    dict for {name entry} $after {
+        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
+            lappend names {*}[lindex $entry 3]
+            if {[dict exists $before $name]} { lappend names {*}[lindex [dict get $before $name] 3] }
+        }
+    }
+    dict for {name entry} $before {
+        if {![dict exists $after $name]} { lappend names {*}[lindex $entry 3] }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
