@@ -13,7 +13,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all picture ci ci-function ci-flow ci-early synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
+.PHONY: all picture ci ci-function ci-flow ci-early ci-checks synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
 
 all: place
 
@@ -89,9 +89,11 @@ build/$(1)/reports/%.summary.txt: build/$(1)/%.odb flow/report.tcl
 endef
 
 -include flow/algenib.mk
+-include flow/algenib_route.mk
 -include flow/route.mk
 -include flow/gds.mk
 -include checks/checks.mk
+-include flow/signoff.mk
 
 LEVELS ?= beam_channel $(TOP_LEVELS)
 $(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))
@@ -130,7 +132,12 @@ check-floorplan-wrong: build/beam_channel/6_place.odb flow/check_floorplan.tcl t
 # the landing checks: sign-off's function checks at both levels, the partition flow through placement
 # against the plan, and each level's constraints held to the limits
 SIGNOFF := signoff run
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-checks
+
+# the own checks that need no routed layout, each with its negative case; scan shift on the placed databases
+ci-checks: ci-early
+	$(MAKE) check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong
+	$(MAKE) check-scan-shift check-scan-shift-wrong SCAN_PARTITION_DB=build/beam_channel/6_place.odb SCAN_TOP_DB=build/algenib/3_place.odb
 
 ci-function:
 	$(SIGNOFF) signoff/algenib.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/algenib_function

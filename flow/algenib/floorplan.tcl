@@ -113,7 +113,8 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { lappend pads [$inst getName] }
 }
 place_bondpad -bond bondpad_70x70 $pads -offset [list 5.0 [expr {-$bondpad_size}]]
-place_io_terminals */pad
+# terminals on the bond pads only; on the pad cells too, each port would get a second pin
+place_io_terminals IO_BOND_*/pad
 remove_io_rows
 
 foreach inst [$block getInsts] {

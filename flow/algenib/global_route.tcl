@@ -1,0 +1,238 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# Corners are timed one at a time, slow first, then fast: with both loaded, tx_clk and out_clk take the slow
+# corner's latency up to the divider at the fast one too.
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macro_masters {
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+lappend fast_libs $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $partition_dir/beam_channel_fast.lib
+
+read_db [stage_db 7_cts]
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+layer_rc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# antenna diodes at the partitions' edges
+#
+# The partitions' abstract has no antenna values, so a net across their edge can break the rule in the GDS
+# while check_antennas passes. Each partition input gets a diode beside its pin, and each top gate that a
+# partition drives one beside that gate.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {net iterm} {
+    set box [$iterm getBBox]
+    set inst [odb::dbInst_create $::block $::diode_master partition_diode_$::diodes]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr ::diodes
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macro_masters} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            add_diode $net $iterm
+            continue
+        }
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [$master isCore]} { add_diode $net $load }
+        }
+    }
+}
+puts "antenna diodes at partition edges: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# The tracks lie on the cells' grid (floorplan). Metal2 and Metal3 carry most pin access, so global routing
+# leaves more of their tracks to the detailed router.
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# overflow stops the stage once the congestion report is written
+utl::redirectStringBegin
+set failed [catch {global_route -allow_congestion -congestion_iterations 50 \
+    -congestion_report_file $reports/8_grt.congestion.rpt -verbose} result]
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+if {$failed} {
+    error "global routing failed: $result"
+}
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $messages -> overflow]} {
+    error "global routing printed no overflow figure"
+}
+puts "global routing overflow: $overflow"
+if {$overflow > 0} {
+    write_db $::env(BUILD)/8_grt_overflow.odb
+    error "global routing overflows by $overflow; see $reports/8_grt.congestion.rpt"
+}
+
+# repair on global-route parasitics, rerouting only what moved
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt.repair_design.rpt
+
+# Setup is repaired by sizing only: buffering at this stage strings rebuffer chains onto critical paths.
+set setup_margin 0.1
+set hold_margin 0.05
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt.repair_timing.rpt
+
+# antennas on the global routes, while the rows still have room for diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# summary procs
+proc write_slack_summary {out corner} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach delay [expr {$corner eq "slow" ? {max min} : {min}}] {
+            set worst none
+            set total 0.0
+            foreach end [find_timing_paths -path_group $name -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "none" || $slack < $worst} { set worst $slack }
+                if {$slack < 0} { set total [expr {$total + $slack}] }
+            }
+            set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+            puts $out [format "%-9s %-5s %-4s worst %8.3f ns  total %9.3f ns" $name $kind $corner $worst $total]
+        }
+    }
+}
+
+# internal clock latency of a partition pin, {min max} from its view's clock tree path arcs
+proc view_latency {view pin} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} { error "$view has no pin $pin" }
+    set depth 0
+    set end $start
+    for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
+        set char [string index $text $i]
+        if {$char eq "\{"} { incr depth }
+        if {$char eq "\}"} { incr depth -1; if {$depth == 0} { set end $i; break } }
+    }
+    set group [string range $text $start $end]
+    set latency [dict create min_clock_tree_path {} max_clock_tree_path {}]
+    foreach {match type body} [regexp -all -inline {timing_type\s*:\s*(\w+)\s*;([^\}]*\}[^\}]*\})} $group] {
+        if {![dict exists $latency $type]} continue
+        foreach value [regexp -all -inline {values\s*\(\s*"([0-9.eE+-]+)"\s*\)} $body] {
+            if {[string is double $value]} { dict lappend latency $type $value }
+        }
+    }
+    set low [lindex [lsort -real [dict get $latency min_clock_tree_path]] 0]
+    set high [lindex [lsort -real [dict get $latency max_clock_tree_path]] end]
+    if {$low eq "" || $high eq ""} { error "$view gives $pin no clock tree path" }
+    return [list $low $high]
+}
+
+# Clock arrival from the pad at every sink of each clock, a partition's internal latency from its view added.
+# The spread compares late arrivals; with derates, the earliest sink is taken early.
+proc write_clock_summary {out corner} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins {}
+        foreach pin [all_registers -rise_clock $name -clock_pins] {
+            if {$name in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} { lappend pins $pin }
+        }
+        if {![llength $pins]} continue
+        set low inf
+        set high -inf
+        set early_low inf
+        foreach pin $pins {
+            set internal {0 0}
+            set view $::partition_dir/[get_property [get_cells -of_objects $pin] ref_name]_$corner.lib
+            if {[file exists $view]} {
+                set internal [view_latency $view [get_property $pin lib_pin_name]]
+            }
+            set late [get_property $pin arrival_max_rise]
+            set low [expr {min($low, $late + [lindex $internal 0])}]
+            set high [expr {max($high, $late + [lindex $internal 1])}]
+            set early_low [expr {min($early_low, [get_property $pin arrival_min_rise] + [lindex $internal 0])}]
+        }
+        puts $out [format "%-9s clock %-4s sinks %4d  insertion %.3f ns  spread %.3f ns  with derates %.3f ns" \
+            $name $corner [llength $pins] $high [expr {$high - $low}] [expr {$high - $early_low}]]
+    }
+}
+
+# standard cells without fill and decap; partitions and SRAMs as macros; pads apart
+proc write_area_summary {out} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set buffers 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} { incr buffers }
+        }
+    }
+    puts $out [format "cells %d (buffers and delay cells %d)  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
+        $cells $buffers $cell_area $macro_area $core_area_um2 [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]]
+}
+
+# summary at slow
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/8_grt.setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/8_grt.hold.txt
+set out [open $reports/8_grt.summary.txt w]
+puts $out "overflow $overflow  antenna diodes at partition edges $diodes"
+write_slack_summary $out slow
+write_clock_summary $out slow
+
+# hold at fast
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+define_scene fast -mode default -liberty $fast_libs
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt.repair_hold.rpt
+check_placement -verbose
+
+# summary at fast; setup at slow after this repair shows at detailed routing
+estimate_parasitics -global_routing
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/8_grt.hold.txt
+write_slack_summary $out fast
+write_clock_summary $out fast
+write_area_summary $out
+close $out
+puts [read [open $reports/8_grt.summary.txt]]
+
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+write_db [stage_db 8_grt]

@@ -1,0 +1,41 @@
+# Full sign-off: both levels rebuilt to GDS, `signoff run` on each (both modes, every corner), and the
+# project's own checks. Every run goes on whatever the one before gave; the target fails unless all passed.
+# make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CPUS ?= 4-11
+SIGNOFF_STATUS := build/signoff_status
+
+.PHONY: signoff signoff-partition signoff-top signoff-checks
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	-$(MAKE) signoff-partition
+	-$(MAKE) signoff-top
+	-$(MAKE) signoff-checks
+	@$(PYTHON_EXE) flow/signoff_summary.py $(SIGNOFF_STATUS)
+
+signoff-partition:
+	$(MAKE) build/beam_channel/final.gds
+	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) signoff/beam_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out build/signoff/beam_channel > build/signoff/beam_channel.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/beam_channel
+	@tail -1 build/signoff/beam_channel.log
+
+signoff-top:
+	$(MAKE) algenib-views
+	$(MAKE) build/algenib/final.gds
+	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) signoff/algenib.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out build/signoff/algenib > build/signoff/algenib.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/algenib
+	@tail -1 build/signoff/algenib.log
+
+# each check and its negative case; a check that cannot run counts as failed
+OWN_CHECKS := check-scan-shift check-reset-x check-flat-timing check-lane-spread check-output-skew \
+	check-clock-insertion check-channels check-utilization
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_STATUS)/checks build/signoff/checks
+	@for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check > build/signoff/checks/$$check.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks/$$check; \
+		$(MAKE) $$check-wrong > build/signoff/checks/$$check-wrong.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks/$$check-wrong; \
+		tail -1 build/signoff/checks/$$check.log; \
+	done
