@@ -31,12 +31,12 @@ The plan was reviewed against the requirements before design work, by working co
      - A divider reset with core_rst_n holds tx_clk low, so the tx_clk registers never see an edge in reset. After a reset in mid-traffic the read pointer keeps its old value and stale words go out as valid.
      - high
      - The divider is released at least two core cycles before the tx_clk registers.
-     - bench run reset_core (a core reset in mid-stream); the four-state simulation is not written yet
+     - bench run reset_core (a core reset in mid-stream); check-reset-x, the four-state simulation of the chip from power-up through a second core reset
    * - 5
      - At 10 pF the output pad takes 4.1 ns at slow. With 5% OCV and the clock-to-output on data only, the skew is about 0.88 ns before the pad's rise and fall difference and any wire, and one tx_clk leaf for 18 loads breaks the fanout limit.
      - high
      - All output pads are sg13g2_IOPadOut30mA, the output registers stand beside their pads on a balanced subtree of at most eight sinks a leaf, and out_clk carries a delay matched to one clock-to-output.
-     - output skew script, routed top, both corners
+     - check-output-skew, on the routed top at both corners
    * - 6
      - The last event of a burst is committed only by a later pulse, so after the traffic stops it never leaves.
      - medium
@@ -66,12 +66,12 @@ The plan was reviewed against the requirements before design work, by working co
      - The 784 um template store in a 1,210 um partition always covers the middle of the partition, where the core_clk pin was planned, and blocks Metal1 to Metal4 there.
      - medium
      - A 40 um pin band along the partition's north edge, above the store.
-     - floorplan check and clock insertion and skew script
+     - floorplan check and check-clock-insertion
    * - 12
      - The input pad's rise and fall delays differ by about 0.6 ns at slow, so a lane can meet a budget at the partition's pins and fail flat. Link, ring and reset ports have no budget at the chip pins.
      - medium
      - The partition's port budgets are derived from the top-level paths at both corners, and flat timing confirms them.
-     - flat timing script, both modes and both corners
+     - check-flat-timing, both modes and both corners
    * - 13
      - Records arrive every 147.2 cycles and are served in 144, so no backlog builds and a plain mean reads 147.2.
      - low
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The centred lane pins leave at most 245 um on each side, and the pulse buffer is 403 um wide.
      - low
      - A 40 um capture band along the south edge, with the buffer above it in MX and its pins facing north.
-     - floorplan check and lane spread script
+     - floorplan check and check-lane-spread
    * - 15
      - With one beam dark and the offsets at the supported spread, every head waits for the timeout and the later beams wait the spread again, so the earliest beam's buffer overflows.
      - high

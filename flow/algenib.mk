@@ -59,14 +59,23 @@ $(ALGENIB_VIEWS)/beam_channel_%.lib: $(ALGENIB_BUILD)/hash/partition.md5
 	PARTITION_SDC=$(ALGENIB_PARTITION_SDC) PARTITION_SPEF=$(ALGENIB_PARTITION_SPEF) \
 	taskset -c $(ALGENIB_CPUS) openroad -exit -no_init -threads $(ALGENIB_THREADS) flow/algenib/partition_views.tcl > $(ALGENIB_BUILD)/logs/partition_$*.log 2>&1
 
-$(ALGENIB_BUILD)/2_1_floorplan.odb: $(ALGENIB_BUILD)/1_synth.v $(ALGENIB_VIEW_FILES) \
-		flow/algenib/floorplan.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc
+# each stage reruns when the content of its inputs changes
+$(ALGENIB_BUILD)/hash/2_1_floorplan.md5: $(ALGENIB_BUILD)/1_synth.v $(ALGENIB_VIEW_FILES) FORCE
+	$(call update_hash,$(ALGENIB_BUILD)/1_synth.v $(ALGENIB_VIEW_FILES) flow/algenib/floorplan.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc,$(ALGENIB_CORE_HEIGHT))
+
+$(ALGENIB_BUILD)/2_1_floorplan.odb: $(ALGENIB_BUILD)/hash/2_1_floorplan.md5
 	$(ALGENIB_OPENROAD) -log $(ALGENIB_BUILD)/logs/floorplan.log flow/algenib/floorplan.tcl > /dev/null
 
-$(ALGENIB_BUILD)/2_floorplan.odb: $(ALGENIB_BUILD)/2_1_floorplan.odb flow/algenib/pdn.tcl $(ALGENIB_SETTINGS)
+$(ALGENIB_BUILD)/hash/2_floorplan.md5: $(ALGENIB_BUILD)/2_1_floorplan.odb FORCE
+	$(call update_hash,$< flow/algenib/pdn.tcl $(ALGENIB_SETTINGS),$(ALGENIB_CORE_HEIGHT))
+
+$(ALGENIB_BUILD)/2_floorplan.odb: $(ALGENIB_BUILD)/hash/2_floorplan.md5
 	$(ALGENIB_OPENROAD) -log $(ALGENIB_BUILD)/logs/pdn.log flow/algenib/pdn.tcl > /dev/null
 
-$(ALGENIB_BUILD)/3_place.odb: $(ALGENIB_BUILD)/2_floorplan.odb flow/algenib/place.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc
+$(ALGENIB_BUILD)/hash/3_place.md5: $(ALGENIB_BUILD)/2_floorplan.odb FORCE
+	$(call update_hash,$< flow/algenib/place.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc,$(ALGENIB_CORE_HEIGHT))
+
+$(ALGENIB_BUILD)/3_place.odb: $(ALGENIB_BUILD)/hash/3_place.md5
 	$(ALGENIB_OPENROAD) -log $(ALGENIB_BUILD)/logs/place.log flow/algenib/place.tcl > /dev/null
 
 $(ALGENIB_BUILD)/reports/3_place_timing.rpt: $(ALGENIB_BUILD)/3_place.odb flow/algenib/report.tcl constraints/algenib_func.sdc

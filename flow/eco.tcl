@@ -103,6 +103,7 @@ if {$rounds && [file exists $reports/10_eco.drc.rpt]} {
     set drc_count [regexp -all -line {^violation type:} [read [open $reports/10_eco.drc.rpt]]]
 }
 set antenna_violations [check_antennas -report_file $reports/10_eco.antennas.txt]
+unique_net_names
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -32,3 +32,19 @@ proc touched_nets {before after} {
     }
     return $nets
 }
+
+# insert_buffer numbers a buffer and its new net alike, and a Verilog netlist cannot hold a net and an
+# instance of one name apart: such nets get a suffix
+proc unique_net_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { append new _ }
+        $net rename $new
+        incr renamed
+    }
+    puts "nets renamed apart from instances: $renamed"
+}

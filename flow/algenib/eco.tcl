@@ -63,6 +63,7 @@ if {$rerouted && [file exists $reports/10_eco.drc.rpt]} {
     set drc_count [regexp -all -line {^violation type:} [read [open $reports/10_eco.drc.rpt]]]
 }
 set antenna_violations [check_antennas -report_file $reports/10_eco.antennas.txt]
+unique_net_names
 global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/10_eco.grid_$net.rpt
