@@ -145,10 +145,13 @@ ci-function:
 
 ci-flow: build/beam_channel/reports/6_place.summary.txt check-floorplan-wrong check-floorplan
 
+# the top's views come from the placed partition here
+CI_PARTITION := ALGENIB_PARTITION_DB=build/beam_channel/6_place.odb ALGENIB_PARTITION_SPEF=
+
 ci-early: ci-flow
 	$(SIGNOFF) signoff/beam_channel.toml --early build/beam_channel/6_place.odb --out build/ci/beam_channel_early
-	$(MAKE) algenib-views ALGENIB_PARTITION_DB=build/beam_channel/6_place.odb ALGENIB_PARTITION_SPEF=
-	$(MAKE) algenib-place
+	$(MAKE) algenib-views $(CI_PARTITION)
+	$(MAKE) algenib-place $(CI_PARTITION)
 	$(SIGNOFF) signoff/algenib.toml --early build/algenib/3_place.odb --out build/ci/algenib_early
 
 clean-level:

@@ -56,14 +56,16 @@ set_input_delay -clock ring_clk -min 0.0 [get_ports {scan_in[9]}]
 set_output_delay -clock ring_clk -max 10.0 [get_ports {scan_out[9]}]
 set_output_delay -clock ring_clk -min 0.0 [get_ports {scan_out[9]}]
 
-# resets reach the flops directly through the bypass, on the same tester timing
+# Resets reach the flops directly through the bypass, on the same tester timing. The tester changes them
+# 10 ns after the clock and no sooner, which their hold needs: the clock reaches the reset synchronizers
+# up to 4 ns after the pad.
 set_input_delay -clock core_clk -max 10.0 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 10.0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk -max 10.0 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 0.0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 10.0 [get_ports ring_rst_n]
 foreach lane {0 1 2 3} {
     set_input_delay -clock rx_clk$lane -max 10.0 -add_delay [get_ports lane_rst_n]
-    set_input_delay -clock rx_clk$lane -min 0.0 -add_delay [get_ports lane_rst_n]
+    set_input_delay -clock rx_clk$lane -min 10.0 -add_delay [get_ports lane_rst_n]
 }
 
 # functional inputs and outputs keep their pin timing while shifting
@@ -77,9 +79,11 @@ foreach lane {0 1 2 3} {
 set outputs [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk -clock_fall -max 4.0 $outputs
 set_output_delay -clock out_clk -clock_fall -min -4.0 $outputs
-set_input_delay -clock ring_clk -max 40.0 [get_ports {ring_in_data ring_in_frame}]
+# The ring's func budget of 40 ns counts on its 100 ns period; shifting at 50 ns, the ring ports take the
+# tester's 10 ns, as the scan ports do.
+set_input_delay -clock ring_clk -max 10.0 [get_ports {ring_in_data ring_in_frame}]
 set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_in_data ring_in_frame}]
-set_output_delay -clock ring_clk -max 40.0 [get_ports {ring_out_data ring_out_frame}]
+set_output_delay -clock ring_clk -max 10.0 [get_ports {ring_out_data ring_out_frame}]
 set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out_data ring_out_frame}]
 
 # ring and core crossings

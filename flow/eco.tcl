@@ -30,6 +30,10 @@ proc worst_slack {scene delay} {
 # heavier, and a round with no margin left setup 0.034 ns short.
 set eco_rounds 3
 set eco_setup_margin 0.05
+# sign-off's slow corner takes the extraction's capacitance times 1.12, which read 0.03 ns below this
+# stage's slack, so setup under that counts as a miss here
+set eco_setup_target 0.03
+set port_exempt [list $scan_enable test_mode]
 set eco_hold_margin 0.02
 set eco_electrical_margin 20
 
@@ -68,13 +72,17 @@ lassign [judge $::env(BUILD)/9_route.spef] setup hold_fast hold_slow electrical
 puts [format "routed: setup %.3f ns, hold fast %.3f ns, hold slow %.3f ns, electrical violations %d" \
     $setup $hold_fast $hold_slow $electrical]
 set rounds 0
-while {($setup < 0 || $hold_fast < 0 || $hold_slow < 0 || $electrical > 0) && $rounds < $eco_rounds} {
+set bare_ports [bare_input_ports $port_exempt]
+while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $electrical > 0 || [llength $bare_ports]) \
+        && $rounds < $eco_rounds} {
     incr rounds
     set before [placement_snapshot]
     remove_fillers
     global_route -start_incremental
+    buffer_ports_at_pins $bare_ports $port_buffer
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+    # sizing only in the first round; buffers too in later ones, where sizing alone fell short
+    repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {$rounds > 1 ? {} : {-skip_buffering}}]
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     set nets [touched_nets $before [placement_snapshot]]
@@ -85,6 +93,10 @@ while {($setup < 0 || $hold_fast < 0 || $hold_slow < 0 || $electrical > 0) && $r
     puts "eco round $rounds: [llength $nets] nets rerouted"
     filler_placement $fill_cells
     global_connect
+    if {![llength $nets]} {
+        # repair found nothing that it could change, and another round would find the same
+        break
+    }
     detailed_route -output_drc $reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
     if {[check_antennas -report_file $reports/10_eco.antennas.txt]} {
         remove_fillers
@@ -94,6 +106,7 @@ while {($setup < 0 || $hold_fast < 0 || $hold_slow < 0 || $electrical > 0) && $r
         detailed_route -output_drc $reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
     }
     lassign [judge ""] setup hold_fast hold_slow electrical
+    set bare_ports [bare_input_ports $port_exempt]
     puts [format "after eco round %d: setup %.3f ns, hold fast %.3f ns, hold slow %.3f ns, electrical violations %d" \
         $rounds $setup $hold_fast $hold_slow $electrical]
 }

@@ -48,3 +48,31 @@ proc unique_net_names {} {
     }
     puts "nets renamed apart from instances: $renamed"
 }
+
+# input ports that meet logic with no buffer between, and a buffer for each beside its pin; ports held by
+# case analysis need none
+proc bare_input_ports {exempt} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $exempt} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+proc buffer_ports_at_pins {ports buffer} {
+    foreach bterm $ports {
+        set box [$bterm getBBox]
+        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+        insert_buffer -buffer_cell $buffer -net [[$bterm getNet] getName] -location $location \
+            -buffer_name port_buffer -net_name port_buffer_net
+    }
+    puts "ports buffered: [llength $ports]"
+}

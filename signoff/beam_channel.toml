@@ -61,10 +61,10 @@ to = ["u_ring_node.request_write", "u_ring_node.request_wdata", "u_ring_node.req
 reason = "a request word held in the ring domain, taken by the core side once the synchronized request toggle changes"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_ring_node.read_data"]
 to = ["u_ring_node.read_shift"]
-reason = "read data held in the core domain, taken by the ring side once the synchronized acknowledge toggle changes"
+reason = "read data, held by the core side from its acknowledge until the next request; the ring side loads it at a fixed place in every reply frame and marks it valid only once the synchronized acknowledge toggle shows the request done (bench runs ringload and reset_ring check the values read)"
 
 # partition port budgets, derived from the top-level paths in constraints/beam_channel_func.sdc
 [[timing.port]]

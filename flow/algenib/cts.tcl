@@ -106,12 +106,13 @@ proc view_latency {view pin} {
     return [list $low $high]
 }
 
-# scan enable tree
+# scan enable and test mode trees
 #
-# The functional constraints hold scan_en at 0, so repair left its net alone: one pad with a load on every
-# scan flop. Lift the case analysis for one repair, which builds the tree; the constraints are read again
-# after the clock tree.
-unset_case_analysis [get_ports scan_en]
+# The functional constraints hold scan_en and test_mode at 0, so repair left their nets alone: scan_en's pad
+# with a load on every scan flop, and test_mode's with the clock gates, the tx_clk mux and the four
+# partitions (8.5 ns of slew at sign-off). Lift the case analysis for one repair, which builds the trees;
+# the constraints are read again after the clock tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
