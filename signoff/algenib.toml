@@ -51,6 +51,11 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
+[[timing.port]]
+name = ["scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[9]"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 # While shifting at 50 ns the tester drives scan_in and the resets 10 ns after
 # the clock and samples scan_out 10 ns before the next one.
 [[timing.port]]
