@@ -339,10 +339,11 @@ reset       effect                                                              
 core_rst_n  Clears the core and tx_clk domains of the top and all four channels:     1.0 us (115 core_clk cycles, 10 ring_clk cycles)
             cycle counters, links, merge, resolver, FIFO pointers, counters and
             registers (to their reset values). out_valid falls within 8 core_clk
-            cycles of the first low sample. At power-up the divider stops
-            tx_clk early in the reset, so out_valid and out_data are undefined
-            until the first tx_clk edge after core_rst_n rises, and the host
-            ignores the bus until then. Each channel asks its lane side to
+            cycles of the first low sample. At power-up the divider starts in
+            any state and stops tx_clk early in the reset, so out_clk,
+            out_valid and out_data are undefined until the first tx_clk edge
+            after core_rst_n rises, and the host ignores the bus until then.
+            Each channel asks its lane side to
             empty the pulse buffer and waits for its acknowledgement before it
             takes records again. The ring nodes return accept 0 until the core
             side is out of reset. The template store keeps its contents.

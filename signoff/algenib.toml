@@ -112,10 +112,10 @@ reason = "the board's 10 pF load that the specification gives lies past the outp
 
 # scan chains are stitched after global placement; the netlists are compared with shifting off
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_channel*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flops by scan flops before placement and stitches the chains by location after it, joining the top's ring chain to the partitions'"
+reason = "the flow replaces flops by scan flops before placement and stitches the chains by location after it, joining the top's ring chain to the partitions' scan inputs, which a partition reads only while shifting (its own run compares it with scan_en = 0)"
 
 # clock-domain crossings, as the interface specification's section on clocks and crossings gives them
 [[crossing]]

@@ -733,13 +733,14 @@ module algenib_tb;
     end
   end
 
-  // out_clk is core_clk divided by two, or core_clk itself in test mode; it may stop, but never runs faster
+  // out_clk is core_clk divided by two, or core_clk itself in test mode; it may stop, but never runs faster.
+  // Before the power-on reset ends the divider may start from any state, so the check starts there.
   always @(posedge out_clk) begin
     real expected;
     real interval;
     expected = test_mode ? core_period : 2.0 * core_period;
     interval = $realtime - out_rise_last;
-    if (out_rise_last >= 0.0 && $realtime >= out_check_from) begin
+    if (out_rise_last >= 0.0 && monitor_on && $realtime >= out_check_from) begin
       if (interval < expected - 0.01)
         fail($sformatf("out_clk period %0.3f ns, expected %0.3f ns (test_mode %b)", interval, expected, test_mode));
       else if (interval < expected + 0.01)
