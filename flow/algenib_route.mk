@@ -5,7 +5,7 @@ ALGENIB_ROUTE_OPENROAD = BUILD=$(ALGENIB_ROUTE_BUILD) SETTINGS=flow/algenib/sett
 	taskset -c $(ALGENIB_CPUS) openroad -exit -no_init -threads $(ALGENIB_THREADS)
 
 # every stage reads the partition's views, whose clock latency the tree balances against
-ALGENIB_ROUTE_INPUTS = flow/algenib/settings.tcl flow/common.tcl constraints/algenib_func.sdc \
+ALGENIB_ROUTE_INPUTS = flow/algenib/settings.tcl flow/common.tcl flow/algenib/summary.tcl constraints/algenib_func.sdc \
 	$(wildcard $(ALGENIB_ROUTE_BUILD)/views/beam_channel*.lib $(ALGENIB_ROUTE_BUILD)/views/beam_channel.lef)
 
 .PHONY: algenib-cts algenib-grt algenib-route algenib-eco

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, ideal clocks, estimated parasitics, scan flops and clock gates in. WNS and TNS are for core_clk. Hold is the worst hold slack, with ideal clocks and before any hold repair where the run has no clock tree. Overflow and DRC count are empty until a run reaches global and detailed routing. Area is standard-cell area without the SRAMs.
+Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, ideal clocks, estimated parasitics, scan flops and clock gates in. WNS and TNS are for core_clk. Hold is the worst hold slack, with ideal clocks and before any hold repair where the run has no clock tree. Overflow and DRC count are empty until a run reaches global and detailed routing. Area is standard-cell area without the SRAMs. The sign-off runs give signoff's own figures instead: propagated clocks and extracted parasitics, the worst slack over every mode and corner, and setup taken from the slowest corner.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,47 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 15,043
      -
      -
+   * - `beam_channel_signoff_1 <beam_channel_signoff_1.rst>`_
+     - beam_channel
+     - GDS, full sign-off run
+     - +0.075
+     - 0
+     - -0.740 (shift)
+     - 0
+     - 0
+     - 27,803
+     - 508,430
+     - 69.8%
+   * - `bench_4 <bench_4.rst>`_
+     - algenib
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `beam_channel_signoff_2 <beam_channel_signoff_2.rst>`_
+     - beam_channel
+     - GDS, full sign-off run, recorded
+     - -0.033
+     - -0.033
+     - +0.036
+     - 0
+     - 0
+     - 27,837
+     - 508,890
+     - 69.8%
+   * - `algenib_signoff_1 <algenib_signoff_1.rst>`_
+     - algenib
+     - GDS, full sign-off run, recorded
+     - +0.671
+     - 0
+     - +0.020
+     - 0
+     - 55 (density)
+     - 22,002
+     - 379,912
+     - 81.3% (partitions as macros)

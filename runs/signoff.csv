@@ -1,4 +1,18 @@
 name,figure,value
+algenib,bench_cycles_per_record,144
+algenib,cell_area_um2,379912
+algenib,core_area_um2,5.57384e+06
+algenib,die_area_um2,1.09548e+07
+algenib,excepted_endpoints,368
+algenib,exceptions,16
+algenib,hold_slack_ns,0.020381
+algenib,max_delays_ns,68.695
+algenib,period_ns,8.695
+algenib,power_mw,93.7901
+algenib,setup_slack_ns,0.671225
+algenib,synth_cells,15016
+algenib,timed_endpoints,12382
+algenib,wire_length_um,1.17709e+06
 beam_channel,bench_cycles_per_record,144
 beam_channel,cell_area_um2,508890
 beam_channel,core_area_um2,988643

@@ -1,0 +1,97 @@
+proc write_slack_summary {out corner} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach delay [expr {$corner eq "slow" ? {max min} : {min}}] {
+            set worst none
+            set total 0.0
+            foreach end [find_timing_paths -path_group $name -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "none" || $slack < $worst} { set worst $slack }
+                if {$slack < 0} { set total [expr {$total + $slack}] }
+            }
+            set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+            puts $out [format "%-9s %-5s %-4s worst %8.3f ns  total %9.3f ns" $name $kind $corner $worst $total]
+        }
+    }
+}
+
+# internal clock latency of a partition pin, {min max} from its view's clock tree path arcs
+proc view_latency {view pin} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} { error "$view has no pin $pin" }
+    set depth 0
+    set end $start
+    for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
+        set char [string index $text $i]
+        if {$char eq "\{"} { incr depth }
+        if {$char eq "\}"} { incr depth -1; if {$depth == 0} { set end $i; break } }
+    }
+    set group [string range $text $start $end]
+    set latency [dict create min_clock_tree_path {} max_clock_tree_path {}]
+    foreach {match type body} [regexp -all -inline {timing_type\s*:\s*(\w+)\s*;([^\}]*\}[^\}]*\})} $group] {
+        if {![dict exists $latency $type]} continue
+        foreach value [regexp -all -inline {values\s*\(\s*"([0-9.eE+-]+)"\s*\)} $body] {
+            if {[string is double $value]} { dict lappend latency $type $value }
+        }
+    }
+    set low [lindex [lsort -real [dict get $latency min_clock_tree_path]] 0]
+    set high [lindex [lsort -real [dict get $latency max_clock_tree_path]] end]
+    if {$low eq "" || $high eq ""} { error "$view gives $pin no clock tree path" }
+    return [list $low $high]
+}
+
+# Clock arrival from the pad at every sink of each clock, a partition's internal latency from its view added.
+# The spread compares late arrivals; with derates, the earliest sink is taken early.
+proc write_clock_summary {out corner} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins {}
+        foreach pin [all_registers -rise_clock $name -clock_pins] {
+            if {$name in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} { lappend pins $pin }
+        }
+        if {![llength $pins]} continue
+        set low inf
+        set high -inf
+        set early_low inf
+        foreach pin $pins {
+            set internal {0 0}
+            set view $::partition_dir/[get_property [get_cells -of_objects $pin] ref_name]_$corner.lib
+            if {[file exists $view]} {
+                set internal [view_latency $view [get_property $pin lib_pin_name]]
+            }
+            set late [get_property $pin arrival_max_rise]
+            set low [expr {min($low, $late + [lindex $internal 0])}]
+            set high [expr {max($high, $late + [lindex $internal 1])}]
+            set early_low [expr {min($early_low, [get_property $pin arrival_min_rise] + [lindex $internal 0])}]
+        }
+        puts $out [format "%-9s clock %-4s sinks %4d  insertion %.3f ns  spread %.3f ns  with derates %.3f ns" \
+            $name $corner [llength $pins] $high [expr {$high - $low}] [expr {$high - $early_low}]]
+    }
+}
+
+# standard cells without fill and decap; partitions and SRAMs as macros; pads apart
+proc write_area_summary {out} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set buffers 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} { incr buffers }
+        }
+    }
+    puts $out [format "cells %d (buffers and delay cells %d)  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
+        $cells $buffers $cell_area $macro_area $core_area_um2 [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]]
+}
