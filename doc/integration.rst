@@ -156,6 +156,21 @@ shift      1          1        core_clk, lane0_clk to lane3_clk and ring_clk at 
 
 In shift the ten scan chains run from scan_in[9:0] to scan_out[9:0] as listed in the interface specification, section Test mode. On the board, test_mode and scan_en are tied to 0.
 
+The chains' lengths, from the scan shift simulation of the routed chip (check-scan-shift):
+
+=============================== ================ ======= ====================================================
+chain                           clock            flops   shifts for the first bit out
+=============================== ================ ======= ====================================================
+0 to 3, each channel's core     core_clk         3,900   3,900
+4 to 7, each channel's lane     lane0_clk to     134     133 with scan_in changed 10 ns after the rising edge,
+                                lane3_clk                134 with it changed after the falling edge; 9 flops
+                                                         capture on the falling edge and lead the chain
+8, the top's core               core_clk         2,815   2,815
+9, ring, top then u_channel0-3  ring_clk         982     982 (202 in the top, 195 in each channel)
+=============================== ================ ======= ====================================================
+
+A tester that drives scan_in on the shift mode's timing, 10 ns after the rising edge, therefore shifts the lane chains 133 times.
+
 Delay offsets
 -------------
 
