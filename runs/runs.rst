@@ -237,3 +237,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 22,002
      - 379,912
      - 81.3% (partitions as macros)
+   * - `algenib_signoff_2 <algenib_signoff_2.rst>`_
+     - both
+     - GDS with denser fill, sign-off runs
+     - +0.671
+     - 0
+     - +0.020
+     - 0
+     - density (top)
+     - 22,002
+     - 379,912
+     - 81.3% (partitions as macros)

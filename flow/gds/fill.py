@@ -6,12 +6,15 @@ import time
 import klayout.db as db
 
 # fill goes on datatype 22, flat into the design's top cell; box, gap and spaces in um
+# Metal2 to Metal5 take a second size, small squares 0.42 um from the wires, in the gaps that the large
+# boxes leave: on the routed partition the large ones alone gave 3.6% of Metal2 and 1.2% of Metal3, and
+# the top's 800 um windows fell under the deck's 25%.
 METALS = {
     "Metal1": {"layer": 8, "box": (2.0, 5.0), "gap": 0.8, "space": 1.0, "trans": 1.0},
-    "Metal2": {"layer": 10, "box": (5.0, 2.0), "gap": 0.8, "space": 1.0, "trans": 1.0},
-    "Metal3": {"layer": 30, "box": (2.0, 5.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
-    "Metal4": {"layer": 50, "box": (5.0, 2.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
-    "Metal5": {"layer": 67, "box": (2.0, 5.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
+    "Metal2": {"small": (1.0, 0.42, 0.42), "layer": 10, "box": (5.0, 2.0), "gap": 0.8, "space": 1.0, "trans": 1.0},
+    "Metal3": {"small": (1.0, 0.42, 0.42), "layer": 30, "box": (2.0, 5.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
+    "Metal4": {"small": (1.0, 0.42, 0.42), "layer": 50, "box": (5.0, 2.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
+    "Metal5": {"small": (1.0, 0.42, 0.42), "layer": 67, "box": (2.0, 5.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
     "TopMetal1": {"layer": 126, "box": (10.0, 5.0), "gap": 3.0, "space": 4.9, "trans": 4.9},
     "TopMetal2": {"layer": 134, "box": (5.0, 10.0), "gap": 3.0, "space": 4.9, "trans": 4.9},
 }
@@ -205,6 +208,14 @@ def main():
         placed = place(layout, top, allowed, pitch, shapes, db.Point(0, 0))[(number, 22)]
         half = db.Point(um(pitch[0] / 2) // 10 * 10, um(pitch[1] / 2) // 10 * 10)
         placed += place(layout, top, allowed - placed.sized(um(spec["gap"])), pitch, shapes, half)[(number, 22)]
+        if "small" in spec:
+            small_box, small_gap, small_space = spec["small"]
+            small_allowed = inside - (keepout - drawn.sized(um(spec["space"])) + drawn.sized(um(small_space))) \
+                - placed.sized(um(small_gap))
+            small_pitch = (small_box + small_gap, small_box + small_gap)
+            small_shapes = [((number, 22), (0, 0, small_box, small_box))]
+            for offset in (db.Point(0, 0), db.Point(um(small_pitch[0] / 2) // 10 * 10, um(small_pitch[1] / 2) // 10 * 10)):
+                placed += place(layout, top, small_allowed - placed.sized(um(small_gap)), small_pitch, small_shapes, offset)[(number, 22)]
         top.shapes(layout.layer(number, 22)).insert(placed)
         report.append(f"{name:10s} fill {placed.area() / area * 100:5.2f}% of the outline, {placed.count()} boxes, "
                       f"{time.time() - started:.0f} s")
