@@ -125,6 +125,56 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
+# SRAM clock pins
+#
+# The latency balancer brings the SRAMs' clock pins up to the latest sink of core_clk, behind the clock
+# gates' subtrees. There the pulse buffer's read clock sat behind 12 delay buffers, and its read data (6.79 ns
+# clock-to-output at slow) missed the window loader's registers by 0.033 ns, while every path into either SRAM
+# kept 3.6 ns or more (runs/beam_channel_signoff_2). Take the single-fanout delay buffers off each SRAM clock
+# pin, nearest the pin first, until its latency at slow is no later than the registers' mean. The pins stay
+# within the registers' spread, so the flat skew across partitions and macros does not grow.
+proc trim_macro_clock_delay {clock} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks {}
+        foreach found [get_property $pin clocks] { lappend clocks [get_name $found] }
+        if {$clock ni $clocks} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} { lappend macros $pin } else { lappend registers $pin }
+    }
+    if {![llength $registers]} { error "no register on $clock" }
+    set sum 0.0
+    foreach pin $registers { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    set mean [expr {$sum / [llength $registers]}]
+    puts [format "%s: %d register clock pins, mean latency %.3f ns" $clock [llength $registers] $mean]
+    set removed 0
+    foreach pin $macros {
+        set name [get_full_name $pin]
+        while {1} {
+            set latency [get_property [get_pins $name] arrival_max_rise]
+            set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$latency <= $mean || $driver eq "" || ![string match delaybuf* [$driver getName]]} break
+            set input [[$driver findITerm A] getNet]
+            set fanout 0
+            foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr fanout } }
+            if {[llength [$net getITerms]] != 2 || $fanout != 1} break
+            puts [format "  %s at %.3f ns: remove %s" $name $latency [$driver getName]]
+            remove_buffers [$driver getName]
+            estimate_parasitics -placement
+            incr removed
+        }
+        puts [format "  %s at %.3f ns" $name [get_property [get_pins $name] arrival_max_rise]]
+    }
+    puts "delay buffers removed from macro clock pins: $removed"
+}
+estimate_parasitics -placement
+trim_macro_clock_delay core_clk
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -38,9 +38,13 @@ build/algenib/stream.gds: build/algenib/final.def build/beam_channel/final.gds $
 build/algenib/seal.gds: build/algenib/stream.gds flow/gds/seal.py
 	$(GDS_PYTHON) flow/gds/seal.py --gds $< --top algenib --out $@
 
+# The pad ring takes Metal2 fill: its pads carry 7 to 31% Metal2 and its fillers and corners none, and kept
+# free over the 29% of the die that they cover, global Metal2 read 31.9% against the deck's 35% (M2.j).
+# The other layers keep the pad cells free: Metal3 to TopMetal1 cover about 80% of each of them.
 build/algenib/final.gds: build/algenib/stream.gds build/algenib/seal.gds flow/gds/fill.py
 	$(GDS_PYTHON) flow/gds/fill.py --in $< --seal build/algenib/seal.gds --out $@ --top algenib --inset 40 \
-		--solid 'sg13g2_(IOPad.*|Corner|Filler[0-9]+)|bondpad_70x70' \
+		--solid 'bondpad_70x70' \
+		--macro 'sg13g2_(IOPad.*|Corner|Filler[0-9]+)=Metal1,Metal3,Metal4,Metal5,TopMetal1,TopMetal2' \
 		--macro 'RM_IHPSG13_.*=Metal1,Metal2,Metal3,Metal4' \
 		--macro 'beam_channel=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1' > build/algenib/reports/gds_fill.txt
 

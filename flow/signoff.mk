@@ -17,6 +17,7 @@ signoff:
 
 signoff-partition:
 	$(MAKE) build/beam_channel/final.gds
+	@mkdir -p build/signoff
 	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) signoff/beam_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out build/signoff/beam_channel > build/signoff/beam_channel.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/beam_channel
 	@tail -1 build/signoff/beam_channel.log
@@ -24,6 +25,7 @@ signoff-partition:
 signoff-top:
 	$(MAKE) algenib-views
 	$(MAKE) build/algenib/final.gds
+	@mkdir -p build/signoff
 	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) signoff/algenib.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out build/signoff/algenib > build/signoff/algenib.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/algenib
 	@tail -1 build/signoff/algenib.log

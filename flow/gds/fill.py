@@ -6,15 +6,21 @@ import time
 import klayout.db as db
 
 # fill goes on datatype 22, flat into the design's top cell; box, gap and spaces in um
-# Metal2 to Metal5 take a second size, small squares 0.42 um from the wires, in the gaps that the large
-# boxes leave: on the routed partition the large ones alone gave 3.6% of Metal2 and 1.2% of Metal3, and
-# the top's 800 um windows fell under the deck's 25%.
+# The large boxes lie along each layer's routing direction (Metal2 and Metal4 vertical, Metal3 and Metal5
+# horizontal), so that they fit between parallel wires. Metal2 to Metal5 then take strips of 1 x 4 um along
+# the same direction and last small squares, both 0.42 um from the wires, in the gaps that the large boxes
+# leave: on the routed partition the large boxes alone gave 3.6% of Metal2 and 1.2% of Metal3, and the
+# top's 800 um windows fell under the deck's 25%.
 METALS = {
     "Metal1": {"layer": 8, "box": (2.0, 5.0), "gap": 0.8, "space": 1.0, "trans": 1.0},
-    "Metal2": {"small": (1.0, 0.42, 0.42), "layer": 10, "box": (5.0, 2.0), "gap": 0.8, "space": 1.0, "trans": 1.0},
-    "Metal3": {"small": (1.0, 0.42, 0.42), "layer": 30, "box": (2.0, 5.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
-    "Metal4": {"small": (1.0, 0.42, 0.42), "layer": 50, "box": (5.0, 2.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
-    "Metal5": {"small": (1.0, 0.42, 0.42), "layer": 67, "box": (2.0, 5.0), "gap": 1.6, "space": 1.0, "trans": 1.0},
+    "Metal2": {"small": (1.0, 0.42, 0.42), "strip": 4.0, "layer": 10, "box": (2.0, 5.0), "gap": 0.8, "space": 1.0,
+               "trans": 1.0},
+    "Metal3": {"small": (1.0, 0.42, 0.42), "strip": 4.0, "layer": 30, "box": (5.0, 2.0), "gap": 1.6, "space": 1.0,
+               "trans": 1.0},
+    "Metal4": {"small": (1.0, 0.42, 0.42), "strip": 4.0, "layer": 50, "box": (2.0, 5.0), "gap": 1.6, "space": 1.0,
+               "trans": 1.0},
+    "Metal5": {"small": (1.0, 0.42, 0.42), "strip": 4.0, "layer": 67, "box": (5.0, 2.0), "gap": 1.6, "space": 1.0,
+               "trans": 1.0},
     "TopMetal1": {"layer": 126, "box": (10.0, 5.0), "gap": 3.0, "space": 4.9, "trans": 4.9},
     "TopMetal2": {"layer": 134, "box": (5.0, 10.0), "gap": 3.0, "space": 4.9, "trans": 4.9},
 }
@@ -212,10 +218,24 @@ def main():
             small_box, small_gap, small_space = spec["small"]
             small_allowed = inside - (keepout - drawn.sized(um(spec["space"])) + drawn.sized(um(small_space))) \
                 - placed.sized(um(small_gap))
-            small_pitch = (small_box + small_gap, small_box + small_gap)
-            small_shapes = [((number, 22), (0, 0, small_box, small_box))]
-            for offset in (db.Point(0, 0), db.Point(um(small_pitch[0] / 2) // 10 * 10, um(small_pitch[1] / 2) // 10 * 10)):
-                placed += place(layout, top, small_allowed - placed.sized(um(small_gap)), small_pitch, small_shapes, offset)[(number, 22)]
+            sizes = [(small_box, small_box)]
+            if "strip" in spec:
+                # the strip runs along the large box's longer side
+                along = spec["strip"]
+                sizes.insert(0, (small_box, along) if box[1] > box[0] else (along, small_box))
+            # The gaps between parallel wires are narrow, and a grid fits a piece into one only where a grid
+            # line falls right: each size is placed from four origins across the gaps and two along them.
+            for width, height in sizes:
+                small_pitch = (width + small_gap, height + small_gap)
+                small_shapes = [((number, 22), (0, 0, width, height))]
+                across, along_index = (0, 1) if height > width else (1, 0)
+                for step_across in range(4):
+                    for step_along in range(2):
+                        shift = [0, 0]
+                        shift[across] = um(small_pitch[across] * step_across / 4) // 10 * 10
+                        shift[along_index] = um(small_pitch[along_index] * step_along / 2) // 10 * 10
+                        placed += place(layout, top, small_allowed - placed.sized(um(small_gap)), small_pitch,
+                                        small_shapes, db.Point(*shift))[(number, 22)]
         top.shapes(layout.layer(number, 22)).insert(placed)
         report.append(f"{name:10s} fill {placed.area() / area * 100:5.2f}% of the outline, {placed.count()} boxes, "
                       f"{time.time() - started:.0f} s")
