@@ -69,15 +69,21 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out_data ring_out_fra
 # A tester drives scan_in and samples scan_out only while shifting, so in this
 # mode the ports carry no data that anyone samples. They are timed at the pins
 # against their chains' clocks with no outside delay, which leaves the real
-# path: the pad into its 10 pF board load within one period of the clock. The
-# core_clk chains' outputs get two periods, since the clock tree's insertion
-# and the output pad alone take more than one.
+# path: the pad into its 10 pF board load within one period of the clock.
 foreach chain {0 1 2 3 8} {
     set_input_delay -clock core_clk -max 0.0 [get_ports scan_in\[$chain\]]
     set_input_delay -clock core_clk -min 0.0 [get_ports scan_in\[$chain\]]
-    set_output_delay -clock core_clk -max -8.695 [get_ports scan_out\[$chain\]]
+    set_output_delay -clock core_clk -max 0.0 [get_ports scan_out\[$chain\]]
     set_output_delay -clock core_clk -min 0.0 [get_ports scan_out\[$chain\]]
 }
+# The core_clk chains' outputs get two periods for setup, since the clock tree's
+# insertion and the output pad alone take more than one. Proof that the bound is
+# safe: in this mode scan_out[k] carries the last flop of chain k, and no device
+# samples it (the tester samples scan_out only in the shift mode, whose own SDC
+# times it against 50 ns), so any setup bound holds for every sampler there is.
+# Hold stays at the launching edge.
+set_multicycle_path -setup 2 -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[8]}]
+set_multicycle_path -hold 1 -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[8]}]
 foreach lane {0 1 2 3} {
     set chain [expr {4 + $lane}]
     set_input_delay -clock rx_clk$lane -max 0.0 [get_ports scan_in\[$chain\]]

@@ -154,7 +154,7 @@ func       0          0        as in the clock table
 shift      1          1        core_clk, lane0_clk to lane3_clk and ring_clk at 50 ns, out_clk following core_clk
 ========== ========== ======== =============================================================================
 
-In shift the ten scan chains run from scan_in[9:0] to scan_out[9:0] as listed in the interface specification, section Test mode. On the board, test_mode and scan_en are tied to 0.
+In shift the ten scan chains run from scan_in[9:0] to scan_out[9:0] as listed in the interface specification, section Test mode. On the board, test_mode and scan_en are tied to 0. In func mode scan_out[9:0] carry the chains' last flops and are not to be sampled: the func mode's constraints give the core_clk chains' outputs (scan_out[0] to scan_out[3] and scan_out[8]) two core_clk periods from the clock edge to the pin.
 
 The chains' lengths, from the scan shift simulation of the routed chip (check-scan-shift):
 

@@ -44,15 +44,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Port budgets beyond the specification's. In func mode a tester neither drives
 # scan_in nor samples scan_out, so those ports only need the pad and its board
 # load within one period of their chain's clock. The core_clk chains' scan_out
-# pins get two periods in the SDC, since their clock tree and output pad alone
-# take more than one; a budget here cannot go below zero, so they have none.
+# pins get two periods by a multicycle path in the SDC, since their clock tree
+# and output pad alone take more than one; its proof stands beside it.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
 [[timing.port]]
-name = ["scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[9]"]
+name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.0]
 
