@@ -68,7 +68,8 @@ proc judge {spef} {
 }
 
 # rounds of repair on the routed database, until nothing misses or the rounds run out
-lassign [judge $::env(BUILD)/9_route.spef] setup hold_fast hold_slow electrical
+set last_spef $::env(BUILD)/9_route.spef
+lassign [judge $last_spef] setup hold_fast hold_slow electrical
 puts [format "routed: setup %.3f ns, hold fast %.3f ns, hold slow %.3f ns, electrical violations %d" \
     $setup $hold_fast $hold_slow $electrical]
 set rounds 0
@@ -79,11 +80,17 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
     set before [placement_snapshot]
     remove_fillers
     global_route -start_incremental
-    buffer_ports_at_pins $bare_ports $port_buffer
-    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-    # sizing only in the first round; buffers too in later ones, where sizing alone fell short
-    repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {$rounds > 1 ? {} : {-skip_buffering}}]
-    repair_timing -hold -hold_margin $eco_hold_margin
+    # A repair that stops with an error ends the rounds once what it changed is routed and timed.
+    set failed [catch {
+        buffer_ports_at_pins $bare_ports $port_buffer
+        repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+        # sizing only in the first round; buffers too in later ones, where sizing alone fell short
+        repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {$rounds > 1 ? {} : {-skip_buffering}}]
+        repair_timing -hold -hold_margin $eco_hold_margin
+    } failure]
+    if {$failed} {
+        puts "eco round $rounds: repair stopped, and this round is the last: $failure"
+    }
     detailed_placement
     set nets [touched_nets $before [placement_snapshot]]
     foreach net $nets {
@@ -94,7 +101,9 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
     filler_placement $fill_cells
     global_connect
     if {![llength $nets]} {
-        # repair found nothing that it could change, and another round would find the same
+        # repair found nothing that it could change, and another round would find the same; the figures
+        # below come from the last extraction
+        read_spef $last_spef
         break
     }
     detailed_route -output_drc $reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
@@ -106,9 +115,11 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
         detailed_route -output_drc $reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
     }
     lassign [judge ""] setup hold_fast hold_slow electrical
+    set last_spef $::env(BUILD)/10_eco.spef
     set bare_ports [bare_input_ports $port_exempt]
     puts [format "after eco round %d: setup %.3f ns, hold fast %.3f ns, hold slow %.3f ns, electrical violations %d" \
         $rounds $setup $hold_fast $hold_slow $electrical]
+    if {$failed} break
 }
 
 set drc_count 0
@@ -122,11 +133,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(BUILD)/final.odb
 write_verilog $::env(BUILD)/final.v
-if {$rounds} {
-    file copy -force $::env(BUILD)/10_eco.spef $::env(BUILD)/final.spef
-} else {
-    file copy -force $::env(BUILD)/9_route.spef $::env(BUILD)/final.spef
-}
+file copy -force $last_spef $::env(BUILD)/final.spef
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/10_eco.setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/10_eco.hold.txt
