@@ -248,3 +248,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 22,002
      - 379,912
      - 81.3% (partitions as macros)
+   * - `beam_channel_eco_1 <beam_channel_eco_1.rst>`_
+     - beam_channel
+     - clock tree to ECO, SRAM clock pins trimmed
+     - -0.020
+     - -0.020
+     - +0.021
+     - 0
+     - 0
+     - 27,822
+     - 508,242
+     - 69.8%
