@@ -259,3 +259,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 27,822
      - 508,242
      - 69.8%
+   * - `signoff_full_1 <signoff_full_1.rst>`_
+     - both
+     - make signoff from a clean build, recorded
+     - -0.077 (partition), +0.562 (top)
+     - -0.077
+     - +0.031, +0.029
+     - 0
+     - 0
+     - 27,822 (partition)
+     - 508,242 (partition), 379,870 (top)
+     - 69.8%, 81.3% (partitions as macros)
