@@ -58,20 +58,23 @@ set_input_delay -clock rx_clk -clock_fall -min 1.69 -add_delay $lane_inputs
 # pins: about 2.0 ns of buffered wire at slow, the receiver's input logic and setup, and 0.35 ns, half the
 # core_clk skew target, between this partition's registers and the top's. The top takes 5.0 ns of an output's
 # period and delivers link_ready 3.5 ns after the clock (clock to output, the same wire and skew). For hold
-# the shortest top wire is 0.1 ns against the same 0.35 ns of skew.
+# the shortest top wire is 0.1 ns against the same 0.35 ns of skew. An input also waits for the top
+# register's clock to output, at least 0.20 ns at fast (sg13g2_sdfrbpq), so its earliest change is
+# 0.20 + 0.1 - 0.35 = -0.05 ns. A budget of -0.2 ns left out that clock to output and made hold repair put
+# a 0.74 ns delay cell on link_ready, which every setup path from the port then paid.
 set core_outside [at_mean_arrival core_clk]
 set link_outputs [get_ports {link_valid link_first link_last link_data[*] link_pending}]
 set_output_delay {*}$core_outside -max 5.0 $link_outputs
 set_output_delay {*}$core_outside -min -0.25 $link_outputs
 set_input_delay {*}$core_outside -max 3.5 [get_ports link_ready]
-set_input_delay {*}$core_outside -min -0.2 [get_ports link_ready]
+set_input_delay {*}$core_outside -min -0.05 [get_ports link_ready]
 
 # core reset, core_clk
 #
 # core_rst_n leaves the last register of the top's reset pipeline, which stands in the north strip above
 # this partition, and reaches every core register here, so it gets the link's input budget.
 set_input_delay {*}$core_outside -max 3.5 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min -0.2 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min -0.05 [get_ports core_rst_n]
 
 # ring, ring_clk
 #

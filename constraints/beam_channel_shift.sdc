@@ -67,7 +67,7 @@ set link_outputs [get_ports {link_valid link_first link_last link_data[*] link_p
 set_output_delay {*}$core_outside -max 5.0 $link_outputs
 set_output_delay {*}$core_outside -min -0.25 $link_outputs
 set_input_delay {*}$core_outside -max 3.5 [get_ports {link_ready core_rst_n}]
-set_input_delay {*}$core_outside -min -0.2 [get_ports {link_ready core_rst_n}]
+set_input_delay {*}$core_outside -min -0.05 [get_ports {link_ready core_rst_n}]
 
 set_input_delay {*}$ring_outside -max 10.0 [get_ports {ring_in_data ring_in_frame ring_rst_n}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_data ring_in_frame ring_rst_n}]

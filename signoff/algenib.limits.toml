@@ -105,3 +105,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_cycles_per_record"
 max = 144
+
+[[goal]]
+figure = "die_area_um2"
+min = 10954828
+max = 10954829

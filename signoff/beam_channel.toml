@@ -84,7 +84,7 @@ output_ns = [-0.25, 5.0]
 
 [[timing.port]]
 name = ["link_ready", "core_rst_n"]
-input_ns = [-0.2, 3.5]
+input_ns = [-0.05, 3.5]
 
 [[timing.port]]
 name = ["ring_in_data", "ring_in_frame", "ring_rst_n"]
