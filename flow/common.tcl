@@ -79,3 +79,98 @@ proc check_macros {} {
     }
     puts "macros: [llength $macros] placed legally"
 }
+
+# A synchronizer's second stage follows its first, so that the first stage
+# feeds nothing but the second, also while shifting.
+proc follow_synchronizers {chain} {
+    set position {}
+    foreach inst $chain { dict set position [$inst getName] $inst }
+    set ordered {}
+    set placed {}
+    foreach inst $chain {
+        set name [$inst getName]
+        if {[dict exists $placed $name]} continue
+        if {[regexp {^(.*)\.stage2$} $name -> base] && [dict exists $position $base.stage1]} continue
+        lappend ordered $inst
+        dict set placed $name 1
+        if {[regexp {^(.*)\.stage1$} $name -> base] && [dict exists $position $base.stage2]} {
+            lappend ordered [dict get $position $base.stage2]
+            dict set placed $base.stage2 1
+        }
+    }
+    return $ordered
+}
+
+# repair_timing strings rebuffer cells along side paths and then misses on them: chains of three or more go,
+# and the caller repairs again by sizing only
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set run [list [$inst getName]]
+        set driver [$inst findITerm A]
+        while {1} {
+            set source ""
+            foreach iterm [[$driver getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+            }
+            if {$source eq "" || ![string match rebuffer* [$source getName]]} break
+            lappend run [$source getName]
+            set driver [$source findITerm A]
+        }
+        if {[llength $run] >= 3} { lappend chained {*}$run }
+    }
+    set chained [lsort -unique $chained]
+    puts "rebuffer cells in chains: [llength $chained]"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}
+
+# global route; overflow stops the stage once the congestion report is written
+proc route_global {adjustments congestion_report} {
+    foreach {layer adjustment} $adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    utl::redirectStringBegin
+    set failed [catch {global_route -allow_congestion -congestion_iterations 50 \
+        -congestion_report_file $congestion_report -verbose} result]
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    if {$failed} {
+        error "global routing failed: $result"
+    }
+    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $messages -> overflow]} {
+        error "global routing printed no overflow figure"
+    }
+    puts "global routing overflow: $overflow"
+    if {$overflow > 0} {
+        write_db $::env(BUILD)/8_grt_overflow.odb
+        error "global routing overflows by $overflow; see $congestion_report"
+    }
+    return $overflow
+}
+
+# standard cells without fill and decap, and macros, against the core area
+proc area_figures {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set buffers 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} { incr buffers }
+        }
+    }
+    return [list $cells $buffers $cell_area $macro_area $core_area]
+}

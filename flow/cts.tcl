@@ -181,31 +181,10 @@ detailed_placement
 
 # setup, then hold at both corners
 #
-# The margin covers the setup that global-route parasitics take away, since repair there is slow. repair_timing
-# strings rebuffer cells along side paths and then misses on them: strip chains of three or more and repair
-# again by sizing only.
+# The margin covers the setup that global-route parasitics take away, since repair there is slow.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set run [list [$inst getName]]
-    set driver [$inst findITerm A]
-    while {1} {
-        set source ""
-        foreach iterm [[$driver getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
-        }
-        if {$source eq "" || ![string match rebuffer* [$source getName]]} break
-        lappend run [$source getName]
-        set driver [$source findITerm A]
-    }
-    if {[llength $run] >= 3} { lappend chained {*}$run }
-}
-set chained [lsort -unique $chained]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
+if {[remove_rebuffer_chains]} {
     repair_timing -setup -setup_margin $cts_setup_margin -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -25,17 +25,21 @@ proc worst_slack {scene delay} {
     return $worst
 }
 
-# Setup and hold are repaired to small margins, and slew and capacitance 20% inside their limits, since
-# repair estimates the wires that it changes: the extracted wires of the first trials came out up to 20%
-# heavier, and a round with no margin left setup 0.034 ns short.
-set eco_rounds 3
-set eco_setup_margin 0.05
-# sign-off's slow corner takes the extraction's capacitance times 1.12, which read 0.03 ns below this
-# stage's slack, so setup under that counts as a miss here
-set eco_setup_target 0.03
+# the worst setup endpoints at slow, {name slack pin} with the slack in ns
+proc worst_endpoints {count} {
+    set found {}
+    foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 1]} {
+            dict set found $name [list $name $slack $pin]
+        }
+    }
+    return [lrange [lsort -real -index 1 [dict values $found]] 0 [expr {$count - 1}]]
+}
+
 set port_exempt [list $scan_enable test_mode]
-set eco_hold_margin 0.02
-set eco_electrical_margin 20
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -80,18 +84,23 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
     set before [placement_snapshot]
     remove_fillers
     global_route -start_incremental
+    # Setup repair only sizes. A resized cell keeps its routed wires, which the last extraction times,
+    # while a new buffer's nets have no parasitics until they are routed: with buffering, rounds read
+    # +0.086 and +0.178 ns where the extraction then read -0.023 and -0.020 ns. Global routes in the
+    # session would time them, but repair then stopped on RSZ-0074 and insert_buffer on a floating
+    # point exception in the legalizer.
     # A repair that stops with an error ends the rounds once what it changed is routed and timed.
     set failed [catch {
         buffer_ports_at_pins $bare_ports $port_buffer
         repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-        # sizing only in the first round; buffers too in later ones, where sizing alone fell short
-        repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {$rounds > 1 ? {} : {-skip_buffering}}]
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
         repair_timing -hold -hold_margin $eco_hold_margin
     } failure]
     if {$failed} {
         puts "eco round $rounds: repair stopped, and this round is the last: $failure"
     }
     detailed_placement
+    set repair_view [worst_endpoints 10]
     set nets [touched_nets $before [placement_snapshot]]
     foreach net $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -116,6 +125,16 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
     }
     lassign [judge ""] setup hold_fast hold_slow electrical
     set last_spef $::env(BUILD)/10_eco.spef
+    foreach entry $repair_view {
+        lassign $entry name estimate pin
+        set extracted none
+        foreach path [find_timing_paths -scenes slow -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$extracted eq "none" || $slack < $extracted} { set extracted $slack }
+        }
+        if {$extracted ne "none"} { set extracted [format %.3f $extracted] }
+        puts [format "eco round %d correlation: %-60s repair %.3f ns  extracted %s ns" $rounds $name $estimate $extracted]
+    }
     set bare_ports [bare_input_ports $port_exempt]
     puts [format "after eco round %d: setup %.3f ns, hold fast %.3f ns, hold slow %.3f ns, electrical violations %d" \
         $rounds $setup $hold_fast $hold_slow $electrical]

@@ -17,6 +17,10 @@ place_capture_flops
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+source $::env(FLOW_DIR)/tie_share.tcl
+share_ties sg13g2_tiehi L_HI $tie_fanout $tie_square
+share_ties sg13g2_tielo L_LO $tie_fanout $tie_square
+
 check_macros
 
 # every endpoint constrained in this mode; an endpoint that only a set_max_delay bounds counts as timed

@@ -16,27 +16,7 @@ file mkdir $reports
 # The tracks lie on the cells' grid (floorplan). Metal2 and Metal3 carry most pin access, so global routing
 # leaves more of their tracks to the detailed router.
 set_routing_layers -signal Metal2-$max_signal_layer -clock Metal2-$max_signal_layer
-foreach {layer adjustment} $routing_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# overflow stops the stage once the congestion report is written
-utl::redirectStringBegin
-set failed [catch {global_route -allow_congestion -congestion_iterations 50 \
-    -congestion_report_file $reports/8_grt.congestion.rpt -verbose} result]
-set messages [utl::redirectStringEnd]
-puts -nonewline $messages
-if {$failed} {
-    error "global routing failed: $result"
-}
-if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $messages -> overflow]} {
-    error "global routing printed no overflow figure"
-}
-puts "global routing overflow: $overflow"
-if {$overflow > 0} {
-    write_db $::env(BUILD)/8_grt_overflow.odb
-    error "global routing overflows by $overflow; see $reports/8_grt.congestion.rpt"
-}
+set overflow [route_global $routing_layer_adjustments $reports/8_grt.congestion.rpt]
 
 # repair on global-route parasitics, rerouting only what moved
 estimate_parasitics -global_routing

@@ -31,22 +31,7 @@ foreach group [concat [lmap clock [all_clocks] {get_name $clock}] all] {
     }
 }
 
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
-        set cell_area [expr {$cell_area + $area}]
-        incr cells
-    }
-}
+lassign [area_figures] cells buffers cell_area macro_area core_area
 puts $out [format "cells %d  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
     $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $out

@@ -20,25 +20,6 @@ proc serpentine {insts band} {
     return $ordered
 }
 
-proc follow_synchronizers {chain} {
-    set position {}
-    foreach inst $chain { dict set position [$inst getName] $inst }
-    set ordered {}
-    set placed {}
-    foreach inst $chain {
-        set name [$inst getName]
-        if {[dict exists $placed $name]} continue
-        if {[regexp {^(.*)\.stage2$} $name -> base] && [dict exists $position $base.stage1]} continue
-        lappend ordered $inst
-        dict set placed $name 1
-        if {[regexp {^(.*)\.stage1$} $name -> base] && [dict exists $position $base.stage2]} {
-            lappend ordered [dict get $position $base.stage2]
-            dict set placed $base.stage2 1
-        }
-    }
-    return $ordered
-}
-
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_flop_masters} {

@@ -349,36 +349,13 @@ detailed_placement
 
 # setup, then hold at slow; hold at fast follows once that corner is loaded
 #
-# The margin covers the setup that global-route parasitics take away. repair_timing strings rebuffer cells
-# along side paths and then misses on them: chains of three or more go, and a second pass only sizes.
-set setup_margin 0.3
-set hold_margin 0.05
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set run [list [$inst getName]]
-    set driver [$inst findITerm A]
-    while {1} {
-        set source ""
-        foreach iterm [[$driver getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
-        }
-        if {$source eq "" || ![string match rebuffer* [$source getName]]} break
-        lappend run [$source getName]
-        set driver [$source findITerm A]
-    }
-    if {[llength $run] >= 3} { lappend chained {*}$run }
-}
-set chained [lsort -unique $chained]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
+    repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp -skip_buffering
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 
 
@@ -399,7 +376,7 @@ foreach lib $fast_libs {
 }
 define_scene fast -mode default -liberty $fast_libs
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -26,7 +26,6 @@ if {![grt::have_routes]} {
 # Detailed routing starts only once setup between registers is nearly met at global route. Output ports
 # whose budget misses for the clock's insertion delay are listed and do not hold it back, since routing
 # cannot change them.
-set route_setup_limit -0.1
 estimate_parasitics -global_routing
 set misses {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $route_setup_limit] {

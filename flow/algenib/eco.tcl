@@ -9,7 +9,6 @@ foreach macro $macro_masters {
 }
 lappend fast_libs $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $partition_dir/beam_channel_fast.lib
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-set eco_hold_margin 0.02
 
 read_db [stage_db 9_route]
 set ::clock_tree_built 1

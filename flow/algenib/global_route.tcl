@@ -59,27 +59,7 @@ check_placement -verbose
 
 # The tracks lie on the cells' grid (floorplan). Metal2 and Metal3 carry most pin access, so global routing
 # leaves more of their tracks to the detailed router.
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# overflow stops the stage once the congestion report is written
-utl::redirectStringBegin
-set failed [catch {global_route -allow_congestion -congestion_iterations 50 \
-    -congestion_report_file $reports/8_grt.congestion.rpt -verbose} result]
-set messages [utl::redirectStringEnd]
-puts -nonewline $messages
-if {$failed} {
-    error "global routing failed: $result"
-}
-if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $messages -> overflow]} {
-    error "global routing printed no overflow figure"
-}
-puts "global routing overflow: $overflow"
-if {$overflow > 0} {
-    write_db $::env(BUILD)/8_grt_overflow.odb
-    error "global routing overflows by $overflow; see $reports/8_grt.congestion.rpt"
-}
+set overflow [route_global {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} $reports/8_grt.congestion.rpt]
 
 # repair on global-route parasitics, rerouting only what moved
 estimate_parasitics -global_routing
@@ -89,12 +69,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt.repair_design.rpt
 
 # Setup is repaired by sizing only: buffering at this stage strings rebuffer chains onto critical paths.
-set setup_margin 0.1
-set hold_margin 0.05
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $grt_setup_margin -skip_buffering -skip_last_gasp
+repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt.repair_timing.rpt
 
@@ -120,7 +98,7 @@ foreach lib $fast_libs {
 define_scene fast -mode default -liberty $fast_libs
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt.repair_hold.rpt
 check_placement -verbose

@@ -34,27 +34,6 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A synchronizer's second stage follows its first, so that the first stage
-# feeds nothing but the second, also while shifting.
-proc follow_synchronizers {chain} {
-    set position {}
-    foreach inst $chain { dict set position [$inst getName] $inst }
-    set ordered {}
-    set placed {}
-    foreach inst $chain {
-        set name [$inst getName]
-        if {[dict exists $placed $name]} continue
-        if {[regexp {^(.*)\.stage2$} $name -> base] && [dict exists $position $base.stage1]} continue
-        lappend ordered $inst
-        dict set placed $name 1
-        if {[regexp {^(.*)\.stage1$} $name -> base] && [dict exists $position $base.stage2]} {
-            lappend ordered [dict get $position $base.stage2]
-            dict set placed $base.stage2 1
-        }
-    }
-    return $ordered
-}
-
 # Nearest neighbour from the scan input's pad. A synchronizer's first stage never
 # ends a chain, so its metastable output cannot reach a scan output.
 proc stitch {flops from_pin to_iterm scan_enable} {
@@ -108,10 +87,9 @@ stitch $core_flops [pin_of u_pad_scan_in8.u_cell p2c] [pin_of u_pad_scan_out8.u_
 # top share of the ring chain: scan_in[9], then u_channel0 to u_channel3 as the netlist joins them
 stitch $ring_flops [pin_of u_pad_scan_in9.u_cell p2c] [pin_of u_channel0 {scan_in[2]}] $scan_enable
 
-# One tie cell for each flop reset and constant pin, beside its load. They are
-# made only once the loads are placed, so that detailed placement puts them on
-# rows: beside the fixed output registers and in the halo over the FIFO's pins
-# they would stand where no rail reaches them.
+# Tie cells are made only once the loads are placed, so that detailed placement
+# puts them on rows: beside the fixed output registers and in the halo over the
+# FIFO's pins they would stand where no rail reaches them.
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 foreach inst [$block getInsts] {
@@ -120,6 +98,9 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 1} { odb::dbInst_destroy $inst }
 }
+source $::env(FLOW_DIR)/tie_share.tcl
+share_ties sg13g2_tiehi L_HI $tie_fanout $tie_square
+share_ties sg13g2_tielo L_LO $tie_fanout $tie_square
 
 # The partitions' link outputs drive up to 2 mm of top wire, and their views
 # give those pins no slew limit, so long wires get repeaters every 400 um.
@@ -128,32 +109,10 @@ repair_design -max_wire_length 400
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-
-# repair_timing strings rebuffer cells along side paths and then misses on
-# them: chains of three or more go, and a second pass only sizes
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set run [list [$inst getName]]
-    set driver [$inst findITerm A]
-    while {1} {
-        set source ""
-        foreach iterm [[$driver getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
-        }
-        if {$source eq "" || ![string match rebuffer* [$source getName]]} break
-        lappend run [$source getName]
-        set driver [$source findITerm A]
-    }
-    if {[llength $run] >= 3} { lappend chained {*}$run }
-}
-set chained [lsort -unique $chained]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
+repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
+if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering
+    repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp -skip_buffering
 }
 detailed_placement
 check_placement -verbose

@@ -105,4 +105,24 @@ set sram_strap_pitch 10.0
 
 # placement
 set place_density 0.6
+# tie cells: the fanout limit, and the square whose loads may share one
+set tie_fanout 8
+set tie_square 40
 set clock_period_ps 8695
+
+# repair margins, in ns
+#
+# Placement repairs setup to a small margin, since the tree and its own repair follow. After the tree,
+# setup is repaired 0.3 ns above the target, because repair at global route is slow and sizes only.
+# Global route repairs to 0.1 ns, and the extraction kept it: core_clk read +0.096 ns there and
+# +0.576 ns routed (runs/signoff_full_1). Hold gets 0.05 ns up to global route, and detailed routes still
+# took 0.14 ns from one slow hold path (+0.127 ns at global route, -0.017 ns routed), so the ECO stage
+# repairs hold again on the extraction, to 0.02 ns. Detailed routing starts only with no register path
+# more than 0.1 ns short at global route.
+set place_setup_margin 0.05
+set cts_setup_margin 0.3
+set cts_hold_margin 0.05
+set grt_setup_margin 0.1
+set grt_hold_margin 0.05
+set eco_hold_margin 0.02
+set route_setup_limit -0.1

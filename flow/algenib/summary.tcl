@@ -74,24 +74,7 @@ proc write_clock_summary {out corner} {
 
 # standard cells without fill and decap; partitions and SRAMs as macros; pads apart
 proc write_area_summary {out} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-    set cell_area 0.0
-    set macro_area 0.0
-    set cells 0
-    set buffers 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
-            set cell_area [expr {$cell_area + $area}]
-            incr cells
-            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} { incr buffers }
-        }
-    }
+    lassign [area_figures] cells buffers cell_area macro_area core_area_um2
     puts $out [format "cells %d (buffers and delay cells %d)  cell area %.0f um2  macro area %.0f um2  core %.0f um2  utilization %.1f%%" \
         $cells $buffers $cell_area $macro_area $core_area_um2 [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]]
 }

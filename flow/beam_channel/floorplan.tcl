@@ -14,9 +14,9 @@ foreach layer $track_layers {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# tie cells shared by at most eight pins, the fanout limit, and placed beside their loads
-repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_tielo/L_LO
+# one tie cell a pin for now; they are shared once the loads are placed
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 
 set block [ord::get_db_block]
 set row_height 3.78

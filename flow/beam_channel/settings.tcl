@@ -53,6 +53,9 @@ set scan_flop_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_
 
 # placement
 set place_density 0.68
+# tie cells: the fanout limit, and the square whose loads may share one
+set tie_fanout 8
+set tie_square 40
 set clock_period_ps 8695
 
 # clock tree and routing
@@ -67,13 +70,35 @@ set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
-set cts_setup_margin 0.4
-set setup_margin 0.1
-set hold_margin 0.03
-# slew and capacitance held 20% inside their limits from global routing on: the extracted wires came out
-# heavier than the estimate, and sign-off's slow corner adds 12% to their capacitance
-set electrical_margin 20
-set route_setup_limit -0.1
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# repair margins, in ns
+#
+# After the tree, setup is repaired 0.4 ns above the target, since repair at global route is slow and the
+# global-route parasitics took 0.30 ns off it (core_clk +0.369 ns after the tree, +0.073 ns at global
+# route, runs/beam_channel_budget_1). Global route repairs to 0.1 ns, which is about what the detailed
+# wires took from the placement of signoff_full_1 (+0.059 to +0.008 ns). Hold is repaired to 0.03 ns up
+# to global route, since the routed database read up to 0.05 ns less, and the ECO stage repairs the rest
+# on the extraction. Detailed routing starts only with no path more than 0.1 ns short at global route.
+# Slew and capacitance are held 20% inside their limits from global routing on: the extracted wires came
+# out heavier than the estimate, and sign-off's slow corner adds 12% to their capacitance.
+set cts_setup_margin 0.4
+set setup_margin 0.1
+set hold_margin 0.03
+set electrical_margin 20
+set route_setup_limit -0.1
+
+# ECO rounds on the routed database
+#
+# Setup repair only sizes, and its own figure read 0.035 ns above the extraction on the ten worst endpoints
+# of the last round (runs/beam_channel_budget_1), so it aims 0.05 ns high. Sign-off's slow corner, which
+# takes the extraction's capacitance times 1.12, read between 0.040 ns below and 0.074 ns above this
+# stage's figure on those endpoints, so a stage figure under 0.04 ns counts as a miss. Hold buffers are
+# timed with wire load models on their new nets, which reads them short, so 0.02 ns is enough.
+set eco_rounds 3
+set eco_setup_margin 0.05
+set eco_setup_target 0.04
+set eco_hold_margin 0.02
+set eco_electrical_margin 20
