@@ -1,86 +1,46 @@
 Algenib-EVB integration notes
 =============================
 
-Algenib-EVB is the whole die and replaces the previous part on the same board with the same pinout. The die is about 6,480 x 1,517 um. Its width is fixed by the south pad row and its height by the first synthesis, and the outline is fixed at RTL freeze (the specification, section Floorplan). Every pin passes through an IHP SG13G2 pad cell of 80 x 180 um, with a 180 um corner cell at each corner.
+Algenib-EVB is the whole die and replaces the previous part on the same board with the same pinout. The die is 6,480 x 1,690.56 um. Its width is set by the south pad row and its height by 52% starting utilization on the frozen netlists, as the specification derives in its section Floorplan. Every pin passes through an IHP SG13G2 pad cell of 80 x 180 um, with a 70 um bond pad outside it and a 180 um corner cell at each corner. The figures below come from the clean full run signoff_full_1 (make signoff from a clean build of commit 383d6e4) unless another run is named.
 
 Pinout
 ------
 
-South edge
-~~~~~~~~~~
-
-The south edge carries the four lanes and the output bus in the order of the previous part, with the I/O supplies of these pads. Each I/O supply pad has a 10 um filler on each side. The groups are listed from west to east, with x measured from the die's west edge.
+The south edge carries the four lanes and the output bus in the previous part's order: lane 0, lane 1, output, lane 2, lane 3. Each lane group has its own IOVdd and IOVss pair and the output group has two pairs. Every supply pad has a 10 um filler on each side, so the row of 58 signal pads and 12 supply pads fills the edge from corner to corner.
 
 ========== ============================================ ====================== ===============
 group      pads                                         x (um)                 width (um)
 ========== ============================================ ====================== ===============
-lane 0     10 signal pads, IOVdd, IOVss                 320 to 1,320           1,000
-lane 1     10 signal pads, IOVdd, IOVss                 1,320 to 2,320         1,000
-output     18 signal pads, two IOVdd, two IOVss         2,320 to 4,160         1,840
-lane 2     10 signal pads, IOVdd, IOVss                 4,160 to 5,160         1,000
-lane 3     10 signal pads, IOVdd, IOVss                 5,160 to 6,160         1,000
+lane 0     IOVdd, IOVss, 10 signal pads                 320 to 1,320           1,000
+lane 1     IOVdd, IOVss, 10 signal pads                 1,320 to 2,320         1,000
+output     IOVdd, IOVss, 18 signal pads, IOVss, IOVdd   2,320 to 4,160         1,840
+lane 2     10 signal pads, IOVss, IOVdd                 4,160 to 5,160         1,000
+lane 3     10 signal pads, IOVss, IOVdd                 5,160 to 6,160         1,000
 ========== ============================================ ====================== ===============
 
-The ten signal pads of every lane group stand in the same order at the 80 um pitch of the partition's lane pins, with the clock pad in the middle, so the four partitions keep one orientation. Lanes 0 and 1 have IOVdd and IOVss west of their signal pads, and lanes 2 and 3 have IOVss and IOVdd east of them, so the supply pads mirror about the centre of the edge.
+The ten signal pads of every lane stand in one order (lanek_data[0] to [3], lanek_clk, lanek_data[4] to [7], lanek_frame) at the 80 um pitch of the partition's lane pins, so the four partitions keep one orientation. The supply pads of lanes 0 and 1 stand west of their signal pads and those of lanes 2 and 3 east of them, mirrored about the centre of the edge. The output group places out_clk in the middle of the bus, between out_valid and out_data[8], so that no data pad is more than nine pitches (720 um) from it.
 
-======== ====================== ===========================
-position pad (k = 0 to 3)       cell
-======== ====================== ===========================
-0        lanek_data[0]          sg13g2_IOPadIn
-1        lanek_data[1]          sg13g2_IOPadIn
-2        lanek_data[2]          sg13g2_IOPadIn
-3        lanek_data[3]          sg13g2_IOPadIn
-4        lanek_clk              sg13g2_IOPadIn
-5        lanek_data[4]          sg13g2_IOPadIn
-6        lanek_data[5]          sg13g2_IOPadIn
-7        lanek_data[6]          sg13g2_IOPadIn
-8        lanek_data[7]          sg13g2_IOPadIn
-9        lanek_frame            sg13g2_IOPadIn
-======== ====================== ===========================
+The north edge carries core_clk at the centre of the die (x = 3,200 to 3,280 um), the resets, the register ring, the test controls and the scan chains, with two pairs of core supply pads and one pair of I/O supply pads. Each channel's scan pads lie above that channel. The ring enters beside core_clk and returns above u_channel3. The east and west edges each carry one Vdd and one Vss core supply pad, centred on the edge with Vdd to the south, and no signal pads.
 
-The output group places out_clk in the middle of the bus, so that no data pad is more than nine pitches (720 um) from it.
+Every pad cell of the die, with its position, cell and signal, is listed below.
 
-========= ====================== ===========================
-position  pad                    cell
-========= ====================== ===========================
-0         IOVdd                  sg13g2_IOPadIOVdd
-1         IOVss                  sg13g2_IOPadIOVss
-2 to 9    out_data[0] to [7]     sg13g2_IOPadOut30mA
-10        out_valid              sg13g2_IOPadOut30mA
-11        out_clk                sg13g2_IOPadOut30mA
-12 to 19  out_data[8] to [15]    sg13g2_IOPadOut30mA
-20        IOVss                  sg13g2_IOPadIOVss
-21        IOVdd                  sg13g2_IOPadIOVdd
-========= ====================== ===========================
+.. include:: pad_table.rst
 
-North edge
-~~~~~~~~~~
+Pad cells and board loads
+-------------------------
 
-The north edge carries core_clk at its centre, the resets, the register ring, the test controls and the scan chains, with two pairs of core supply pads and one pair of I/O supply pads. The pads stand in runs of adjacent pads, each starting at the x given (from the die's west edge), so that each channel's scan pads lie above that channel and the ring returns above u_channel3. A supply pad has a 10 um filler on each side, as on the south edge.
+=========================================== ====================== ==========================================
+pins                                        pad cell               board condition in timing
+=========================================== ====================== ==========================================
+every input                                 sg13g2_IOPadIn         driven as by an sg13g2_buf_4
+out_clk, out_valid, out_data[15:0]          sg13g2_IOPadOut30mA    10 pF
+ring_out_data, ring_out_frame, scan_out     sg13g2_IOPadOut16mA    10 pF
+=========================================== ====================== ==========================================
 
-======= =================================================================================== ======================
-x (um)  pads, west to east                                                                  near
-======= =================================================================================== ======================
-900     scan_in[0], scan_out[0], scan_in[4], scan_out[4]                                    u_channel0
-1,520   Vdd, Vss
-2,150   scan_in[1], scan_out[1], scan_in[5], scan_out[5]                                    u_channel1
-2,600   ring_in_data, ring_in_frame, ring_rst_n, ring_clk, scan_in[9], IOVdd, IOVss         top centre
-3,200   core_clk, core_rst_n, lane_rst_n, test_mode, scan_en, scan_in[8], scan_out[8]       top centre
-4,200   scan_in[2], scan_out[2], scan_in[6], scan_out[6]                                    u_channel2
-4,830   Vdd, Vss
-5,450   scan_in[3], scan_out[3], scan_in[7], scan_out[7]                                    u_channel3
-5,880   ring_out_data, ring_out_frame, scan_out[9]                                          u_channel3
-======= =================================================================================== ======================
+The board's 10 pF lies beyond the output pads' Liberty limits of 2.1 to 2.6 pF and 1.2 ns of slew, but within their delay tables, so the pads are timed into it from the tables. The sign-off command's electrical check passes on this basis.
 
-core_clk spans x = 3,200 to 3,280 um, centred on the die, and the runs at 2,600 and 3,200 um join into one. Inputs are sg13g2_IOPadIn, and ring_out_data, ring_out_frame and scan_out[9:0] are sg13g2_IOPadOut16mA.
-
-East and west edges
-~~~~~~~~~~~~~~~~~~~
-
-The east and west edges each carry one Vdd and one Vss core supply pad, centred on the edge with Vdd to the south, and no signal pads.
-
-Supplies
---------
+Supplies and corners
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +59,15 @@ Supplies
      - twelve on the south edge, two on the north
      - 3.3 V
 
-Timing is signed off at 1.08 V core and 3.0 V I/O (slow, 125 C) and at 1.32 V core and 3.6 V I/O (fast, -40 C).
+================== ========= ======== ======== ============================================
+corner             core      I/O      temp.    used for
+================== ========= ======== ======== ============================================
+slow_1p08V_125C    1.08 V    3.0 V    125 C    setup and hold, both modes
+typ_1p20V_25C      1.20 V    3.3 V    25 C     power, clock slew, setup and hold
+fast_1p32V_m40C    1.32 V    3.6 V    -40 C    setup and hold, both modes
+================== ========= ======== ======== ============================================
+
+Every corner is timed with 5% on-chip variation (derates of 0.95 early and 1.05 late) on extracted parasitics. The extraction rules are nominal, so the slow and fast corners take its capacitance times 1.12 and 0.88.
 
 Clocks
 ------
@@ -129,57 +97,22 @@ Clocks
      - 57.5 MHz
      - core_clk divided by two, forwarded with the output bus
 
-Since timestamps count the same time base as core_clk, one tick of a timestamp, a delay offset or the coincidence window is one core_clk cycle. out_clk runs whenever core_clk runs, except while its divider is held in reset during a core reset.
+Since timestamps count the same time base as core_clk, one tick of a timestamp, a delay offset or the coincidence window is one core_clk cycle. out_clk runs whenever core_clk runs, except while its divider is held in reset during a core reset. The clocks' SDC names, uncertainties and internal sources are given in the specification, section Clocks and modes.
 
-Board timing
-------------
+Resets
+------
 
-=================== ===================================================================================================
-interface           requirement at the pins
-=================== ===================================================================================================
-lanes               lanek_data and lanek_frame valid from 2.5 ns before to 2.5 ns after every edge of lanek_clk
-output bus          out_data and out_valid launched with the rising edge of out_clk, within 1.0 ns of it. The host
-                    captures on the falling edge of out_clk with 4 ns of setup and 4 ns of hold.
-register ring       input delay and output delay of 40 ns against ring_clk
-loads               10 pF on every output
-=================== ===================================================================================================
+The three reset pins are active low, and each one clears its own domain. Each is asynchronous at its pin and is synchronized inside, so the board needs no relation between a reset edge and any clock. Every clock of the domain must run while its reset is low. The interface specification, section Resets, gives the effect of each reset and derives its minimum length.
 
-Modes
------
+=========== ================================================= ================ ======================================
+reset       domain                                            minimum length   that is
+=========== ================================================= ================ ======================================
+core_rst_n  core_clk and tx_clk of the top and all channels   1.0 us           115 core_clk cycles, 10 ring_clk cycles
+lane_rst_n  lane side of every channel                        1.0 us           50 lane clock cycles
+ring_rst_n  ring nodes and the ring side of each crossing     2.0 us           20 ring_clk cycles
+=========== ================================================= ================ ======================================
 
-========== ========== ======== =============================================================================
-mode       test_mode  scan_en  clocks
-========== ========== ======== =============================================================================
-func       0          0        as in the clock table
-shift      1          1        core_clk, lane0_clk to lane3_clk and ring_clk at 50 ns, out_clk following core_clk
-========== ========== ======== =============================================================================
-
-In shift the ten scan chains run from scan_in[9:0] to scan_out[9:0] as listed in the interface specification, section Test mode. On the board, test_mode and scan_en are tied to 0. In func mode scan_out[9:0] carry the chains' last flops and are not to be sampled: the func mode's constraints give the core_clk chains' outputs (scan_out[0] to scan_out[3] and scan_out[8]) two core_clk periods from the clock edge to the pin.
-
-The chains' lengths, from the scan shift simulation of the routed chip (check-scan-shift):
-
-=============================== ================ ======= ====================================================
-chain                           clock            flops   shifts for the first bit out
-=============================== ================ ======= ====================================================
-0 to 3, each channel's core     core_clk         3,900   3,900
-4 to 7, each channel's lane     lane0_clk to     134     133 with scan_in changed 10 ns after the rising edge,
-                                lane3_clk                134 with it changed after the falling edge; 9 flops
-                                                         capture on the falling edge and lead the chain
-8, the top's core               core_clk         2,815   2,815
-9, ring, top then u_channel0-3  ring_clk         982     982 (202 in the top, 195 in each channel)
-=============================== ================ ======= ====================================================
-
-A tester that drives scan_in on the shift mode's timing, 10 ns after the rising edge, therefore shifts the lane chains 133 times.
-
-Delay offsets
--------------
-
-The supported spread of the beams' delay offsets (OFFSET0 to OFFSET3) is 700 ticks (6.1 us) at the full lane rate of one record every 1.28 us, and a larger value written to an offset register is stored as 700. The pulse buffers absorb a spread of about 5.4/r, where r is the record rate of the earliest beam, so the margin grows at lower rates. MERGE_WAIT and WINDOW are chosen by the rules of the interface specification, sections Time-order merge and Coincidence resolver, and the specification, section Delay offsets and merge timing, derives the budget. Offsets are changed while the lanes are idle.
-
-Start-up and resets
--------------------
-
-The three reset pins are active low, and each one clears its own domain. The interface specification, section Resets, gives the effect and the minimum length of each. At power-up the board:
+The resets can be released in any order, and each can be applied alone at any time. At power-up the board:
 
 1. starts core_clk, ring_clk and the four lane clocks,
 2. holds core_rst_n, lane_rst_n and ring_rst_n low for at least their minimum lengths, with every clock running,
@@ -187,4 +120,154 @@ The three reset pins are active low, and each one clears its own domain. The int
 4. loads the templates and fit coefficients of every class in use and writes WINDOW, OFFSET0 to OFFSET3 and MERGE_WAIT over the ring,
 5. then lets the front-ends send records.
 
-The template store is not cleared by any reset, so its contents are unknown after power-up and survive later resets. A core reset returns the top registers to their reset values, so they must be written again after it. A ring node returns a frame with accept 0 while its core side is in reset or busy, and the host then sends the frame again. A lane reset takes effect only while the lane clock runs, so a front-end whose clock starts late needs a lane reset after its clock has started.
+The template store is not cleared by any reset, so its contents are unknown after power-up and survive later resets. A core reset returns the top registers to their reset values, so they must be written again after it. A ring node returns a frame with accept 0 while its core side is in reset or busy, and the host then sends the frame again. A lane reset takes effect only while the lane clock runs, so a front-end whose clock starts late needs a lane reset after its clock has started. In the shift mode the reset synchronizers are bypassed, and the resets are timed like the scan inputs (section Timing at the pins).
+
+Delay offsets
+-------------
+
+The supported spread of the beams' delay offsets (OFFSET0 to OFFSET3) is 700 ticks (6.1 us) at the full lane rate of one record every 1.28 us, and a larger value written to an offset register is stored as 700. The pulse buffers absorb a spread of about 5.4/r, where r is the record rate of the earliest beam, so the margin grows at lower rates. MERGE_WAIT and WINDOW are chosen by the rules of the interface specification, sections Time-order merge and Coincidence resolver, and the specification, section Delay offsets and merge timing, derives the budget. Offsets are changed while the lanes are idle.
+
+Timing at the pins
+------------------
+
+The budgets at the pins are the specification's and stand in the constraints of each mode. In the func mode test_mode and scan_en are 0. In the shift mode both are 1, every clock pin runs at 50 ns, the tx_clk registers take core_clk through the clock mux and out_clk follows core_clk.
+
+=============================== ============ ========== ===================================================================
+pins                            mode         clock      budget at the pins
+=============================== ============ ========== ===================================================================
+lanek_data, lanek_frame         both         lanek_clk  valid from 2.5 ns before to 2.5 ns after every edge
+out_data, out_valid             both         out_clk    the host captures on the falling edge with 4 ns setup and 4 ns hold
+ring_in_data, ring_in_frame     func         ring_clk   input delay 0 to 40 ns
+ring_out_data, ring_out_frame   func         ring_clk   output delay 0 to 40 ns
+ring ports                      shift        ring_clk   input and output delay 0 to 10 ns
+scan_in, scan_out               func         chain's    no outside delay, the pad into 10 pF within one period of the
+                                                        chain's clock, two periods for scan_out[0] to [3] and [8]
+scan_in, scan_out               shift        chain's    scan_in driven 0 to 10 ns after the edge, scan_out sampled 10 ns
+                                                        before the next one
+core_rst_n, lane_rst_n,         shift        domain's   changed 10 ns after the clock edge and no sooner
+ring_rst_n
+core_rst_n, ring_rst_n          func         none       asynchronous, within one core_clk period to the synchronizer
+lane_rst_n                      func         none       asynchronous, within 10 ns to each partition's pin
+=============================== ============ ========== ===================================================================
+
+In the func mode scan_out[9:0] carry the chains' last flops and are not to be sampled. The two periods on the core_clk chains' outputs hold because nothing samples them in this mode, and the func mode's constraints carry that proof. On the board test_mode and scan_en are tied to 0.
+
+The table gives the worst slack at each interface in run signoff_full_1, from the flat timing check, which links both levels' netlists and parasitics. Every path not listed has at least the worst slack of its mode and corner (func setup +0.064 ns and hold +0.013 ns, shift setup +6.631 ns and hold +0.013 ns).
+
+============================= ====== ================================= ====================================
+interface                     mode   setup, slow                       hold
+============================= ====== ================================= ====================================
+lane inputs                   func   +1.729 ns (lane1_data[1])         at least +0.013 ns
+output bus                    func   +3.407 ns (out_data[7])           +4.223 ns slow, +4.461 ns fast
+                                                                       (out_data[0])
+ring output                   func   +46.357 ns (ring_out_frame)       at least +0.013 ns
+scan inputs                   shift  +14.344 ns (scan_in[4])           +0.082 ns fast (scan_in[9])
+scan outputs                  shift  +26.832 ns (scan_out[1])          at least +0.013 ns
+output bus                    shift  +20.502 ns (out_data[7])          +19.675 ns slow (out_data[0])
+============================= ====== ================================= ====================================
+
+The output skew check measures data and valid against out_clk at the pins. At slow the data pins change at most 0.599 ns after and 0.809 ns before out_clk's rising edge, and at fast 0.254 and 0.604 ns, against the specification's 1.0 ns. The lane spread check gives 0.614 ns at slow and 0.250 ns at fast in the worst lane (lane 2), against 0.8 ns. The specification, section Clock trees, gives every lane.
+
+Scan
+----
+
+In the shift mode test_mode and scan_en are 1, and core_clk, lane0_clk to lane3_clk and ring_clk run at 50 ns. A tester drives scan_in and the resets 10 ns after the rising clock edge and samples scan_out 10 ns before the next one. The ten chains run from scan_in[9:0] to scan_out[9:0] as the interface specification, section Test mode, assigns them. The scan shift check of run signoff_full_1 shifted a pattern through every chain of the routed chip and gave these lengths:
+
+=============================== ================ ======= ====================================================
+chain                           clock            flops   shifts for the first bit out
+=============================== ================ ======= ====================================================
+0 to 3, each channel's core     core_clk         3,900   3,900
+4 to 7, each channel's lane     lane0_clk to     134     133 with scan_in changed 10 ns after the rising edge,
+                                lane3_clk                134 with it changed after the falling edge
+8, the top's core               core_clk         2,815   2,815
+9, ring, top then u_channel0-3  ring_clk         982     982 (202 in the top, 195 in each channel)
+=============================== ================ ======= ====================================================
+
+Nine flops of each lane chain capture on the falling edge and lead the chain. A tester that drives scan_in on the shift mode's timing, 10 ns after the rising edge, therefore shifts the lane chains 133 times.
+
+Power
+-----
+
+The chip draws 93.66 mW on the sustained workload of the bench (1.658 ms simulated), as the sign-off command computed it at the typical corner in the func mode. The activity comes from a simulation without cell delays, so glitch power is left out, and each partition counts with the 15.27 mW of its own run.
+
+============================ ============== ==================
+group                        top (mW)       each partition (mW)
+============================ ============== ==================
+clock network                8.26           6.26
+sequential cells             13.39          8.87
+combinational cells          0.17           0.12
+macros                       61.08          0.02
+pads                         10.76          0
+total                        93.66          15.27
+============================ ============== ==================
+
+The top's macros are the four partitions and the output FIFO. A partition's macros are its two SRAMs.
+
+The static IR drop is 1.63% on VDD in the top and 0.10% in a partition, 1.73% together against the 3% of the specification, which shares the limit as 2.0% in the top and 1.0% in a partition. The specification, section Power grid, gives both rails and the grid.
+
+Views
+-----
+
+The hand-off views are rebuilt by ``make handoff`` from a build that ``make signoff`` has finished. It rebuilds nothing in the layout. It copies the signed-off GDS, netlists, parasitics and constraints into build/handoff/, writes the abstracts and timing models, and then reads every view back once. A level's views are written again whenever the content of their inputs changes.
+
+======================================= =========================== =============================================================
+view                                    levels                      source
+======================================= =========================== =============================================================
+GDS                                     beam_channel, algenib       the level's final GDS with its fill, and the seal ring at the top
+LEF abstract                            beam_channel, algenib       the level's final database
+Verilog netlist                         beam_channel, algenib       the netlist that the sign-off command exported
+SPEF, slow, typical and fast            beam_channel, algenib       the sign-off command's extraction of each corner
+SDC, func and shift                     beam_channel, algenib       the project's constraints of each mode
+Liberty, slow, typical and fast         beam_channel, algenib       the partition's model from its routed database and parasitics,
+                                                                    and the chip's model with its pads on the partition's model
+lane skew report, slow and fast         algenib                     flat, for each of the four instances
+output skew report, slow and fast       algenib                     flat, data and valid against out_clk at the pins
+pad table and pad order report          algenib                     the placed pad ring, against the pad table and the
+                                                                    specification's south pad order
+======================================= =========================== =============================================================
+
+The pad table in this document is the committed copy of the one that ``make handoff`` writes, and the target fails when the two differ. The chip's timing models come with notes on what they leave out.
+
+Sign-off status
+---------------
+
+Nothing is signed off yet. Run signoff_full_1 ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case.
+
+============== ================ ======== ==============================================================================
+level          verdict          passed   open
+============== ================ ======== ==============================================================================
+beam_channel   SIGNOFF OPEN     26       slack: setup -0.077 ns at slow in the func mode, 1 of 8,583 endpoints
+algenib        SIGNOFF FAIL     27       levels, since the partition is open. drc failed only on an open-item row
+                                         under which nothing failed, and that row has since been removed
+============== ================ ======== ==============================================================================
+
+The partition's miss is the path from link_ready through a 0.74 ns hold delay cell on the port and three sg13g2_buf_1 fanout buffers into u_record_processor.u_sender.link_data[5]. The routed partition had +0.008 ns on it. The ECO stage's repair timed the nets that it changed on wire load models, so its rounds read the path as met (+0.086 and +0.178 ns) while the extraction read -0.023 and -0.020 ns, and the three ways tried to give it real wires stopped the stage (run beam_channel_eco_1). The chip's timing holds flat. The flat timing check passes with func setup +0.064 ns at slow, since the partition's link_ready budget of 3.5 ns is wider than the top's own path into that pin.
+
+Every other check of the sign-off command passed at both levels, among them setup and hold of the top in both modes at every corner (+0.562 ns and +0.029 ns), hold of the partition (+0.031 ns), LVS of both levels, and the bench, coverage and mutants. DRC found no violation at either level. Every project check passed and each negative case failed:
+
+====================== ===================================================================================
+check                  result in run signoff_full_1
+====================== ===================================================================================
+scan shift             ten chains shifted whole, lengths in section Scan
+four-state reset       no control output unknown after reset, RTL and synthesized netlists
+flat timing            func setup +0.064 ns slow, +1.962 ns fast, hold +0.067 ns slow, +0.013 ns fast,
+                       shift setup +6.631 ns, hold +0.013 ns
+lane spread            0.614 ns slow, 0.250 ns fast (limit 0.8 ns)
+output skew            0.809 ns slow, 0.604 ns fast (limit 1.0 ns)
+clock insertion        insertion 4.004 ns, skew 0.485 ns at slow (limits 5.9 and 0.7 ns)
+channels               40.00 um (limit 40 um)
+utilization            51.98% (limit 52%)
+====================== ===================================================================================
+
+The floorplan check runs in CI on the placed partition and is not part of make signoff. The pad order check was not run on this build. The open items stand in the sign-off configuration's list of open items with their figures, together with two rows of the project's own about the cells ceiling (the specification, section Sizes).
+
+These were not checked, or were estimated, in run signoff_full_1:
+
+- DRC and LVS inside the kit's cells that are black boxes (SRAMs, pad cells, bond pads, pad fillers and corners), and inside the partitions at the top, which their own run covers.
+- Metal density of the partition. The top's DRC checks density with the partitions as black boxes.
+- Antenna rules at the inputs of the partition and of the output pads in the top, whose abstracts give no gate area.
+- Glitch power, since the activity comes from a simulation without delays.
+- The pads' own current in the IR drop, and IOVdd and IOVss, which feed no core cell.
+- Setup and hold of the top through the partition's timing models rather than flat. The flat timing check covers it.
+- Equivalence with scan_en at 0, since the chains are stitched after synthesis. The scan shift check covers shifting.
+- Seven mutants survive, each analysed in run bench_4.

@@ -1,7 +1,7 @@
 Algenib-EVB specification
 =========================
 
-Algenib-EVB builds cell events for a four-laser spectral flow cytometer. The detector front-end of each laser sends pulse records over its own source-synchronous lane. The chip checks every record, correlates its summed waveform with a stored pulse template, splits doublets into two pulses, and merges the pulses of the four beams in time order into events, which leave on a 16-bit bus to the host bridge. The die is built in IHP SG13G2 with a full pad ring, and the core clock runs at 115 MHz (8.695 ns). Formats, arithmetic, registers and reset behaviour at the ports are given in the interface specification.
+Algenib-EVB builds cell events for a four-laser spectral flow cytometer. The detector front-end of each laser sends pulse records over its own source-synchronous lane. The chip checks every record, correlates its summed waveform with a stored pulse template, splits doublets into two pulses, and merges the pulses of the four beams in time order into events, which leave on a 16-bit bus to the host bridge. The die is built in IHP SG13G2 with a full pad ring, and the core clock runs at 115 MHz (8.695 ns). Formats, arithmetic, registers and reset behaviour at the ports are given in the interface specification, and the pinout, board timing and test set-up in the integration notes.
 
 Levels and units
 ----------------
@@ -18,16 +18,16 @@ Two levels are hardened. The partition beam_channel serves one beam and is place
      - SRAMs
    * - beam_channel
      - lane receiver, pulse buffer, window loader, template store, template correlator, doublet splitter, link sender, ring node
-     - 17,000
+     - 19,500
      - RM_IHPSG13_2P_512x16_c2_bm_bist (pulse buffer), RM_IHPSG13_1P_256x64_c2_bm_bist (template store)
    * - algenib
      - pads, clock and reset generation, four link receivers, time-order merge, coincidence resolver, record emitter, output FIFO, output port, ring head and counters
-     - 11,000
+     - 15,000
      - RM_IHPSG13_2P_512x32_c2_bm_bist (output FIFO)
 
-The chip has 79,000 planned cells and nine SRAMs. Every SRAM, clock gate and synchronizer is instantiated through a wrapper module.
+The planned cells are synthesized standard cells, and the section Sizes derives them. The chip has nine SRAMs. Every SRAM, clock gate and synchronizer is instantiated through a wrapper module.
 
-The only parameter of beam_channel is MAC_LANES, the number of multiply-accumulate lanes in the correlator. It takes 4 or 8, the values that divide the 16 shifts evenly, and is set to the value whose first synthesis comes nearest 17,000 cells. MAC_LANES is 4. The first synthesis of beam_channel gave 19,457 cells with four lanes and 26,858 with eight, so four lanes come nearest 17,000.
+The only parameter of beam_channel is MAC_LANES, the number of multiply-accumulate lanes in the correlator. It takes 4 or 8, the values that divide the 16 shifts evenly, and is 4.
 
 Data flow
 ---------
@@ -174,6 +174,117 @@ All resets are active low and synchronous to the domain that they reset. core_rs
 
 Each crossing is reset as a unit. A domain's reset reaches the far side of every crossing that it touches as a held request through that side's own synchronizer, and the far side acknowledges it. Toggle receivers load their last-seen value while in reset, so a reset is never taken as a request. While a lane side is in reset or its clock is stopped, only its own channel waits. Any core reset forces out_valid low. The effect of each reset alone and its minimum length are given in the interface specification, section Resets.
 
+Sizes
+-----
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The requirements estimated 17,000 placed cells for a partition and 11,000 for the top, about 79,000 for the chip. MAC_LANES was set by the first synthesis, to the value whose cell count came nearest 17,000. beam_channel gave 19,457 cells with four lanes and 26,858 with eight (run beam_channel_synth_1), so MAC_LANES is 4. The top gave 12,226 cells in its first synthesis (run algenib_place_1).
+
+The planned sizes were then corrected from the first synthesis to about 19,500 synthesized cells for beam_channel and about 15,000 for algenib, which makes about 4 x 19,500 + 15,000 = 93,000 synthesized cells for the chip. The frozen netlists hold 19,525 standard cells in the partition and 14,927 in the top, pads and macros aside (utilization check in run signoff_full_1). The top grew mainly because each link receiver holds area beats while its head waits in the merge (run algenib_place_3) and because its adders use the parallel-prefix carry map (run algenib_place_5).
+
+Ceiling
+~~~~~~~
+
+The cells limits of the specification, 34,000 for beam_channel and 22,000 for algenib, are ceilings against synthesis settings, not planned sizes. They are twice the first estimates, so that either value of MAC_LANES and the corrected sizes fit below them, while a synthesis setting that inflates the netlist well beyond the design does not. The sign-off size check counts synthesized cells without buffers and tie cells against them. In run signoff_full_1 it counted 19,498 cells in the partition and 14,924 in the top, and its bars were 51,000 and 33,000.
+
+Placed cells by kind
+~~~~~~~~~~~~~~~~~~~~
+
+flow/cell_kinds.py counts a level's placed cells by kind, from its final netlist against its synthesized netlist. A cell whose name is found in the synthesized netlist is synthesized logic, even where a later stage changed its master. Flops that became scan flops therefore count as synthesized, and so do cells that repair resized, since a resized cell cannot be told from a synthesized one by name. Cells added later are classified by the prefix that each stage gives them, and tie cells by their master, since they are named after their load. A cell that fits no kind is listed in a row of its own. The script stops with an error on a netlist that it cannot read or that holds no cell.
+
+The table gives the counts of run signoff_full_1. The partition's netlist is the one that its ECO stage wrote. The top's ECO stage writes no netlist, so the top was counted on the netlist that the sign-off command exported from the top's final database, which leaves out cells without signal pins. The top's fill, decap and pad ring cells are therefore taken from the master list in the log of the same export.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 11 11 10
+
+   * - kind
+     - instances
+     - beam_channel
+     - algenib
+     - chip
+   * - synthesized logic
+     - names of the synthesized netlist
+     - 19,522
+     - 14,925
+     - 93,013
+   * - scan-only additions
+     - scan_out_buffer*
+     - 3
+     - 0
+     - 12
+   * - clock tree
+     - clkbuf*, delaybuf*, clock_*, lane_capture_clock, lane_write_clock, tx_output*
+     - 948
+     - 566
+     - 4,358
+   * - copies of synthesized cells
+     - the lane clock's inverter, one copy for each falling-edge capture flop
+     - 9
+     - 0
+     - 36
+   * - fanout and slew buffers
+     - fanout*, wire*, max_length*, max_cap*, load_slew*, split*
+     - 2,225
+     - 2,876
+     - 11,776
+   * - hold cells
+     - hold*
+     - 324
+     - 168
+     - 1,464
+   * - timing repair
+     - rebuffer*, clone*
+     - 60
+     - 20
+     - 260
+   * - port buffers
+     - input*, output*, port_buffer*
+     - 39
+     - 0
+     - 156
+   * - tie cells
+     - sg13g2_tiehi, sg13g2_tielo
+     - 4,582
+     - 3,273
+     - 21,601
+   * - antenna cells
+     - ANTENNA*, partition_diode* (sg13g2_antennanp)
+     - 110
+     - 173
+     - 613
+   * - placed logic cells
+     -
+     - 27,822
+     - 22,001
+     - 133,289
+   * - fill and decap (physical only)
+     - sg13g2_decap_8, sg13g2_decap_4, sg13g2_fill_2, sg13g2_fill_1
+     - 30,049
+     - 78,073
+     - 198,269
+   * - I/O pads
+     - sg13g2_IOPad* (89 signal pads, and 22 supply pads from the export log)
+     -
+     - 111
+     - 111
+   * - bond pads, pad fillers and corners (physical only)
+     - bondpad_70x70, sg13g2_Filler*, sg13g2_Corner (fillers and corners from the export log)
+     -
+     - 250
+     - 250
+   * - blocks
+     - SRAMs, and the partitions in the top
+     - 2
+     - 5
+     - 9 SRAMs
+
+The chip column is four partitions and the top's own cells. The placed logic cells agree with the sign-off command's placed_cells figure at both levels (27,822 and 22,001). No cell was left unclassified. In the partition, 4,229 synthesized flops became scan flops and 60 other synthesized cells have a new master. In the top the counts are 3,017 and 10. The clock tree row of the partition holds 898 clkbuf and 40 delaybuf cells, and its fanout row 2,100 fanout cells, which include the buffer tree of scan_en since the two cannot be told apart by name.
+
+The chip has 133,289 placed logic cells against the 79,000 of the first estimate. Synthesized logic is 93,013 of them, as the corrected planned sizes expect. Tie cells are the next largest share, 21,601. The partition's floorplan stage asks for at most eight loads on a tie cell, yet its log reports 4,312 sg13g2_tiehi and 270 sg13g2_tielo cells inserted, one for every tied pin, and the top's placement stage inserted 3,051 and 222. Nearly all tie-high cells hold the asynchronous reset pin of a flop inactive, since every reset is synchronous. The die does not depend on these counts, since its height follows from the synthesized netlists. They fill the partitions to 69.8% (section Regions).
+
 Floorplan
 ---------
 
@@ -195,6 +306,86 @@ die width                                                  6,480
 ============================================= ============ ===========
 
 On every side the core edge lies 360 um inside the die edge (70 um of seal ring, a 70 um bond pad, the 180 um pad cell and 40 um for the core ring). The core is therefore 6,480 - 720 = 5,760 um wide, and the south pad row extends 40 um beyond it at each end.
+
+South pad order
+~~~~~~~~~~~~~~~
+
+The south edge keeps the previous part's pad order, which the board fixes. Its 70 pads are listed below from west to east, each lane group with its own IOVdd and IOVss pair and the output group with two pairs. The pad order check holds the placed pad ring of the top level to this table, in CI on the placed database. The other edges are given in the integration notes, section Pinout.
+
+===== ======== ================ =====================
+order group    pad              cell
+===== ======== ================ =====================
+0     lane 0   IOVdd            sg13g2_IOPadIOVdd
+1     lane 0   IOVss            sg13g2_IOPadIOVss
+2     lane 0   lane0_data[0]    sg13g2_IOPadIn
+3     lane 0   lane0_data[1]    sg13g2_IOPadIn
+4     lane 0   lane0_data[2]    sg13g2_IOPadIn
+5     lane 0   lane0_data[3]    sg13g2_IOPadIn
+6     lane 0   lane0_clk        sg13g2_IOPadIn
+7     lane 0   lane0_data[4]    sg13g2_IOPadIn
+8     lane 0   lane0_data[5]    sg13g2_IOPadIn
+9     lane 0   lane0_data[6]    sg13g2_IOPadIn
+10    lane 0   lane0_data[7]    sg13g2_IOPadIn
+11    lane 0   lane0_frame      sg13g2_IOPadIn
+12    lane 1   IOVdd            sg13g2_IOPadIOVdd
+13    lane 1   IOVss            sg13g2_IOPadIOVss
+14    lane 1   lane1_data[0]    sg13g2_IOPadIn
+15    lane 1   lane1_data[1]    sg13g2_IOPadIn
+16    lane 1   lane1_data[2]    sg13g2_IOPadIn
+17    lane 1   lane1_data[3]    sg13g2_IOPadIn
+18    lane 1   lane1_clk        sg13g2_IOPadIn
+19    lane 1   lane1_data[4]    sg13g2_IOPadIn
+20    lane 1   lane1_data[5]    sg13g2_IOPadIn
+21    lane 1   lane1_data[6]    sg13g2_IOPadIn
+22    lane 1   lane1_data[7]    sg13g2_IOPadIn
+23    lane 1   lane1_frame      sg13g2_IOPadIn
+24    output   IOVdd            sg13g2_IOPadIOVdd
+25    output   IOVss            sg13g2_IOPadIOVss
+26    output   out_data[0]      sg13g2_IOPadOut30mA
+27    output   out_data[1]      sg13g2_IOPadOut30mA
+28    output   out_data[2]      sg13g2_IOPadOut30mA
+29    output   out_data[3]      sg13g2_IOPadOut30mA
+30    output   out_data[4]      sg13g2_IOPadOut30mA
+31    output   out_data[5]      sg13g2_IOPadOut30mA
+32    output   out_data[6]      sg13g2_IOPadOut30mA
+33    output   out_data[7]      sg13g2_IOPadOut30mA
+34    output   out_valid        sg13g2_IOPadOut30mA
+35    output   out_clk          sg13g2_IOPadOut30mA
+36    output   out_data[8]      sg13g2_IOPadOut30mA
+37    output   out_data[9]      sg13g2_IOPadOut30mA
+38    output   out_data[10]     sg13g2_IOPadOut30mA
+39    output   out_data[11]     sg13g2_IOPadOut30mA
+40    output   out_data[12]     sg13g2_IOPadOut30mA
+41    output   out_data[13]     sg13g2_IOPadOut30mA
+42    output   out_data[14]     sg13g2_IOPadOut30mA
+43    output   out_data[15]     sg13g2_IOPadOut30mA
+44    output   IOVss            sg13g2_IOPadIOVss
+45    output   IOVdd            sg13g2_IOPadIOVdd
+46    lane 2   lane2_data[0]    sg13g2_IOPadIn
+47    lane 2   lane2_data[1]    sg13g2_IOPadIn
+48    lane 2   lane2_data[2]    sg13g2_IOPadIn
+49    lane 2   lane2_data[3]    sg13g2_IOPadIn
+50    lane 2   lane2_clk        sg13g2_IOPadIn
+51    lane 2   lane2_data[4]    sg13g2_IOPadIn
+52    lane 2   lane2_data[5]    sg13g2_IOPadIn
+53    lane 2   lane2_data[6]    sg13g2_IOPadIn
+54    lane 2   lane2_data[7]    sg13g2_IOPadIn
+55    lane 2   lane2_frame      sg13g2_IOPadIn
+56    lane 2   IOVss            sg13g2_IOPadIOVss
+57    lane 2   IOVdd            sg13g2_IOPadIOVdd
+58    lane 3   lane3_data[0]    sg13g2_IOPadIn
+59    lane 3   lane3_data[1]    sg13g2_IOPadIn
+60    lane 3   lane3_data[2]    sg13g2_IOPadIn
+61    lane 3   lane3_data[3]    sg13g2_IOPadIn
+62    lane 3   lane3_clk        sg13g2_IOPadIn
+63    lane 3   lane3_data[4]    sg13g2_IOPadIn
+64    lane 3   lane3_data[5]    sg13g2_IOPadIn
+65    lane 3   lane3_data[6]    sg13g2_IOPadIn
+66    lane 3   lane3_data[7]    sg13g2_IOPadIn
+67    lane 3   lane3_frame      sg13g2_IOPadIn
+68    lane 3   IOVss            sg13g2_IOPadIOVss
+69    lane 3   IOVdd            sg13g2_IOPadIOVdd
+===== ======== ================ =====================
 
 Die height
 ~~~~~~~~~~
@@ -249,47 +440,51 @@ total                                             9                             
      - 967.3 (967.68 in whole rows)
      - 1,690.56
 
-The die was about 6,480 x 1,517 um from the first estimate. The first synthesis, with scan flops counted at their scan cells' area, gave a core of 245 rows (926.1 um) and a die of 6,480 x 1,649 um; the partitions took the extra height and are 1,210 x 826.1 um. At RTL freeze the same count (flow/die_height.py on both levels' synthesized netlists, each flop at its scan twin's area, tie cells as synthesis leaves them) gives 427,106 um² for each partition and 311,560 um² for the top, 2,019,986 um² of cells in all. The core is then 256 rows (967.68 um) and the die 6,480 x 1,690.56 um, 10,954,829 um². The partitions keep their size, and the north strip takes the extra 41.58 um.
+The die was about 6,480 x 1,517 um from the first estimate. The first synthesis, with scan flops counted at their scan cells' area, gave a core of 245 rows (926.1 um) and a die of 6,480 x 1,649 um. The partitions took the extra height and are 1,210 x 826.1 um. At RTL freeze the same count (flow/die_height.py on both levels' synthesized netlists, each flop at its scan twin's area, tie cells as synthesis leaves them, in the utilization check of run signoff_full_1) gives 427,106 um² for each partition and 311,560 um² for the top, 2,019,986 um² of cells in all. The core is then 256 rows (967.68 um) and the die 6,480 x 1,690.56 um, 10,954,829 um². The partitions keep their size, and the north strip takes the extra 41.58 um.
 
 Regions
 ~~~~~~~
 
-The partitions stand side by side along the south edge, each near its own lane pads, with the top centre between lanes 1 and 2 above the output pads. The coordinates below are core coordinates for the first estimate. With the first synthesis the partitions and the top centre ended at y = 866.1 and the north strip lay from 866.1 to 926.1. From RTL freeze the north strip lies from 866.1 to 967.68.
+The partitions stand side by side along the south edge, each near its own lane pads, with the top centre between lanes 1 and 2 above the output pads. The table gives the regions in core coordinates. The core is 5,760 x 967.68 um, and its lower left corner lies at (360, 362.88) um on the die. The partitions are 1,210 x 826.1 um, the height that the first synthesis gave them, and the north strip takes the rest of the core.
 
 ================================================================= ================ ==============
 region                                                            x (um)           y (um)
 ================================================================= ================ ==============
 south strip (top level: lane and output wiring, output registers) 0 to 5,760       0 to 40
-u_channel0                                                        0 to 1,210       40 to 734
-plain channel                                                     1,210 to 1,250   40 to 734
-u_channel1                                                        1,250 to 2,460   40 to 734
-top centre (merge, resolver, emitter, output FIFO, output port)   2,460 to 3,300   40 to 734
-u_channel2                                                        3,300 to 4,510   40 to 734
-plain channel                                                     4,510 to 4,550   40 to 734
-u_channel3                                                        4,550 to 5,760   40 to 734
-north strip (top level: clock trunk, links, ring, resets, scan)   0 to 5,760       734 to 794
+u_channel0                                                        0 to 1,210       40 to 866.1
+plain channel                                                     1,210 to 1,250   40 to 866.1
+u_channel1                                                        1,250 to 2,460   40 to 866.1
+top centre (merge, resolver, emitter, output FIFO, output port)   2,460 to 3,300   40 to 866.1
+u_channel2                                                        3,300 to 4,510   40 to 866.1
+plain channel                                                     4,510 to 4,550   40 to 866.1
+u_channel3                                                        4,550 to 5,760   40 to 866.1
+north strip (top level: clock trunk, links, ring, resets, scan)   0 to 5,760       866.1 to 967.68
 ================================================================= ================ ==============
 
-================================ ================= =========== ================================================ ===========
-area                             size (um)         area (mm²)  contents (mm²)                                   utilization
-================================ ================= =========== ================================================ ===========
-beam_channel, each of four       1,210 x 694       0.840       17,000 cells (0.323) and two SRAMs (0.182)       60%
-top, all but the partitions                        1.214       11,000 cells (0.209) and the output FIFO (0.151) 30%
-core                             5,760 x 794       4.573       2.378                                            52%
-================================ ================= =========== ================================================ ===========
+The channel check measured 40.00 um between u_channel0 and u_channel1 and between u_channel2 and u_channel3 (run signoff_full_1), against the specification's 40 um. A placement blockage keeps the top's cells off each partition, so the top's logic stands in the strips, the plain channels and the top centre. The partitions route on Metal1 to Metal5, and the top on Metal2 to TopMetal2.
 
-The top's area is the top centre (0.583 mm²), the south strip (0.230 mm²), the north strip (0.346 mm²) and the two plain channels (0.056 mm²). Plain channels between partitions are at most 40 um wide. Top signals never cross a partition. They run in the strips, the plain channels and the top centre.
+The final layouts of run signoff_full_1 fill the regions as follows. Utilization counts standard cells and macros over the core area, with the partitions counted as macros in the top.
+
+=================== ================ ================ ==================== ============
+level               core (um²)       cells (um²)      macros (um²)         utilization
+=================== ================ ================ ==================== ============
+beam_channel        988,643          508,242          181,662              69.8%
+algenib             5,573,837        379,870          4,148,974            81.3%
+=================== ================ ================ ==================== ============
 
 Partition layout
 ~~~~~~~~~~~~~~~~
 
-Data flows north through each partition. The lane pins lie on the south edge in pad order at the 80 um pad pitch, centred on the edge, which leaves at most 245 um beside them on each side, too little for the 403 um pulse buffer. A 40 um band along the south edge therefore holds the capture registers next to the lane pins, and the pulse buffer sits above it in orientation MX with its pins facing north to the core logic. Its port A signals on rx_clk route round its side.  The correlator and splitter fill the middle. The template store lies below a 40 um pin band along the north edge, in orientation R0 with its pins facing south, so that no north pin and no part of the core_clk entry lies over a macro. All other pins, including core_clk at the middle of the north edge, are in that band.
+Data flows north through each partition. The lane pins lie on the south edge in pad order at the 80 um pad pitch, from x = 244.8 to 964.8 um, which leaves at most 245 um beside them on each side, too little for the 403 um pulse buffer. A 40 um band along the south edge therefore holds the capture registers. Each lane input's port buffer stands in the first row right above its pin and its two capture flops above that. The pulse buffer is centred above the band at (403.68, 41.58) um in orientation MX, with its pins facing north to the core logic, and its port A signals on rx_clk route round its side. The correlator and splitter fill the middle. The template store is centred at (212.64, 665.28) um in orientation R0, with its pins facing south, below a 40 um pin band along the north edge. The band is held at half density so that the pins and the core_clk entry reach the logic past the store. Rows are cut 10 um round each SRAM.
+
+All other pins are on the north edge on Metal4. core_clk stands at the middle (x = 604.8 um), the link pins west of it and the resets, test controls and the core and lane scan pins east of it. The ring enters at the west end (ring_clk, ring_rst_n, ring_in_data, ring_in_frame, scan_in[2]) and leaves at the east end (ring_out_data, ring_out_frame, scan_out[2]), so the ring and its chain run from u_channel0 to u_channel3.
 
 The lane pads and the partition's lane pins have the same pitch, so the ten wires of a lane in the south strip all run the same distance sideways. With the supply pads of lanes 0 and 1 at their west ends and those of lanes 2 and 3 at their east ends, that distance is about 45 um for lanes 0 and 3 and 295 um for lanes 1 and 2.
 
-In the top centre the output FIFO sits at the south with its pins facing north, and the merge, resolver and emitter lie above it. The output registers stand in the south strip beside their own pads.
+Top centre
+~~~~~~~~~~
 
-The partitions route on Metal1 to Metal5. The top uses every layer.
+The output FIFO is centred in the top centre at its south end, at (2,537.28, 52.92) um in core coordinates, in orientation MX with its pins facing north. The merge, resolver and emitter lie above it. The 16 data registers, the valid register and the matched delay cell of out_clk stand in the south strip, each beside its own pad, so that the bus leaves the chip on equal short wires.
 
 Clock trees
 -----------
@@ -297,14 +492,41 @@ Clock trees
 core_clk
 ~~~~~~~~
 
-core_clk enters from its pad at the north centre of the core (x about 2,880 um). The partitions' core_clk pins sit at the middle of their north edges, at x = 605, 1,855, 3,905 and 5,155 um. An H-tree in the north strip runs a trunk of 1,650 um each way to x = 1,230 and 4,530 um and then branches of 625 um to the four pins, so every pin is 2,275 um from the pad, the direct distance to the outer partitions. The top's own registers and the output FIFO are balanced to the partitions' sinks.
+core_clk enters from its pad at the middle of the north edge (die x = 3,200 to 3,280 um). The partitions' core_clk pins sit at the middle of their north edges, at core x = 604.8, 1,854.8, 3,904.8 and 5,154.8 um. The top's clock stage builds an H-tree in the north strip from the pad to these four pins, which splits the pins into halves by position and places a buffer at each branch point (19 buffers, named clock_trunk). A tap at the pad (clock_top, an sg13g2_buf_16) feeds the tree of the top's own 2,760 registers and the output FIFO, which the tree builder makes with at most eight sinks a leaf. Delay cells in front of that tap (clock_balance) then bring the top's sinks to the partitions' latency, counted at the partitions' pins plus the internal latency of their timing views. Before them the partitions' sinks arrived at 3.63 to 4.13 ns at slow and the top's at 1.70 to 1.91 ns. Four delay cells left the midpoints of the two ranges 0.026 ns apart (stage log of the top's clock trees, run signoff_full_1).
 
-======================================================= =========
-target, measured flat at both corners                   limit
-======================================================= =========
-insertion delay from the core_clk pad to any sink       5.9 ns
-skew across all partitions and macros                   0.7 ns
-======================================================= =========
+Inside each partition the tree builder makes the trees of all three clocks from 17 clock roots, the outputs of the ten clock gates among them, with clusters of at most eight sinks within 60 um and buffers at most 200 um apart. It inserted 896 buffers and 44 delay buffers. A net left with more than eight sinks is split into groups of eight behind a new buffer (8 clock_split buffers). The latency balancer had placed the SRAMs' clock pins at the registers' latest arrival, behind delay buffers, so the delay buffers nearest each SRAM clock pin are removed until its latency is no later than the registers' mean. Run beam_channel_eco_1 gives the reason, and the stage log of run signoff_full_1 shows four removed. The partition's stage report gives these figures at the clock tree stage, on placement parasitics:
+
+=========== ====== ========================= =========================
+clock       sinks  latency at slow (ns)      latency at fast (ns)
+=========== ====== ========================= =========================
+core_clk    3,902  1.430 to 1.829            0.658 to 0.896
+rx_clk      135    0.893 to 1.042            0.395 to 0.455
+ring_clk    195    0.804 to 0.901            0.395 to 0.452
+=========== ====== ========================= =========================
+
+The targets are measured flat, on both levels' netlists and extracted parasitics linked together, by the clock insertion check. It traced 18,369 register clock pins and the 9 SRAM clock pins in run signoff_full_1:
+
+======================= ============================== ==============================
+sinks                   insertion at slow (ns)         insertion at fast (ns)
+======================= ============================== ==============================
+top, 2,760 registers    3.756 to 3.987                 1.579 to 1.668
+top, output FIFO        3.958                          1.656
+u_channel0, registers   3.562 to 4.004                 1.489 to 1.668
+u_channel0, SRAMs       3.809 to 3.835                 1.591 to 1.599
+u_channel1, registers   3.563 to 4.004                 1.488 to 1.668
+u_channel1, SRAMs       3.809 to 3.835                 1.591 to 1.599
+u_channel2, registers   3.528 to 3.970                 1.476 to 1.656
+u_channel2, SRAMs       3.775 to 3.801                 1.579 to 1.587
+u_channel3, registers   3.519 to 3.961                 1.469 to 1.649
+u_channel3, SRAMs       3.765 to 3.792                 1.572 to 1.580
+======================= ============================== ==============================
+
+================================================== ========= ================ ================
+target, flat                                       limit     slow             fast
+================================================== ========= ================ ================
+insertion delay from the core_clk pad to any sink  5.9 ns    4.004 ns         1.668 ns
+skew across all partitions and macros              0.7 ns    0.485 ns         0.199 ns
+================================================== ========= ================ ================
 
 Lane clocks
 ~~~~~~~~~~~
@@ -322,6 +544,19 @@ left for the capture tree's insertion over the data wire, at slow and fast      
 ================================================================================ ==========
 
 The clock and data pads are the same cell, so their delays move together with the corner, and the 2.1 ns left covers the change of the common offset between slow and fast.
+
+Two sg13g2_buf_16 beside the lane_clk pin split the lane clock. lane_capture_clock drives the 18 capture flops, the nine falling-edge flops through an inverter each beside them, and lane_write_clock drives port A of the pulse buffer and the rest of the lane logic (117 loads). The tree builder then completes both trees. The lane spread check measured the spread flat in run signoff_full_1:
+
+========== ================= =================
+lane       spread at slow    spread at fast
+========== ================= =================
+0          0.495 ns          0.201 ns
+1          0.571 ns          0.234 ns
+2          0.614 ns          0.250 ns
+3          0.494 ns          0.201 ns
+========== ================= =================
+
+In every lane the worst case is a falling data edge against the falling clock edge.
 
 Output bus
 ~~~~~~~~~~
@@ -350,22 +585,40 @@ The output registers stand beside their pads on a balanced tx_clk subtree with a
 
 At fast the pads take about 1.8 ns rising and 1.5 ns falling, so OCV gives about 0.2 ns and the rise and fall difference about 0.37 ns. The host captures on the falling edge of out_clk, half a tx_clk period (8.695 ns) after launch, and the 1.0 ns limit leaves it about 3.7 ns beyond its 4 ns of setup and of hold.
 
-Power
------
+tx_clk is defined at the output of the clock mux after the divider. The subtree of the 18 output sinks (16 data registers, the valid register and the delay cell) has 7 buffers (tx_output), and its latency at the clock tree stage was 5.889 to 5.914 ns at slow. The output skew check measured 0.809 ns at slow and 0.604 ns at fast in run signoff_full_1, both on out_data[0].
 
-Each partition has Metal1 rails, Metal5 straps over its SRAMs and TopMetal1 straps, which are its supply pins. The top has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps across the whole core that join the partitions' TopMetal1 pins, and TopMetal1 straps in the top centre and the strips. Core supply pads stand on the north, east and west edges, and the south edge carries only the I/O supplies of its pads.
+ring_clk
+~~~~~~~~
 
-The static IR drop of each rail is limited to 3% in total. Since the drops of the two levels add, the limit is shared as 1.0% inside a partition and 2.0% in the top.
+ring_clk is asynchronous and slow, so its trees are built by the tree builder alone, 195 sinks in each partition and 206 in the top.
+
+Power grid
+----------
+
+Each partition has Metal1 rails along its rows, joined directly to TopMetal1 straps 2.2 um wide at a 75.6 um pitch, which are its supply pins. The straps start 17.6 um from the edge, since at 13.6 um a VSS strap met the row cut beside the pulse buffer and left 32 vias missing (run beam_channel_place_1). Over each SRAM, Metal5 straps 2.0 um wide at a 10 um pitch cross the SRAM's Metal4 supply pins and rise to TopMetal1.
+
+The top has a core ring on TopMetal1 and TopMetal2, 10 um wide with 4 um spacing, in the 40 um between the pads and the core, fed by the core supply pads. TopMetal2 straps 10 um wide at a 60 um pitch cross the whole core and join the partitions' TopMetal1 pins. Metal1 rails and TopMetal1 straps (2.2 um at 75.6 um) serve the top's own rows in the strips, the channels and the top centre, and Metal5 straps (2.0 um at 10 um) cross the output FIFO. Core supply pads stand on the north, east and west edges, and the south edge carries only the I/O supplies of its pads.
+
+The static IR drop of each rail is limited to 3% in total. Since the drops of the two levels add, the limit is shared as 1.0% inside a partition and 2.0% in the top. The sign-off command measured the drop in run signoff_full_1, with ideal supplies at the partition's 48 TopMetal1 pin shapes of each net and at the top's core supply pads.
+
+============== ======== ============================ ============================
+level          limit    VDD                          VSS
+============== ======== ============================ ============================
+beam_channel   1.0%     0.10% (1.22 mV)              0.06% (0.71 mV)
+algenib        2.0%     1.63% (19.6 mV)              0.97% (11.7 mV)
+============== ======== ============================ ============================
+
+The worst VDD drop of the chip is therefore 1.63% + 0.10% = 1.73% against 3%. The pads' own current is left out, and IOVdd and IOVss are not analysed, since they feed no core cell.
 
 Scan
 ----
 
-Each partition has three chains, one for each of its clocks (core, lane and ring). The top has one core chain. The ring chains of the top and the four partitions share ring_clk and are joined into one. That makes ten chains on scan_in[9:0] and scan_out[9:0], assigned as in the interface specification, section Test mode. No chain ends on the first stage of a synchronizer.
+Each partition has three chains, one for each of its clocks (core, lane and ring). The top has one core chain. The ring chains of the top and the four partitions share ring_clk and are joined into one. That makes ten chains on scan_in[9:0] and scan_out[9:0], assigned as in the interface specification, section Test mode. No chain ends on the first stage of a synchronizer. Every flop becomes a scan flop before placement, and the chains are stitched by location after global placement. The integration notes, section Scan, give the chain lengths.
 
 Sign-off
 --------
 
-The sign-off command is configured for each level in signoff/beam_channel.toml and signoff/algenib.toml. Each includes its locked limits, which hold the specification's periods, uncertainties, corners, interface budgets at the chip pins, IR drop share, routing layers and planned size. The partition's port budgets are derived from the top-level paths, including the pad's rise and fall difference at both corners and the top's wires, and flat timing across the hierarchy confirms them.
+The sign-off command is configured for each level in signoff/beam_channel.toml and signoff/algenib.toml. Each includes its locked limits, which hold the specification's periods, uncertainties, corners, interface budgets at the chip pins, IR drop share, routing layers and cells ceiling. The partition's port budgets are derived from the top-level paths, including the pad's rise and fall difference at both corners and the top's wires, and flat timing across the hierarchy confirms them.
 
 ============================================================================================ ===============================
 target                                                                                       measured by
@@ -373,11 +626,16 @@ target                                                                          
 function, coverage, mutants, equivalence, clock-domain crossings                             sign-off command, each level
 setup and hold in both modes, port budgets, slew, capacitance, fanout                        sign-off command, each level
 placement, routing, antennas, power grid, static IR drop, DRC, LVS                           sign-off command, each level
-lane spread within 0.8 ns, all four instances, both corners                                  lane spread script
-output skew within 1.0 ns, both corners                                                      output skew script
-core_clk insertion within 5.9 ns and skew within 0.7 ns                                      clock insertion and skew script
-timing across the hierarchy, both modes, both corners                                        flat timing script
-utilization, channel width, keep-outs, pin sides, macro orientation, routing layers, chains  floorplan check
+lane spread within 0.8 ns, all four instances, both corners                                  lane spread check
+output skew within 1.0 ns, both corners                                                      output skew check
+core_clk insertion within 5.9 ns and skew within 0.7 ns                                      clock insertion check
+timing across the hierarchy, both modes, both corners                                        flat timing check
+plain channels within 40 um                                                                  channel check
+starting utilization of 52%                                                                  utilization check
+keep-outs, pin sides, macro orientation, routing layers, chains                              floorplan check
+south pad order                                                                              pad order check
 shift through every chain                                                                    scan shift simulation
 no unknown control output after reset                                                        four-state simulation
 ============================================================================================ ===============================
+
+The integration notes, section Sign-off status, say what run signoff_full_1 signed off and what is open.
