@@ -73,7 +73,7 @@ build/$(1)/4_pdn.odb: build/$(1)/hash/4_pdn.md5
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/4_pdn.log $$($(1)_PDN)
 
 build/$(1)/hash/5_gplace.md5: build/$(1)/4_pdn.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_place.tcl flow/capture_band.tcl flow/scan_stitch.tcl flow/scan_clock.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_place.tcl flow/capture_band.tcl flow/scan_stitch.tcl flow/scan_clock.tcl flow/tie_share.tcl $$($(1)_SDC))
 
 build/$(1)/5_gplace.odb: build/$(1)/hash/5_gplace.md5
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/5_gplace.log flow/global_place.tcl
@@ -94,6 +94,7 @@ endef
 -include flow/gds.mk
 -include checks/checks.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 
 LEVELS ?= beam_channel $(TOP_LEVELS)
 $(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))
@@ -137,6 +138,7 @@ ci: ci-function ci-flow ci-early ci-checks
 # the own checks that need no routed layout, each with its negative case; scan shift on the placed databases
 ci-checks: ci-early
 	$(MAKE) check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong
+	$(MAKE) check-pad-order check-pad-order-wrong
 	$(MAKE) check-scan-shift check-scan-shift-wrong SCAN_PARTITION_DB=build/beam_channel/6_place.odb SCAN_TOP_DB=build/algenib/3_place.odb
 
 ci-function:

@@ -1,0 +1,98 @@
+set_thread_count 1
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set level $::env(LEVEL)
+set views $::env(VIEWS)
+
+proc fail {reason} {
+    puts "FAIL read_back $::level: $reason"
+    exit 1
+}
+
+proc need {path} {
+    if {![file readable $path] || [file size $path] == 0} { fail "no view at $path" }
+    return $path
+}
+
+proc read_view {command path args} {
+    if {[catch {$command {*}$args [need $path]} message]} {
+        fail "$command $path: [lindex [split $message "\n"] 0]"
+    }
+    puts "read $path"
+}
+
+# kit
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macros {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {$level eq "algenib"} {
+    lappend macros RM_IHPSG13_2P_512x32_c2_bm_bist
+    read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+    read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+}
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# netlist, linked
+if {$level eq "algenib"} {
+    read_view read_verilog $views/algenib/beam_channel.v
+}
+read_view read_verilog $views/$level/$level.v
+# the chip keeps its hierarchy, so that each instance takes the partition's parasitics
+set hierarchy [expr {$level eq "algenib" ? "-hier" : ""}]
+if {[catch {link_design {*}$hierarchy $level} message] || [ord::get_db_block] eq "NULL"} {
+    fail "$level.v does not link: $message"
+}
+set block [ord::get_db_block]
+puts "linked $level: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
+
+# constraints of both modes and parasitics of every corner
+foreach mode {func shift} {
+    read_view read_sdc $views/$level/${level}_$mode.sdc
+}
+foreach corner {slow typ fast} {
+    read_view read_spef $views/$level/${level}_$corner.spef
+    if {$level eq "algenib"} {
+        foreach instance {u_channel0 u_channel1 u_channel2 u_channel3} {
+            read_view read_spef $views/beam_channel/beam_channel_$corner.spef -path $instance
+        }
+    }
+}
+report_parasitic_annotation -report_unannotated
+
+# abstract: every port a pin, each of the die's signal pins on a bond pad
+set ports {}
+foreach term [$block getBTerms] { lappend ports [$term getName] }
+read_view read_lef $views/$level/$level.lef
+set master [[ord::get_db] findMaster $level]
+if {$master eq "NULL"} { fail "$level.lef holds no macro $level" }
+set pins {}
+set supplies {}
+set faults {}
+foreach term [$master getMTerms] {
+    lappend pins [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} { lappend supplies [$term getName] }
+    if {$level ne "algenib" || [$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+            set width [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]]
+            set height [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]
+            if {[[$box getTechLayer] getName] ne "TopMetal2" || $width != 70 || $height != 70} {
+                lappend faults "pin [$term getName] has a shape of $width x $height um on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach port $ports {
+    if {$port ni $pins} { lappend faults "port $port has no pin in $level.lef" }
+}
+foreach pin $pins {
+    if {$pin ni $ports && $pin ni $supplies} { lappend faults "pin $pin of $level.lef is no port of the netlist" }
+}
+if {[llength $faults]} { fail "[llength $faults] faults in $level.lef, first: [lindex $faults 0]" }
+puts [format "abstract %s: %.2f x %.2f um, %d pins (supplies %s), every port a pin" $level \
+    [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] [llength $pins] [join $supplies {, }]]
+puts "PASS read_back $level"
