@@ -262,7 +262,16 @@ bits    field  meaning
 
 The ring passes the top's ring head (hop 0), then u_channel0 to u_channel3 (hop 1 to 4), and returns to ring_out_data. Every node forwards each frame with hop decreased by one (modulo 16), so a frame returns to the host with hop reduced by five. Each node delays a frame by 16 ring_clk cycles. The host can send frames back to back.
 
+A frame strobe held high for more than 54 cycles is a framing error. Each node still handles the first 54 bits as a frame and carries out the request if it is the target. The bits after bit 53 pass every node unchanged for as long as the strobe stays high. The host therefore receives as many bits as it sent, with hop, data and accept changed as in a 54-bit frame and the rest as sent.
+
 The target of a write sets accept only when its core side has carried out the write, so a write is complete when accept 1 is seen. The target of a read replaces the data field with the register's value and sets accept. A target that is in reset, whose core side is in reset or has not answered within 13 ring_clk cycles, or which is still busy with its previous request leaves the frame unchanged with accept 0. After a core reset a node accepts frames again about 4 ring_clk cycles after core_rst_n rises. The host then sends the frame again. A frame with no target (hop 5 or more on entry) returns with accept 0.
+
+Ring clock
+~~~~~~~~~~
+
+ring_clk is asynchronous to core_clk. It runs at 10 MHz on the board, and the ring's pads and its 40 ns input and output delays are timed at that rate. The crossings themselves do not depend on the ratio of the two clocks, because every request, acknowledge and reset level is held until the far side has answered it through a two-flop synchronizer. What limits ring_clk is the time that a node waits for its core side.
+
+A node launches a read at the rising edge at which it samples bit 21 of the frame and decides on accept 14 ring_clk cycles later. It launches a write at the edge at which it samples bit 53 and decides 15 cycles later. The slowest access is a template store access that waits two cycles for the correlator. Its acknowledge changes at most 12 core_clk cycles after the request toggle, counting one extra cycle for a synchronizer whose first stage resolves late. The acknowledge then takes up to three ring_clk cycles through the node's own synchronizer, so a read is answered in time while 12 core_clk cycles are no longer than 11 ring_clk cycles. With core_clk at 115 MHz (12 x 8.695 ns = 104.3 ns), ring_clk can run at any frequency up to 100 MHz (11 x 10 ns = 110 ns). Above that a node can return every template access with accept 0. The minimum reset lengths in ring_clk cycles hold at every ring rate.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +374,16 @@ ring_rst_n  Resets the ring nodes and the ring side of each crossing. Frames in 
             completes, and the core side never takes a reset as a request. Core
             registers keep their values.
 =========== ======================================================================== ==========================
+
+Lane reset timing
+~~~~~~~~~~~~~~~~~
+
+Each channel synchronizes lane_rst_n with two flip-flops on the rising edge of its lane clock. Let edge 0 be the first rising edge of lanek_clk at which lane_rst_n is sampled low. A record whose word 63 has its high byte sampled at edge -1 or earlier is committed and counted in RECORDS, and is then discarded with the channel's other committed records. A record whose word 63 comes at edge 0 or later is dropped without a count, so neither RECORDS nor CRC_ERRORS changes for it. Lanes whose clocks are in phase therefore count the same records for one lane reset.
+
+Ring reset and a write in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write whose frame a ring reset cuts can still be carried out. Let n be the number of ring_clk cycles from the rising edge that samples bit 0 of the frame at ring_in_data to the first rising edge that samples ring_rst_n low. The node at hop h launches the write 16h + 53 cycles after the first of these edges, and the reset reaches it at the (h + 3)th edge after the second. The write is carried out when n is at least 15h + 52 and is not carried out when n is at most 15h + 50. At n = 15h + 51 the request and the reset reach the core side one ring_clk cycle apart, and either outcome is possible. The host learns which one happened only by reading the register back, and sends the write again if it was lost.
 
 A lane whose clock stops sends nothing more. Its channel finishes the records that it has committed, and the rest of the chip carries on. A lane reset takes effect once the lane clock runs again.
 

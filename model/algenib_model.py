@@ -454,6 +454,26 @@ def decode_event(words):
     return {"n": n, "time": ((word0 & 0xFF) << 32) | words[1], "blocks": blocks}
 
 
+# register ring
+
+RING_NODES = 5
+FRAME_BITS = 54
+
+
+# bits as the host receives them for a frame of any length that the ring passes whole; the first 54 are handled
+# as a frame (hop, then an answered read's data and accept) and the rest pass every node unchanged
+def ring_return(bits, read_value=None):
+    hop = int("".join(str(bit) for bit in bits[0:4]), 2)
+    returned = list(bits)
+    for i, bit in enumerate(format((hop - RING_NODES) % 16, "04b")):
+        returned[i] = int(bit)
+    if hop < RING_NODES and bits[4] == 0 and read_value is not None:
+        for i, bit in enumerate(format(read_value, "032b")):
+            returned[21 + i] = int(bit)
+        returned[FRAME_BITS - 1] = 1
+    return returned
+
+
 # whole chip
 
 # function of the chip for records that are all committed, in the order the merge releases them
@@ -563,6 +583,10 @@ def selftest():
 
     words = event_words(events[0])
     check("event length", len(words) == 4 + 8 * 2 and decode_event(words)["n"] == 2)
+
+    long_frame = [0, 1, 1, 1] + [1, 0] * 38
+    returned = ring_return(long_frame)
+    check("long frame keeps its tail", returned[0:4] == [0, 0, 1, 0] and returned[4:] == long_frame[4:])
 
     print("selftest", "FAILED" if failures else "passed")
     return not failures

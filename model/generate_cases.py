@@ -13,6 +13,7 @@ CORE_PS = 8695
 LANE_PS = 20000
 RING_PS = 100000
 FAST_RING_PS = 20000
+FASTEST_RING_PS = 10000
 FRAMING_RUN = 100
 
 # core reset offsets of the fit sweep: a doublet's division runs about 230 to 265 core cycles after its record
@@ -201,6 +202,11 @@ class Case:
 
     def read(self, hop, address, data):
         self.emit("r", hop, f"{address:x}", f"{data:x}")
+
+    # a frame strobe held for len(bits) cycles, and the bits the host must receive
+    def long_frame(self, bits, read_value=None):
+        returned = model.ring_return(bits, read_value)
+        self.emit("long", len(bits), f"{int(''.join(map(str, bits)), 2):x}", f"{int(''.join(map(str, returned)), 2):x}")
 
     def configure(self, merge_wait=None, window=None, offsets=None):
         if merge_wait is not None:
@@ -607,7 +613,7 @@ def run_doublets():
 
 def run_ringload():
     case = Case("ringload", 5)
-    case.ring_clock(FAST_RING_PS)
+    case.ring_clock(FASTEST_RING_PS)
     case.load(0)
     offsets = [0, 100, 200, 300]
     case.configure(offsets=offsets)
@@ -639,6 +645,17 @@ def run_ringload():
     for value, stored in ((701, 700), (1023, 700), (700, 700), (200, 200)):
         case.write(0, model.TOP_REGISTERS["OFFSET2"], value)
         case.read(0, model.TOP_REGISTERS["OFFSET2"], stored)
+
+    # frame strobes held past 64 cycles, with no target and as a read of hop 2; the tail from bit 64 differs
+    # from every hop count that a node writes
+    def frame_bits(hop, write, address, length):
+        head = [int(bit) for bit in format(hop, "04b") + str(write) + format(address, "016b")] + [0] * 33
+        tail = [case.random.randrange(2) for _ in range(length - 54)]
+        tail[10:14] = [1, 0, 1, 0]
+        return head + tail
+
+    case.long_frame(frame_bits(7, 0, 0x0213, 80))
+    case.long_frame(frame_bits(2, 0, 2 * 200, 96), read_value=0x12345678)
 
     # class 1 records, singlets and doublets
     case.begin(EXACT, drain=3000, limit_us=200)
@@ -960,7 +977,7 @@ def run_reset_lane():
 
     # lane reset in each cycle of the commit and release crossings, with a record right after
     case.configure(offsets=[0, 0, 0, 0])
-    case.ring_clock(10000)
+    case.ring_clock(FASTEST_RING_PS)
     for first, last, step in ((-2, 12, 1), (40, 130, 5)):
         count = (last - first) // step + 1
         for name in ("RECORDS", "CRC_ERRORS", "FULL_DROPS"):
@@ -973,6 +990,13 @@ def run_reset_lane():
             for pulse in pulses])
         for name in ("RECORDS", "CRC_ERRORS", "FULL_DROPS"):
             case.check("alike", 1, model.CHANNEL_REGISTERS[name], 0)
+
+    # lane reset first sampled from two edges before to one edge after the last word of a record on every lane;
+    # a record committed just before it is discarded with the rest
+    case.begin(OPEN, drain=3000, limit_us=300, keyword="sweep", arguments=("edge", -2, 1, 1))
+    sweep_records(case, 4, ((0, 1, 2, 3),), 0xA5_0000, [0, 0, 0, 0])
+    case.finish(extra=lambda produced, indices: [
+        (0, "forbid", indices[id(pulse)]) for record, pulses in produced for pulse in pulses])
     case.ring_clock(FAST_RING_PS)
     case.emit("chkpulses")
     case.check("evs", 0, model.TOP_REGISTERS["EVENTS"], 0)
@@ -1029,18 +1053,23 @@ def run_reset_ring():
     case.check_config()
     case.check_counters()
 
-    # ring reset in each cycle of a ring transfer, with a frame in the first cycle after
-    case.write(4, 2 * 201, 0x0BADF00D)
-    case.write(4, 2 * 201 + 1, 0x00C0FFEE)
+    # ring reset in each cycle of a ring transfer at the fastest ring clock, with a frame in the first cycle after
+    # and the write sent again where the reset lost it
+    for hop in range(1, 5):
+        case.write(hop, 2 * 201, 0x0BADF00D)
+        case.write(hop, 2 * 201 + 1, 0x00C0FFEE)
+    case.ring_clock(FASTEST_RING_PS)
     case.begin(OPEN, drain=100, limit_us=1500, keyword="sweep", arguments=("ring", -4, 8, 1))
     case.finish()
+    case.ring_clock(FAST_RING_PS)
     case.read(0, model.TOP_REGISTERS["MERGE_WAIT"], 900)
     case.read(0, model.TOP_REGISTERS["WINDOW"], 24)
     case.read(0, model.TOP_REGISTERS["OFFSET0"], 0)
     case.read(0, model.TOP_REGISTERS["OFFSET2"], 80)
     case.read(0, model.TOP_REGISTERS["OFFSET3"], 120)
     case.emit("w", 0, f"{model.TOP_REGISTERS['OFFSET1']:x}", "28")
-    case.read(4, 2 * 201, 0x0BADF00D)
+    for hop in range(1, 5):
+        case.read(hop, 2 * 201, 0x0BADF00D)
     case.readback_class(0, (0, 5, 64 + 10, 192))
     case.check_counters(names=("EVENTS", "RECORDS", "PULSES", "ABORTS", "LATE"))
 

@@ -13,6 +13,8 @@ module algenib_tb;
   localparam logic [15:0] ADDR_WINDOW = 16'h0001;
   localparam logic [15:0] ADDR_LATE = 16'h0012;
   localparam logic [15:0] ADDR_ABORT_DROPS = 16'h0013;
+  localparam logic [15:0] ADDR_CRC_ERRORS = 16'h0210;
+  localparam logic [15:0] ADDR_RECORDS = 16'h0212;
   localparam logic [15:0] ADDR_PULSES = 16'h0213;
 
   // short enough that the events of one reset leave before the next
@@ -93,6 +95,7 @@ module algenib_tb;
   longint rec_tick [MAX_RECORDS];
   int rec_framed [MAX_RECORDS];
   real rec_start [MAX_RECORDS];
+  real rec_first_edge [MAX_RECORDS];
   int rec_count = 0;
 
   int lane_list [4][MAX_RECORDS];
@@ -179,9 +182,10 @@ module algenib_tb;
 
   // ring state
 
-  logic [63:0] rx_shift = '0;
+  logic [127:0] rx_shift = '0;
   int rx_bits = 0;
   logic [53:0] rx_frames [$];
+  logic [127:0] rx_whole [$];
   int rx_lengths [$];
   real rx_first_bit = 0.0;
   int ring_latency = -1;
@@ -220,18 +224,18 @@ module algenib_tb;
     return line.substr(first, position - 1);
   endfunction
 
-  function automatic logic [63:0] hex_token();
+  function automatic logic [127:0] hex_token();
     string text = token();
-    logic [63:0] value = '0;
+    logic [127:0] value = '0;
     for (int i = 0; i < text.len(); i++) begin
       byte c = text.getc(i);
       value = value << 4;
       if (c >= "0" && c <= "9")
-        value = value | 64'(c - "0");
+        value = value | 128'(c - "0");
       else if (c >= "a" && c <= "f")
-        value = value | 64'(c - "a" + 10);
+        value = value | 128'(c - "a" + 10);
       else if (c >= "A" && c <= "F")
-        value = value | 64'(c - "A" + 10);
+        value = value | 128'(c - "A" + 10);
     end
     return value;
   endfunction
@@ -285,6 +289,7 @@ module algenib_tb;
       if (current < 0 && !need_idle && lane_head[k] != lane_tail[k]) begin
         if (rec_start[lane_list[k][lane_head[k]]] <= $realtime + quarter) begin
           current = lane_list[k][lane_head[k]];
+          rec_first_edge[current] = $realtime + quarter;
           index = 0;
           lane_head[k]++;
         end
@@ -329,6 +334,7 @@ module algenib_tb;
   function automatic void enqueue_record(int r, real start);
     int k = rec_lane[r];
     rec_start[r] = start;
+    rec_first_edge[r] = -1.0;
     lane_list[k][lane_tail[k]] = r;
     lane_tail[k]++;
   endfunction
@@ -346,10 +352,11 @@ module algenib_tb;
     if (ring_out_frame === 1'b1) begin
       if (rx_bits == 0)
         rx_first_bit = $realtime;
-      rx_shift = {rx_shift[62:0], ring_out_data};
+      rx_shift = {rx_shift[126:0], ring_out_data};
       rx_bits++;
     end else if (rx_bits > 0) begin
       rx_frames.push_back(rx_shift[53:0]);
+      rx_whole.push_back(rx_shift);
       rx_lengths.push_back(rx_bits);
       rx_bits = 0;
       ring_received++;
@@ -382,6 +389,7 @@ module algenib_tb;
     int earlier;
     earlier = ring_sent - ring_received;
     rx_frames.delete();
+    rx_whole.delete();
     rx_lengths.delete();
     returned = 1'b0;
     if (!at_edge)
@@ -396,6 +404,7 @@ module algenib_tb;
     repeat (2) @(negedge ring_clk);
     while (earlier > 0 && rx_frames.size() > 0) begin
       void'(rx_frames.pop_front());
+      void'(rx_whole.pop_front());
       void'(rx_lengths.pop_front());
       earlier--;
     end
@@ -424,6 +433,39 @@ module algenib_tb;
         fail($sformatf("ring frame changed its data without accept: %h for %h", replies[i], frames[i]));
     end
     returned = 1'b1;
+  endtask
+
+  // a frame strobe held past 54 bits, sent once, whose return must match the expected bits exactly
+  task automatic ring_long(int length, logic [127:0] bits, logic [127:0] expected);
+    real deadline;
+    int earlier;
+    logic [127:0] mask = (128'd1 << length) - 128'd1;
+    earlier = ring_sent - ring_received;
+    rx_frames.delete();
+    rx_whole.delete();
+    rx_lengths.delete();
+    @(negedge ring_clk);
+    for (int i = length - 1; i >= 0; i--) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = bits[i];
+      @(negedge ring_clk);
+    end
+    ring_in_frame = 1'b0;
+    ring_in_data = 1'b0;
+    ring_sent++;
+    @(negedge ring_clk);
+    deadline = $realtime + (ring_latency < 0 ? 5 * 64 + 120 : ring_latency + 60) * ring_period;
+    while (rx_whole.size() < 1 + earlier && $realtime < deadline)
+      @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
+    if (rx_whole.size() != 1 + earlier) begin
+      fail($sformatf("a frame of %0d bits returned %0d frames", length, rx_whole.size() - earlier));
+    end else if (rx_lengths[earlier] != length) begin
+      fail($sformatf("a frame of %0d bits returned with %0d bits", length, rx_lengths[earlier]));
+    end else if ((rx_whole[earlier] & mask) != (expected & mask)) begin
+      fail($sformatf("a frame of %0d bits returned as %h, expected %h", length, rx_whole[earlier] & mask,
+                     expected & mask));
+    end
   endtask
 
   task automatic ring_access(input int hop, input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -473,13 +515,19 @@ module algenib_tb;
     int count;
     bit returned;
     bit rolled [5];
+    int refused [5] = '{0, 0, 0, 0, 0};
+    int sent_from [5];
+    bit sent [5];
     int batches = 0;
     for (int hop = 0; hop < 5; hop++)
       next[hop] = first;
     forever begin
       count = 0;
-      for (int hop = 0; hop < 5; hop++)
+      for (int hop = 0; hop < 5; hop++) begin
         taken[hop] = next[hop];
+        sent_from[hop] = next[hop];
+        sent[hop] = 1'b0;
+      end
       for (int round = 0; round < BATCH && count < BATCH; round++) begin
         for (int hop = 0; hop < 5; hop++) begin
           while (taken[hop] < last && op_hop[taken[hop]] != hop)
@@ -487,6 +535,7 @@ module algenib_tb;
           if (taken[hop] < last && count < BATCH) begin
             frames[count] = make_frame(hop, 1'b1, op_address[taken[hop]], op_data[taken[hop]]);
             chosen[count] = hop;
+            sent[hop] = 1'b1;
             index[count] = taken[hop];
             count++;
             taken[hop]++;
@@ -506,6 +555,17 @@ module algenib_tb;
             else
               rolled[chosen[i]] = 1'b1;
           end
+
+        // a node that is neither in reset nor busy answers every frame, so one that refuses its first write in
+        // batch after batch has stopped answering
+        for (int hop = 0; hop < 5; hop++) begin
+          refused[hop] = sent[hop] && next[hop] == sent_from[hop] ? refused[hop] + 1 : 0;
+          if (refused[hop] > 40) begin
+            fail($sformatf("hop %0d refused its write in %0d batches in a row", hop, refused[hop]));
+            $display("BENCH FAIL");
+            $finish;
+          end
+        end
       end
       batches++;
       if (batches > 2 * (last - first) + 100) begin
@@ -1113,24 +1173,88 @@ module algenib_tb;
     end
   endtask
 
+  task automatic read_lane_counters(output logic [31:0] values [8]);
+    logic [53:0] frames [BATCH];
+    logic [53:0] replies [BATCH];
+    bit returned;
+    bit accepted;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      for (int i = 0; i < 8; i++)
+        frames[i] = make_frame(1 + i % 4, 1'b0, i < 4 ? ADDR_RECORDS : ADDR_CRC_ERRORS, '0);
+      ring_batch(frames, 8, returned, replies);
+      accepted = returned;
+      for (int i = 0; i < 8 && accepted; i++)
+        accepted = replies[i][0];
+      if (accepted) begin
+        for (int i = 0; i < 8; i++)
+          values[i] = replies[i][32:1];
+        return;
+      end
+      repeat (10) @(negedge ring_clk);
+    end
+    fail("lane counters never read");
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // lane_rst_n is first sampled low at the rising edge that is offset edges before word 63 of a record on every
+  // lane, so the record is committed for a negative offset and dropped without a count otherwise
+  task automatic sweep_edge();
+    int iteration = 0;
+    logic [31:0] counted [8];
+    logic [31:0] recounted [8];
+    for (int offset = sweep_first; offset <= sweep_last; offset += sweep_step) begin
+      real edge_zero;
+      int committed = offset < 0 ? 1 : 0;
+      read_lane_counters(counted);
+      for (int k = 0; k < 4; k++)
+        enqueue_record(4 * iteration + k, $realtime);
+      while (rec_first_edge[4 * iteration] < 0.0)
+        @(posedge lane_clk[0]);
+      for (int k = 1; k < 4; k++)
+        if (rec_first_edge[4 * iteration + k] != rec_first_edge[4 * iteration])
+          fail($sformatf("lane %0d started its record at %0.1f ns, lane 0 at %0.1f ns", k,
+                         rec_first_edge[4 * iteration + k], rec_first_edge[4 * iteration]));
+      edge_zero = rec_first_edge[4 * iteration] + (63 - offset) * lane_period[0];
+      wait_until(edge_zero - lane_period[0] / 4.0);
+      lane_reset_pulse();
+      wait_lane_sides(lane_late);
+      read_lane_counters(recounted);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (recounted[channel] - counted[channel] != 32'(committed))
+          fail($sformatf("hop %0d counted %0d records for word 63 at edge %0d of a lane reset, expected %0d",
+                         channel + 1, recounted[channel] - counted[channel], offset, committed));
+        if (recounted[4 + channel] != counted[4 + channel])
+          fail($sformatf("hop %0d counted %0d CRC errors for a record cut by a lane reset", channel + 1,
+                         recounted[4 + channel] - counted[4 + channel]));
+      end
+      iteration++;
+    end
+  endtask
+
+  // n counts ring_clk cycles from the rising edge that samples a write frame's first bit to the first one that
+  // samples ring_rst_n low; near each node's limit the write goes to that node
   task automatic sweep_ring();
-    logic [31:0] offset_value;
-    logic [31:0] template_high = 32'h00C0FFEE;
+    logic [31:0] old_value [5];
     logic [31:0] value;
     int last = ring_latency + sweep_last;
     int iteration = 0;
-    ring_read(0, 16'h0003, offset_value);
+    ring_read(0, 16'h0003, old_value[0]);
+    for (int hop = 1; hop <= 4; hop++)
+      ring_read(hop, 16'(2 * 201 + 1), old_value[hop]);
     for (int offset = sweep_first; offset <= last; offset += sweep_step) begin
-      bit to_channel = iteration % 2;
-      logic [31:0] written = to_channel ? 32'hC0DE0000 + 32'(iteration) : 32'(100 + iteration);
-      int hop = to_channel ? 4 : 0;
-      logic [15:0] address = to_channel ? 16'(2 * 201 + 1) : 16'h0003;
+      int n = 54 + offset;
+      int hop = (n >= 43 && n < 118) ? (n - 43) / 15 : 4 * (iteration % 2);
+      logic [31:0] written = hop > 0 ? 32'hC0DE0000 + 32'(iteration) : 32'(100 + iteration);
+      logic [15:0] address = hop > 0 ? 16'(2 * 201 + 1) : 16'h0003;
+      bit carried = n >= 15 * hop + 52;
+      bit either = n == 15 * hop + 51;
       real end_time;
       logic [53:0] frames [BATCH];
       logic [53:0] replies [BATCH];
       bit returned;
-      if (to_channel)
-        ring_write(4, 16'(2 * 201), 32'h0BADF00D);
+      if (hop > 0)
+        ring_write(hop, 16'(2 * 201), 32'h0BADF00D);
       @(negedge ring_clk);
       end_time = $realtime + 54 * ring_period;
       fork
@@ -1152,19 +1276,23 @@ module algenib_tb;
         repeat (5) @(negedge ring_clk);
         ring_read(hop, address, value);
       end
-      if (to_channel) begin
-        if (value != template_high && value != written)
-          fail($sformatf("template word reads %h after a ring reset during its write of %h (old %h)", value, written,
-                         template_high));
-        template_high = value;
-        ring_read(4, 16'(2 * 201), value);
+      if (either ? value != old_value[hop] && value != written : value != (carried ? written : old_value[hop]))
+        fail($sformatf("hop %0d address %h reads %h after a ring reset %0d cycles into its write of %h (old %h)", hop,
+                       address, value, n, written, old_value[hop]));
+
+      // the host sends a write that the reset lost again
+      if (value != written) begin
+        ring_write(hop, address, written);
+        ring_read(hop, address, value);
+        if (value != written)
+          fail($sformatf("hop %0d address %h reads %h after its write of %h was repeated", hop, address, value,
+                         written));
+      end
+      old_value[hop] = value;
+      if (hop > 0) begin
+        ring_read(hop, 16'(2 * 201), value);
         if (value != 32'h0BADF00D)
-          fail($sformatf("template low half reads %h after a ring reset", value));
-      end else begin
-        if (value != offset_value && value != written)
-          fail($sformatf("OFFSET1 reads %0d after a ring reset during its write of %0d (old %0d)", value, written,
-                         offset_value));
-        offset_value = value;
+          fail($sformatf("template low half of hop %0d reads %h after a ring reset", hop, value));
       end
       iteration++;
     end
@@ -1182,6 +1310,8 @@ module algenib_tb;
       sweep_ring();
     else if (sweep_kind == "fit")
       sweep_fit();
+    else if (sweep_kind == "edge")
+      sweep_edge();
     else
       fail($sformatf("unknown sweep %s", sweep_kind));
     settle(phase_drain, "sweep");
@@ -1392,6 +1522,10 @@ module algenib_tb;
         logic [15:0] address = 16'(hex_token());
         longint expected = number_token();
         check_counter(check, hop, address, expected, 16'(hex_token()));
+      end else if (kind == "long") begin
+        int length = int'(number_token());
+        logic [127:0] bits = hex_token();
+        ring_long(length, bits, hex_token());
       end else if (kind == "chkpulses") begin
         check_pulses();
       end else if (kind == "align") begin
