@@ -184,7 +184,11 @@ foreach iterm [loads_of $tx_net] {
         }
     }
 }
-set output_sinks [lsort -unique $output_sinks]
+# Ordered by instance name, since the order of equal positions decides the halves below and odb handles
+# sort by their memory address, which need not repeat between runs.
+set named {}
+foreach iterm $output_sinks { dict set named [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm }
+set output_sinks [lmap key [lsort [dict keys $named]] {dict get $named $key}]
 set output_leaf_size 8
 set output_buffer sg13g2_buf_8
 set output_leaf_buffer sg13g2_buf_4
