@@ -270,3 +270,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 27,822 (partition)
      - 508,242 (partition), 379,870 (top)
      - 69.8%, 81.3% (partitions as macros)
+   * - `bench_5 <bench_5.rst>`_
+     - both
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
