@@ -39,7 +39,7 @@ proc worst_hold {} {
 set hold [worst_hold]
 puts [format "routed: hold fast %.3f ns" $hold]
 set rerouted 0
-if {$hold < 0} {
+if {$hold < $eco_hold_margin} {
     set before [placement_snapshot]
     remove_fillers
     global_route -start_incremental

@@ -117,12 +117,15 @@ set clock_period_ps 8695
 # Global route repairs to 0.1 ns, and the extraction kept it: core_clk read +0.096 ns there and
 # +0.576 ns routed (runs/signoff_full_1). Hold gets 0.05 ns up to global route, and detailed routes still
 # took 0.14 ns from one slow hold path (+0.127 ns at global route, -0.017 ns routed), so the ECO stage
-# repairs hold again on the extraction, to 0.02 ns. Detailed routing starts only with no register path
-# more than 0.1 ns short at global route.
+# repairs hold again on the extraction. It repairs whenever the routed hold is below its margin, 0.03 ns:
+# in runs/signoff_full_2 the stage read +0.005 ns on the output FIFO's write data and repaired nothing,
+# since it then acted only on a negative slack, and the flat netlist of both levels read the same path
+# 0.011 ns lower (-0.006 ns at fast), so the margin is more than twice that shift. Detailed
+# routing starts only with no register path more than 0.1 ns short at global route.
 set place_setup_margin 0.05
 set cts_setup_margin 0.3
 set cts_hold_margin 0.05
 set grt_setup_margin 0.1
 set grt_hold_margin 0.05
-set eco_hold_margin 0.02
+set eco_hold_margin 0.03
 set route_setup_limit -0.1
