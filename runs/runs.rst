@@ -270,6 +270,28 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 27,822 (partition)
      - 508,242 (partition), 379,870 (top)
      - 69.8%, 81.3% (partitions as macros)
+   * - `beam_channel_budget_1 <beam_channel_budget_1.rst>`_
+     - beam_channel
+     - full flow and sign-off run on the new link_ready budget and shared ties
+     - +0.027
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 24,001
+     - 480,400
+     -
+   * - `handoff_1 <handoff_1.rst>`_
+     - both
+     - hand-off views, pad table and skew reports from signoff_full_1's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `bench_5 <bench_5.rst>`_
      - both
      - RTL bench, coverage, mutants
@@ -280,4 +302,15 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+     -
+   * - `signoff_full_2 <signoff_full_2.rst>`_
+     - both
+     - make signoff from a clean build; both levels PASS, flat hold at fast -0.006 ns
+     - +0.027 (partition), +0.597 (top)
+     - 0
+     - +0.042, +0.007
+     - 0
+     - 0
+     - 24,001 (partition), 19,377 (top)
+     - 480,395 (partition), 360,844 (top)
      -
