@@ -194,7 +194,7 @@ Placed cells by kind
 
 flow/cell_kinds.py counts a level's placed cells by kind, from its final netlist against its synthesized netlist. A cell whose name is found in the synthesized netlist is synthesized logic, even where a later stage changed its master. Flops that became scan flops therefore count as synthesized, and so do cells that repair resized, since a resized cell cannot be told from a synthesized one by name. Cells added later are classified by the prefix that each stage gives them, and tie cells by their master, since they are named after their load. A cell that fits no kind is listed in a row of its own. The script stops with an error on a netlist that it cannot read or that holds no cell.
 
-The table gives the counts of run signoff_full_1. The partition's netlist is the one that its ECO stage wrote. The top's ECO stage writes no netlist, so the top was counted on the netlist that the sign-off command exported from the top's final database, which leaves out cells without signal pins. The top's fill, decap and pad ring cells are therefore taken from the master list in the log of the same export.
+The table gives the counts of run signoff_full_3. The partition's netlist is the one that its ECO stage wrote. The top's ECO stage writes no netlist, so the top was counted on the netlist that the sign-off command exported from the top's final database, which leaves out cells without signal pins. The top's fill, decap and pad ring cells are therefore taken from the master list in the log of the same export.
 
 .. list-table::
    :header-rows: 1
@@ -227,14 +227,14 @@ The table gives the counts of run signoff_full_1. The partition's netlist is the
      - 36
    * - fanout and slew buffers
      - fanout*, wire*, max_length*, max_cap*, load_slew*, split*
-     - 2,225
-     - 2,876
-     - 11,776
+     - 2,228
+     - 2,878
+     - 11,790
    * - hold cells
      - hold*
-     - 324
-     - 168
-     - 1,464
+     - 303
+     - 171
+     - 1,383
    * - timing repair
      - rebuffer*, clone*
      - 60
@@ -247,24 +247,24 @@ The table gives the counts of run signoff_full_1. The partition's netlist is the
      - 156
    * - tie cells
      - sg13g2_tiehi, sg13g2_tielo
-     - 4,582
-     - 3,273
-     - 21,601
+     - 808
+     - 637
+     - 3,869
    * - antenna cells
      - ANTENNA*, partition_diode* (sg13g2_antennanp)
-     - 110
-     - 173
-     - 613
+     - 81
+     - 185
+     - 509
    * - placed logic cells
      -
-     - 27,822
-     - 22,001
-     - 133,289
+     - 24,001
+     - 19,382
+     - 115,386
    * - fill and decap (physical only)
      - sg13g2_decap_8, sg13g2_decap_4, sg13g2_fill_2, sg13g2_fill_1
-     - 30,049
-     - 78,073
-     - 198,269
+     - 30,887
+     - 78,782
+     - 202,330
    * - I/O pads
      - sg13g2_IOPad* (89 signal pads, and 22 supply pads from the export log)
      -
@@ -281,9 +281,9 @@ The table gives the counts of run signoff_full_1. The partition's netlist is the
      - 5
      - 9 SRAMs
 
-The chip column is four partitions and the top's own cells. The placed logic cells agree with the sign-off command's placed_cells figure at both levels (27,822 and 22,001). No cell was left unclassified. In the partition, 4,229 synthesized flops became scan flops and 60 other synthesized cells have a new master. In the top the counts are 3,017 and 10. The clock tree row of the partition holds 898 clkbuf and 40 delaybuf cells, and its fanout row 2,100 fanout cells, which include the buffer tree of scan_en since the two cannot be told apart by name.
+The chip column is four partitions and the top's own cells. The placed logic cells agree with the sign-off command's placed_cells figure at both levels (24,001 and 19,382). No cell was left unclassified. In the partition, 4,229 synthesized flops became scan flops and 57 other synthesized cells have a new master. In the top the counts are 3,017 and 10. The clock tree row of the partition holds 898 clkbuf and 40 delaybuf cells, and its fanout row 2,098 fanout cells, which include the buffer tree of scan_en since the two cannot be told apart by name.
 
-The chip has 133,289 placed logic cells against the 79,000 of the first estimate. Synthesized logic is 93,013 of them, as the corrected planned sizes expect. Tie cells are the next largest share, 21,601. The partition's floorplan stage asks for at most eight loads on a tie cell, yet its log reports 4,312 sg13g2_tiehi and 270 sg13g2_tielo cells inserted, one for every tied pin, and the top's placement stage inserted 3,051 and 222. Nearly all tie-high cells hold the asynchronous reset pin of a flop inactive, since every reset is synchronous. The die does not depend on these counts, since its height follows from the synthesized netlists. They fill the partitions to 69.8% (section Regions).
+The chip has 115,386 placed logic cells against the "about 79,000" of the first estimate. Synthesized logic is 93,013 of them, as the corrected planned sizes expect, so most of the difference comes from the corrected sizes and not from the flow. The rest, 22,373 cells, is mostly fanout and slew buffers (11,790), which repair_design adds for the kit's Liberty fanout limit of eight, the clock trees (4,358) and tie cells (3,869). Tie cells were 21,601 in run signoff_full_1, one for each tied pin, because the floorplan's tie repair ignores its fanout limit; nearly all tie-high cells hold the asynchronous reset pin of a flop inactive, since every reset is synchronous. Since run beam_channel_budget_1 the flow merges the ties of each 40 um square into cells of at most eight loads once the loads are placed. Hold cells are 1,383, 303 in each partition, since the hold delay on link_ready went with its new minimum budget. The die does not depend on these counts, since its height follows from the synthesized netlists. They fill the partitions to 67.0% (section Regions).
 
 Floorplan
 ---------
@@ -463,13 +463,13 @@ north strip (top level: clock trunk, links, ring, resets, scan)   0 to 5,760    
 
 The channel check measured 40.00 um between u_channel0 and u_channel1 and between u_channel2 and u_channel3 (run signoff_full_1), against the specification's 40 um. A placement blockage keeps the top's cells off each partition, so the top's logic stands in the strips, the plain channels and the top centre. The partitions route on Metal1 to Metal5, and the top on Metal2 to TopMetal2.
 
-The final layouts of run signoff_full_1 fill the regions as follows. Utilization counts standard cells and macros over the core area, with the partitions counted as macros in the top.
+The final layouts of run signoff_full_3 fill the regions as follows. Utilization counts standard cells and macros over the core area, with the partitions counted as macros in the top.
 
 =================== ================ ================ ==================== ============
 level               core (um²)       cells (um²)      macros (um²)         utilization
 =================== ================ ================ ==================== ============
-beam_channel        988,643          508,242          181,662              69.8%
-algenib             5,573,837        379,870          4,148,974            81.3%
+beam_channel        988,643          480,395          181,662              67.0%
+algenib             5,573,837        360,926          4,148,974            80.9%
 =================== ================ ================ ==================== ============
 
 Partition layout
