@@ -1,7 +1,7 @@
 Algenib-EVB integration notes
 =============================
 
-Algenib-EVB is the whole die and replaces the previous part on the same board with the same pinout. The die is 6,480 x 1,690.56 um. Its width is set by the south pad row and its height by 52% starting utilization on the frozen netlists, as the specification derives in its section Floorplan. Every pin passes through an IHP SG13G2 pad cell of 80 x 180 um, with a 70 um bond pad outside it and a 180 um corner cell at each corner. The figures below come from the clean full run signoff_full_1 (make signoff from a clean build of commit 383d6e4) unless another run is named.
+Algenib-EVB is the whole die and replaces the previous part on the same board with the same pinout. The die is 6,480 x 1,690.56 um. Its width is set by the south pad row and its height by 52% starting utilization on the frozen netlists, as the specification derives in its section Floorplan. Every pin passes through an IHP SG13G2 pad cell of 80 x 180 um, with a 70 um bond pad outside it and a 180 um corner cell at each corner. The figures below come from the clean full run signoff_full_3 (make signoff from a fresh clone of commit 1babebb) unless another run is named.
 
 Pinout
 ------
@@ -152,26 +152,26 @@ lane_rst_n                      func         none       asynchronous, within 10 
 
 In the func mode scan_out[9:0] carry the chains' last flops and are not to be sampled. The two periods on the core_clk chains' outputs hold because nothing samples them in this mode, and the func mode's constraints carry that proof. On the board test_mode and scan_en are tied to 0.
 
-The table gives the worst slack at each interface in run signoff_full_1, from the flat timing check, which links both levels' netlists and parasitics. Every path not listed has at least the worst slack of its mode and corner (func setup +0.064 ns and hold +0.013 ns, shift setup +6.631 ns and hold +0.013 ns).
+The table gives the worst slack at each interface in run signoff_full_3, from the flat timing check, which links both levels' netlists and parasitics. Every path not listed has at least the worst slack of its mode and corner (func setup +0.229 ns and hold +0.023 ns, shift setup +6.516 ns and hold +0.023 ns).
 
 ============================= ====== ================================= ====================================
 interface                     mode   setup, slow                       hold
 ============================= ====== ================================= ====================================
-lane inputs                   func   +1.729 ns (lane1_data[1])         at least +0.013 ns
-output bus                    func   +3.407 ns (out_data[7])           +4.223 ns slow, +4.461 ns fast
+lane inputs                   func   +1.721 ns (lane1_data[1])         at least +0.023 ns
+output bus                    func   +3.440 ns (out_data[7])           +4.201 ns slow, +4.454 ns fast
                                                                        (out_data[0])
-ring output                   func   +46.357 ns (ring_out_frame)       at least +0.013 ns
-scan inputs                   shift  +14.344 ns (scan_in[4])           +0.082 ns fast (scan_in[9])
-scan outputs                  shift  +26.832 ns (scan_out[1])          at least +0.013 ns
-output bus                    shift  +20.502 ns (out_data[7])          +19.675 ns slow (out_data[0])
+ring output                   func   +46.555 ns (ring_out_frame)       at least +0.023 ns
+scan inputs                   shift  +14.263 ns (scan_in[4])           +0.077 ns fast (scan_in[9])
+scan outputs                  shift  +26.996 ns (scan_out[1])          at least +0.023 ns
+output bus                    shift  +20.528 ns (out_data[7])          +19.661 ns slow (out_data[0])
 ============================= ====== ================================= ====================================
 
-The output skew check measures data and valid against out_clk at the pins. At slow the data pins change at most 0.599 ns after and 0.809 ns before out_clk's rising edge, and at fast 0.254 and 0.604 ns, against the specification's 1.0 ns. The lane spread check gives 0.614 ns at slow and 0.250 ns at fast in the worst lane (lane 2), against 0.8 ns. The specification, section Clock trees, gives every lane.
+The output skew check measures data and valid against out_clk at the pins. At slow the data pins change at most 0.563 ns after and 0.833 ns before out_clk's rising edge, and at fast 0.243 and 0.612 ns, against the specification's 1.0 ns. The lane spread check gives 0.561 ns at slow and 0.229 ns at fast in the worst lane (lane 2), against 0.8 ns. The hand-off's skew reports give every input and output (runs/handoff_2). The specification, section Clock trees, gives every lane.
 
 Scan
 ----
 
-In the shift mode test_mode and scan_en are 1, and core_clk, lane0_clk to lane3_clk and ring_clk run at 50 ns. A tester drives scan_in and the resets 10 ns after the rising clock edge and samples scan_out 10 ns before the next one. The ten chains run from scan_in[9:0] to scan_out[9:0] as the interface specification, section Test mode, assigns them. The scan shift check of run signoff_full_1 shifted a pattern through every chain of the routed chip and gave these lengths:
+In the shift mode test_mode and scan_en are 1, and core_clk, lane0_clk to lane3_clk and ring_clk run at 50 ns. A tester drives scan_in and the resets 10 ns after the rising clock edge and samples scan_out 10 ns before the next one. The ten chains run from scan_in[9:0] to scan_out[9:0] as the interface specification, section Test mode, assigns them. The scan shift check of run signoff_full_3 shifted a pattern through every chain of the routed chip and gave these lengths:
 
 =============================== ================ ======= ====================================================
 chain                           clock            flops   shifts for the first bit out
@@ -188,22 +188,22 @@ Nine flops of each lane chain capture on the falling edge and lead the chain. A 
 Power
 -----
 
-The chip draws 93.66 mW on the sustained workload of the bench (1.658 ms simulated), as the sign-off command computed it at the typical corner in the func mode. The activity comes from a simulation without cell delays, so glitch power is left out, and each partition counts with the 15.27 mW of its own run.
+The chip draws 93.67 mW on the sustained workload of the bench (1.658 ms simulated), as the sign-off command computed it at the typical corner in the func mode. The activity comes from a simulation without cell delays, so glitch power is left out, and each partition counts with the 15.27 mW of its own run.
 
 ============================ ============== ==================
 group                        top (mW)       each partition (mW)
 ============================ ============== ==================
-clock network                8.26           6.26
+clock network                8.27           6.26
 sequential cells             13.39          8.87
 combinational cells          0.17           0.12
-macros                       61.08          0.02
-pads                         10.76          0
-total                        93.66          15.27
+macros                       61.09          0.02
+pads                         10.75          0
+total                        93.67          15.27
 ============================ ============== ==================
 
 The top's macros are the four partitions and the output FIFO. A partition's macros are its two SRAMs.
 
-The static IR drop is 1.63% on VDD in the top and 0.10% in a partition, 1.73% together against the 3% of the specification, which shares the limit as 2.0% in the top and 1.0% in a partition. The specification, section Power grid, gives both rails and the grid.
+The static IR drop is 1.63% on VDD in the top and 0.06% in a partition, 1.69% together against the 3% of the specification, which shares the limit as 2.0% in the top and 1.0% in a partition. The specification, section Power grid, gives both rails and the grid.
 
 Views
 -----
@@ -231,37 +231,35 @@ The pad table in this document is the committed copy of the one that ``make hand
 Sign-off status
 ---------------
 
-Nothing is signed off yet. Run signoff_full_1 ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case.
+Both levels are signed off. Run signoff_full_3, one make signoff from a fresh clone of commit 1babebb, ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case. ``signoff run --release`` then passed at both levels on a build whose databases and GDS are byte for byte those of that run.
 
 ============== ================ ======== ==============================================================================
-level          verdict          passed   open
+level          verdict          passed   figures
 ============== ================ ======== ==============================================================================
-beam_channel   SIGNOFF OPEN     26       slack: setup -0.077 ns at slow in the func mode, 1 of 8,583 endpoints
-algenib        SIGNOFF FAIL     27       levels, since the partition is open. drc failed only on an open-item row
-                                         under which nothing failed, and that row has since been removed
+beam_channel   SIGNOFF PASS     27       setup +0.027 ns at slow, hold +0.042 ns at fast, both modes
+algenib        SIGNOFF PASS     29       setup +0.597 ns at slow, hold +0.030 ns at fast, both modes; levels and the
+                                         die area goal pass
 ============== ================ ======== ==============================================================================
 
-The partition's miss is the path from link_ready through a 0.74 ns hold delay cell on the port and three sg13g2_buf_1 fanout buffers into u_record_processor.u_sender.link_data[5]. The routed partition had +0.008 ns on it. The ECO stage's repair timed the nets that it changed on wire load models, so its rounds read the path as met (+0.086 and +0.178 ns) while the extraction read -0.023 and -0.020 ns, and the three ways tried to give it real wires stopped the stage (run beam_channel_eco_1). The chip's timing holds flat. The flat timing check passes with func setup +0.064 ns at slow, since the partition's link_ready budget of 3.5 ns is wider than the top's own path into that pin.
-
-Every other check of the sign-off command passed at both levels, among them setup and hold of the top in both modes at every corner (+0.562 ns and +0.029 ns), hold of the partition (+0.031 ns), LVS of both levels, and the bench, coverage and mutants. DRC found no violation at either level. Every project check passed and each negative case failed:
+The worst setup path of the partition runs from core_rst_n into u_ring_node.request_addr[4], and its worst hold path into the template store's A_DIN[16]. The top's worst setup path runs from the core reset pipeline through 13 fanout buffers into u_top_registers.smallest_low[9], and its worst hold path from u_record_emitter.write_data_q[15] into the output FIFO's A_DIN[15]. DRC found no violation and LVS passed at both levels. Every project check passed and each negative case failed:
 
 ====================== ===================================================================================
-check                  result in run signoff_full_1
+check                  result in run signoff_full_3
 ====================== ===================================================================================
 scan shift             ten chains shifted whole, lengths in section Scan
 four-state reset       no control output unknown after reset, RTL and synthesized netlists
-flat timing            func setup +0.064 ns slow, +1.962 ns fast, hold +0.067 ns slow, +0.013 ns fast,
-                       shift setup +6.631 ns, hold +0.013 ns
-lane spread            0.614 ns slow, 0.250 ns fast (limit 0.8 ns)
-output skew            0.809 ns slow, 0.604 ns fast (limit 1.0 ns)
-clock insertion        insertion 4.004 ns, skew 0.485 ns at slow (limits 5.9 and 0.7 ns)
+flat timing            func setup +0.229 ns slow, +1.960 ns fast, hold +0.097 ns slow, +0.023 ns fast,
+                       shift setup +6.516 ns, hold +0.023 ns
+lane spread            0.561 ns slow, 0.229 ns fast (limit 0.8 ns)
+output skew            0.833 ns slow, 0.612 ns fast (limit 1.0 ns)
+clock insertion        insertion 3.974 ns, skew 0.518 ns at slow (limits 5.9 and 0.7 ns)
 channels               40.00 um (limit 40 um)
 utilization            51.98% (limit 52%)
 ====================== ===================================================================================
 
-The floorplan check runs in CI on the placed partition and is not part of make signoff. The pad order check was not run on this build. The open items stand in the sign-off configuration's list of open items with their figures, together with two rows of the project's own about the cells ceiling (the specification, section Sizes).
+The floorplan check and the pad order check run in CI on the placed databases and are not part of make signoff; ``make handoff`` runs the pad order check again on the routed top (runs/handoff_2). The sign-off configuration's list of open items is empty.
 
-These were not checked, or were estimated, in run signoff_full_1:
+These were not checked, or were estimated, in run signoff_full_3:
 
 - DRC and LVS inside the kit's cells that are black boxes (SRAMs, pad cells, bond pads, pad fillers and corners), and inside the partitions at the top, which their own run covers.
 - Metal density of the partition. The top's DRC checks density with the partitions as black boxes.
@@ -270,4 +268,5 @@ These were not checked, or were estimated, in run signoff_full_1:
 - The pads' own current in the IR drop, and IOVdd and IOVss, which feed no core cell.
 - Setup and hold of the top through the partition's timing models rather than flat. The flat timing check covers it.
 - Equivalence with scan_en at 0, since the chains are stitched after synthesis. The scan shift check covers shifting.
-- Seven mutants survive, each analysed in run bench_4.
+- Three mutants survive, each with its reason in run bench_5.
+- Antennas under a stricter reading: a copy of the kit's antenna deck that gives no credit to a driver joined only by a higher metal, run outside the flow on both levels' GDS, finds one gate at a ratio of 204.4 against 200, an input gate of the pulse buffer SRAM inside each partition, and none at the partitions' pins (run signoff_full_2).

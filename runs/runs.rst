@@ -314,3 +314,25 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 24,001 (partition), 19,377 (top)
      - 480,395 (partition), 360,844 (top)
      -
+   * - `signoff_full_3 <signoff_full_3.rst>`_
+     - both
+     - make signoff from a fresh clone, recorded; SIGNOFF PASS at both levels
+     - +0.027 (partition), +0.597 (top)
+     - 0
+     - +0.042, +0.030
+     - 0
+     - 0
+     - 24,001 (partition), 19,382 (top)
+     - 480,395 (partition), 360,926 (top)
+     - 67.0%, 80.9% (partitions as macros)
+   * - `handoff_2 <handoff_2.rst>`_
+     - both
+     - hand-off views, pad table and skew reports from signoff_full_3's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
