@@ -73,7 +73,7 @@ build/$(1)/4_pdn.odb: build/$(1)/hash/4_pdn.md5
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/4_pdn.log $$($(1)_PDN)
 
 build/$(1)/hash/5_gplace.md5: build/$(1)/4_pdn.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_place.tcl flow/capture_band.tcl flow/scan_stitch.tcl flow/scan_clock.tcl flow/tie_share.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_place.tcl flow/capture_band.tcl flow/scan_stitch.tcl flow/scan_clock.tcl flow/tie_share.tcl flow/spare_cells.tcl $$($(1)_SDC))
 
 build/$(1)/5_gplace.odb: build/$(1)/hash/5_gplace.md5
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/5_gplace.log flow/global_place.tcl

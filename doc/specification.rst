@@ -615,6 +615,32 @@ Scan
 
 Each partition has three chains, one for each of its clocks (core, lane and ring). The top has one core chain. The ring chains of the top and the four partitions share ring_clk and are joined into one. That makes ten chains on scan_in[9:0] and scan_out[9:0], assigned as in the interface specification, section Test mode. No chain ends on the first stage of a synchronizer. Every flop becomes a scan flop before placement, and the chains are stitched by location after global placement. The integration notes, section Scan, give the chain lengths.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small logic change after tape-out can be made in the metal layers alone. They stand in clusters of ten, each able to build a small change on its own:
+
+================ ===== ==========================================================
+cell             count typical use
+================ ===== ==========================================================
+sg13g2_inv_1     2     an inversion, or a delay stage
+sg13g2_nand2_1   1     a two-input NAND
+sg13g2_nor2_1    1     a two-input NOR
+sg13g2_a21oi_1   1     an AND-OR-invert
+sg13g2_mux2_1    1     a select, or any function of two inputs
+sg13g2_xor2_1    1     a comparison or a parity bit
+sg13g2_buf_2     1     a repeater on a rerouted net
+sg13g2_dfrbpq_1  2     a register with the design's active-low asynchronous reset
+================ ===== ==========================================================
+
+The clusters are chosen after global placement, on a 20 um grid of the rows. Every grid point that holds logic must lie within 150 um of a cluster, so that a change at any register or gate finds all ten cells within about 150 um of wire. The choice sweeps from the west. The first point not yet covered takes, of the allowed sites within reach, one that also covers the points above it, and of those the one that covers most, so that clusters follow the middle of a strip. A cluster stands only where logic stands, and never in the partition's capture band (the south 50 um) or north pin band, in a macro halo, which has no rows, or within 20 um of the top's fixed output registers. Points in those bands may lie beyond 150 um.
+
+@@SPARE_TABLE@@
+
+Every input of a spare is tied low by a tie cell that serves at most eight loads within 40 um, as every tied pin of the design is, and every output is left open. The spares are dont_touch, so no repair resizes, buffers or removes them. The spare flops are plain flops with reset, not scan flops, so they are in no scan chain, and with CLK, D and RESET_B tied low they are held in reset and in no clock tree.
+
+A change that uses a spare flop connects its CLK to a leaf net of its domain's clock tree, at a clock buffer within reach whose fanout stays at eight or below, its RESET_B to the reset of that domain, and its D to the new logic. Hold and the clock skew of that domain must then be timed again. The new flop is outside the scan chains, so its faults are untested unless the change also stitches it into a chain. ``make handoff`` lists every spare with its cell, place and cluster (build/handoff/LEVEL/LEVEL_spares.txt), and reports the logic cell farthest from a cluster.
+
 Sign-off
 --------
 

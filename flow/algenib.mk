@@ -73,7 +73,7 @@ $(ALGENIB_BUILD)/2_floorplan.odb: $(ALGENIB_BUILD)/hash/2_floorplan.md5
 	$(ALGENIB_OPENROAD) -log $(ALGENIB_BUILD)/logs/pdn.log flow/algenib/pdn.tcl > /dev/null
 
 $(ALGENIB_BUILD)/hash/3_place.md5: $(ALGENIB_BUILD)/2_floorplan.odb FORCE
-	$(call update_hash,$< flow/algenib/place.tcl flow/tie_share.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc,$(ALGENIB_CORE_HEIGHT))
+	$(call update_hash,$< flow/algenib/place.tcl flow/tie_share.tcl flow/spare_cells.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc,$(ALGENIB_CORE_HEIGHT))
 
 $(ALGENIB_BUILD)/3_place.odb: $(ALGENIB_BUILD)/hash/3_place.md5
 	$(ALGENIB_OPENROAD) -log $(ALGENIB_BUILD)/logs/place.log flow/algenib/place.tcl > /dev/null

@@ -22,7 +22,7 @@ ADDED = [
     ("port buffers", ("input", "output", "port_buffer")),
 ]
 ROWS = ["synthesized logic", "scan-only additions", "clock tree", "fanout and slew buffers", "hold cells",
-        "timing repair", "port buffers", "tie cells", "antenna cells", "copies of synthesized cells"]
+        "timing repair", "port buffers", "tie cells", "antenna cells", "spare cells", "copies of synthesized cells"]
 
 
 def instances(path):
@@ -51,6 +51,8 @@ def classify(name, master, synthesized, removed):
         return "tie cells"
     if master == ANTENNA or name.startswith("ANTENNA"):
         return "antenna cells"
+    if name.startswith("spare_"):
+        return "spare cells"
     # resized and scan-swapped cells keep their synthesized names
     if name in synthesized:
         return "synthesized logic"

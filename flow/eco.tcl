@@ -58,6 +58,7 @@ proc electrical_violations {} {
 
 # the routed database's parasitics, extracted in a session of its own
 proc judge {spef} {
+    global eco_capacitance_scale
     if {$spef eq ""} {
         set spef $::env(BUILD)/10_eco.spef
         write_db $::env(BUILD)/10_eco_round.odb
@@ -68,7 +69,17 @@ proc judge {spef} {
         }
     }
     read_spef $spef
-    return [list [worst_slack slow max] [worst_slack fast min] [worst_slack slow min] [electrical_violations]]
+    set slacks [list [worst_slack slow max] [worst_slack fast min] [worst_slack slow min]]
+
+    # sign-off's slow corner takes the extraction's capacitance times 1.12, so slew and capacitance are
+    # judged on a scaled copy
+    set scaled $::env(BUILD)/10_eco_scaled.spef
+    exec python3 $::env(FLOW_DIR)/scale_spef.py $spef $eco_capacitance_scale $scaled
+    read_spef $scaled
+    set electrical [electrical_violations]
+    read_spef $spef
+    file delete $scaled
+    return [list {*}$slacks $electrical]
 }
 
 # rounds of repair on the routed database, until nothing misses or the rounds run out
@@ -146,13 +157,23 @@ if {$rounds && [file exists $reports/10_eco.drc.rpt]} {
     set drc_count [regexp -all -line {^violation type:} [read [open $reports/10_eco.drc.rpt]]]
 }
 set antenna_violations [check_antennas -report_file $reports/10_eco.antennas.txt]
-unique_net_names
+set renamed [unique_net_names]
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(BUILD)/final.odb
 write_verilog $::env(BUILD)/final.v
-file copy -force $last_spef $::env(BUILD)/final.spef
+
+# the last extraction lacks renamed nets, which the partition's views would then time on no wire
+if {$renamed} {
+    set log $::env(BUILD)/logs/10_eco_final_extract.log
+    if {[catch {exec env EXTRACT_DB=$::env(BUILD)/final.odb EXTRACT_SPEF=$::env(BUILD)/final.spef \
+            openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl > $log 2>@1} result]} {
+        error "extraction failed: $result (see $log)"
+    }
+} else {
+    file copy -force $last_spef $::env(BUILD)/final.spef
+}
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/10_eco.setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/10_eco.hold.txt

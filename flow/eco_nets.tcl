@@ -47,6 +47,7 @@ proc unique_net_names {} {
         incr renamed
     }
     puts "nets renamed apart from instances: $renamed"
+    return $renamed
 }
 
 # input ports that meet logic with no buffer between, and a buffer for each beside its pin; ports held by

@@ -17,9 +17,13 @@ place_capture_flops
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+source $::env(FLOW_DIR)/spare_cells.tcl
+set spares [place_spare_cells]
+
 source $::env(FLOW_DIR)/tie_share.tcl
 share_ties sg13g2_tiehi L_HI $tie_fanout $tie_square
 share_ties sg13g2_tielo L_LO $tie_fanout $tie_square
+protect_spare_cells $spares
 
 check_macros
 

@@ -30,10 +30,10 @@ handoff_views = $(foreach level,$(handoff_levels),$(H)/$(level)/$(level).gds $(H
 	$(H)/$(level)/$(level)_func.sdc $(H)/$(level)/$(level)_shift.sdc) \
 	$(H)/algenib/beam_channel.v $(H)/algenib/timing_model_notes.txt
 handoff_reports = $(foreach corner,slow fast,$(H)/reports/lane_skew_$(corner).rpt $(H)/reports/output_skew_$(corner).rpt) \
-	$(H)/pad_table.rst $(H)/reports/pad_order.txt
+	$(H)/pad_table.rst $(H)/reports/pad_order.txt $(foreach level,$(handoff_levels),$(H)/$(level)/$(level)_spares.txt)
 
 .DELETE_ON_ERROR:
-.PHONY: handoff handoff-views handoff-reports handoff-read-back check-pad-order check-pad-order-wrong FORCE
+.PHONY: handoff handoff-views handoff-reports handoff-read-back check-pad-order check-pad-order-wrong check-spares-wrong FORCE
 
 handoff: $(H)/reports/read_back.txt
 	@grep -h "^lane .*limit\|^skew\|^host" $(H)/reports/lane_skew_*.rpt $(H)/reports/output_skew_*.rpt
@@ -69,6 +69,15 @@ $(H)/$(1)/$(1)_%.spef: $(H)/hash/$(1).md5
 $(H)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(H)/hash/$(1).md5
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# the level's spare cells, and the distance from any row to the nearest cluster
+$(H)/$(1)/$(1)_spares.txt: $(H)/hash/$(1).md5 flow/handoff/spare_list.tcl
+	@mkdir -p $$(@D) $(H)/reports
+	DB=$(call handoff_layout,$(1))/final.odb LEVEL=$(1) REACH=150 OUT=$$@.new SUMMARY=$(H)/reports/$(1)_spares.rpt \
+		$(HANDOFF_OPENROAD) flow/handoff/spare_list.tcl > $(H)/logs/$(1)_spares.log 2>&1 \
+		|| { cat $(H)/reports/$(1)_spares.rpt 2>/dev/null || tail -5 $(H)/logs/$(1)_spares.log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+	@grep -v "^  " $(H)/reports/$(1)_spares.rpt
 
 $(H)/$(1)/$(1).lef: $(H)/hash/$(1).md5 flow/handoff/abstract.tcl
 	@mkdir -p $$(@D)
@@ -156,6 +165,19 @@ check-pad-order-wrong:
 		|| { echo "check_pad_order missed the swapped pair"; exit 1; }
 	@grep "^FAIL" $(PAD_ORDER_WRONG)/check.log
 	@echo "check_pad_order rejected the swapped pair"
+
+# the spare listing must fail on a level without spares: the partition's floorplan
+SPARES_WRONG := $(HANDOFF_BUILD)/checks_spares
+
+check-spares-wrong:
+	@mkdir -p $(SPARES_WRONG)
+	@if DB=$(HANDOFF_BUILD)/beam_channel/2_floorplan.odb LEVEL=beam_channel REACH=150 OUT=$(SPARES_WRONG)/spares.txt \
+		SUMMARY=$(SPARES_WRONG)/spares.rpt $(HANDOFF_OPENROAD) flow/handoff/spare_list.tcl > $(SPARES_WRONG)/check.log 2>&1; then \
+		echo "spare_list passed a level without spares"; exit 1; \
+	fi
+	@grep -q "^FAIL no spare cells" $(SPARES_WRONG)/spares.rpt || { echo "spare_list missed the missing spares"; exit 1; }
+	@grep "^FAIL" $(SPARES_WRONG)/spares.rpt
+	@echo "spare_list rejected a level without spares"
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(handoff_default_goal)

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -27,7 +28,29 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
-box = view.cellview(0).layout().top_cell().dbbox()
+
+# a red bar under the lane pins' edge, since the picture shows no labels
+with open(def_file) as file:
+    text = file.read()
+lane_pins = re.findall(r"^\s*- lane_\S+ \+ NET .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M | re.S)
+layout = view.cellview(0).layout()
+box = layout.top_cell().dbbox()
+margin = box.height() * 0.03
+if lane_pins:
+    scale = layout.dbu
+    xs = [int(x) * scale for x, _ in lane_pins]
+    ys = [int(y) * scale for _, y in lane_pins]
+    marker = layout.layer(999, 0)
+    bottom = min(ys) < box.center().y
+    edge = box.bottom - margin if bottom else box.top
+    layout.top_cell().shapes(marker).insert(db.DBox(min(xs) - margin, edge, max(xs) + margin, edge + margin))
+    properties = lay.LayerProperties()
+    properties.source = "999/0"
+    properties.fill_color = 0xd02020
+    properties.frame_color = 0xd02020
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+box = box.enlarged(0, margin)
 height = max(200, int(width * box.height() / box.width()))
 view.zoom_box(box)
 view.save_image(png_file, width, height)

@@ -27,7 +27,7 @@ build/$(1)/9_route.odb: build/$(1)/hash/9_route.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/9_route.log flow/detail_route.tcl
 
 build/$(1)/hash/10_eco.md5: build/$(1)/9_route.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/eco.tcl flow/eco_nets.tcl flow/extract.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/eco.tcl flow/eco_nets.tcl flow/extract.tcl flow/scale_spef.py flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/final.odb: build/$(1)/hash/10_eco.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/10_eco.log flow/eco.tcl

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -37,6 +38,7 @@ kinds = {
     "cells": (4, 0xd06040),
     "supply straps": (5, 0xb0a070),
     "die": (6, 0x303030),
+    "lane pads": (7, 0xd02020),
 }
 picture = db.Layout()
 picture.dbu = placed.dbu
@@ -67,6 +69,16 @@ for index in placed.layer_indexes():
 
 canvas.shapes(layers["die"]).insert(top.bbox())
 
+# a red bar under each channel's lane pads, since the picture shows no labels
+with open(def_file) as file:
+    text = file.read()
+bounds = top.bbox()
+depth = bounds.height() // 60
+for lane in range(4):
+    xs = [int(x) for x in re.findall(rf"^\s*- u_pad_lane{lane}_\S+ sg13g2_IOPad\S* \+ (?:FIXED|PLACED) \( (-?\d+) -?\d+ \)", text, re.M)]
+    if xs:
+        canvas.shapes(layers["lane pads"]).insert(db.Box(min(xs), bounds.bottom - 2 * depth, max(xs) + depth, bounds.bottom - depth))
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -83,7 +95,7 @@ for kind, (number, colour) in kinds.items():
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(db.DBox(top.dbbox()).enlarged(20, 20))
-bounds = top.dbbox()
+view.zoom_box(db.DBox(canvas.dbbox()).enlarged(20, 20))
+bounds = canvas.dbbox()
 height = round(width * (bounds.height() + 40) / (bounds.width() + 40))
 view.save_image(png_file, width, height)

@@ -98,9 +98,13 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 1} { odb::dbInst_destroy $inst }
 }
+source $::env(FLOW_DIR)/spare_cells.tcl
+set spares [place_spare_cells]
+
 source $::env(FLOW_DIR)/tie_share.tcl
 share_ties sg13g2_tiehi L_HI $tie_fanout $tie_square
 share_ties sg13g2_tielo L_LO $tie_fanout $tie_square
+protect_spare_cells $spares
 
 # The partitions' link outputs drive up to 2 mm of top wire, and their views
 # give those pins no slew limit, so long wires get repeaters every 400 um.

@@ -108,6 +108,14 @@ set place_density 0.6
 # tie cells: the fanout limit, and the square whose loads may share one
 set tie_fanout 8
 set tie_square 40
+
+# spare cells: one cluster within spare_reach of every row point, none beside the fixed output registers
+set spare_cluster {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_1}
+set spare_reach 150
+set spare_grid 20
+set spare_keepouts {}
+set spare_keepout_margin 20
+set spare_clock_net core_clock
 set clock_period_ps 8695
 
 # repair margins, in ns

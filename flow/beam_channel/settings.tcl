@@ -56,6 +56,14 @@ set place_density 0.68
 # tie cells: the fanout limit, and the square whose loads may share one
 set tie_fanout 8
 set tie_square 40
+
+# spare cells: one cluster within spare_reach of every row point, none in the capture band
+set spare_cluster {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_1}
+set spare_reach 150
+set spare_grid 20
+set spare_keepouts [list [list 0 0 [lindex $die_area 2] [expr {$capture_band + 10}]]]
+set spare_keepout_margin 20
+set spare_clock_net core_clk
 set clock_period_ps 8695
 
 # clock tree and routing
@@ -102,3 +110,7 @@ set eco_setup_margin 0.05
 set eco_setup_target 0.04
 set eco_hold_margin 0.02
 set eco_electrical_margin 20
+# Slew and capacitance are judged on the extraction with its capacitance times sign-off's 1.12: a trial
+# build ended its rounds with no violation on the extraction and one flop output at 303.9 fF against
+# 300 fF at sign-off's slow corner.
+set eco_capacitance_scale 1.12
