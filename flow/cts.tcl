@@ -220,4 +220,6 @@ puts [read [open $reports/7_cts.summary.txt]]
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+source $::env(FLOW_DIR)/spare_cells.tcl
+protect_spare_flops
 write_db [stage_db 7_cts]

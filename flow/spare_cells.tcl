@@ -231,8 +231,22 @@ proc place_spare_cells {} {
 }
 
 # after the ties are shared: supplies first, since global_connect skips a dont_touch cell, and then no
-# repair, sizing or buffering may touch a spare
+# repair, sizing or buffering may touch a spare. The flops follow once the tree builder, which moves their
+# clock pins onto its leaves, is done.
 proc protect_spare_cells {spares} {
     global_connect
-    foreach inst $spares { $inst setDoNotTouch 1 }
+    foreach inst $spares {
+        if {![string match *dfrbpq* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
+proc protect_spare_flops {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_\d+_} [$inst getName]] && [string match *dfrbpq* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "spare flops protected: $count"
 }

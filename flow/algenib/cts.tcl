@@ -396,4 +396,6 @@ puts [read [open $reports/7_cts.summary.txt]]
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+source $::env(FLOW_DIR)/spare_cells.tcl
+protect_spare_flops
 write_db [stage_db 7_cts]
