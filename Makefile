@@ -92,6 +92,7 @@ endef
 -include flow/algenib_route.mk
 -include flow/route.mk
 -include flow/gds.mk
+-include flow/antenna.mk
 -include checks/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk

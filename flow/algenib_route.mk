@@ -26,7 +26,7 @@ $(ALGENIB_ROUTE_BUILD)/7_cts.odb: $(ALGENIB_ROUTE_BUILD)/hash/7_cts.md5
 	$(ALGENIB_ROUTE_OPENROAD) -log $(@D)/logs/7_cts.log flow/algenib/cts.tcl > /dev/null
 
 $(ALGENIB_ROUTE_BUILD)/hash/8_grt.md5: $(ALGENIB_ROUTE_BUILD)/7_cts.odb FORCE
-	$(call update_hash,$< flow/algenib/global_route.tcl $(ALGENIB_ROUTE_INPUTS))
+	$(call update_hash,$< flow/algenib/global_route.tcl flow/macro_diodes.tcl $(ALGENIB_ROUTE_INPUTS))
 
 $(ALGENIB_ROUTE_BUILD)/8_grt.odb: $(ALGENIB_ROUTE_BUILD)/hash/8_grt.md5
 	$(ALGENIB_ROUTE_OPENROAD) -log $(@D)/logs/8_grt.log flow/algenib/global_route.tcl > /dev/null

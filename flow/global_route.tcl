@@ -13,6 +13,12 @@ set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_a
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
+source $::env(FLOW_DIR)/macro_diodes.tcl
+puts "SRAM input diodes: [place_macro_diodes $macro_masters $macro_halo $antenna_diode $macro_diode_skip_pins $macro_diode_skip_drivers]"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # The tracks lie on the cells' grid (floorplan). Metal2 and Metal3 carry most pin access, so global routing
 # leaves more of their tracks to the detailed router.
 set_routing_layers -signal Metal2-$max_signal_layer -clock Metal2-$max_signal_layer

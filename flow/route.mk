@@ -15,7 +15,7 @@ build/$(1)/7_cts.odb: build/$(1)/hash/7_cts.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/7_cts.log flow/cts.tcl
 
 build/$(1)/hash/8_grt.md5: build/$(1)/7_cts.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_route.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/global_route.tcl flow/macro_diodes.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/8_grt.odb: build/$(1)/hash/8_grt.md5
 	$$($(1)_ENV) $$(ROUTE_OPENROAD) -log build/$(1)/logs/8_grt.log flow/global_route.tcl

@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "antenna diodes at partition edges: $diodes"
+
+source $::env(FLOW_DIR)/macro_diodes.tcl
+puts "output FIFO input diodes: [place_macro_diodes $macro_masters $macro_halo sg13g2_antennanp $macro_diode_skip_pins $macro_diode_skip_drivers]"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -44,6 +44,9 @@ set north_strip_height 60
 set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set fifo_orient MX
 set macro_halo 10
+# output FIFO input diodes, left out as in the partition
+set macro_diode_skip_pins {*_CLK *_DLY}
+set macro_diode_skip_drivers {}
 
 # pads, west to east on north and south, south to north on east and west
 proc lane_pads {lane} {

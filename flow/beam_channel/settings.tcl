@@ -80,6 +80,13 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
+
+# Every SRAM input gets a diode beside its pin before global routing, tied pins included. A reading of the
+# kit's antenna deck that credits a diffusion only from the metal that joins it upward read 204.4 against
+# 200 on the pulse buffer's B_BIST_DIN[0], whose tie cell 200 um away joined the pin's 176 um of Metal3 only
+# through Metal4 and Metal5. Clock pins, on their built tree, and the tied delay pins get none.
+set macro_diode_skip_pins {*_CLK *_DLY}
+set macro_diode_skip_drivers {}
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # repair margins, in ns
