@@ -33,15 +33,18 @@ handoff_reports = $(foreach corner,slow fast,$(H)/reports/lane_skew_$(corner).rp
 	$(H)/pad_table.rst $(H)/reports/pad_order.txt $(foreach level,$(handoff_levels),$(H)/$(level)/$(level)_spares.txt)
 
 .DELETE_ON_ERROR:
-.PHONY: handoff handoff-views handoff-reports handoff-read-back check-pad-order check-pad-order-wrong check-spares-wrong FORCE
+.PHONY: handoff handoff-views handoff-reports handoff-read-back handoff-timing check-pad-order check-pad-order-wrong \
+	check-spares-wrong check-handoff-parasitics-wrong FORCE
 
-handoff: $(H)/reports/read_back.txt
+handoff: $(H)/reports/read_back.txt $(H)/reports/timing.rpt
 	@grep -h "^lane .*limit\|^skew\|^host" $(H)/reports/lane_skew_*.rpt $(H)/reports/output_skew_*.rpt
+	@grep "^func\|^shift" $(H)/reports/timing.rpt
 	@echo "hand-off views in $(H)"
 
 handoff-views: $(handoff_views)
 handoff-reports: $(handoff_reports)
 handoff-read-back: $(H)/reports/read_back.txt
+handoff-timing: $(H)/reports/timing.rpt
 
 # each level's views are written again when the content of its inputs changes
 $(H)/hash/%.md5: FORCE
@@ -130,9 +133,10 @@ $(H)/reports/lane_skew_%.rpt $(H)/reports/output_skew_%.rpt: $(H)/hash/algenib.m
 	$(HANDOFF_STA) flow/handoff/skew.tcl > $(H)/logs/skew_$*.log 2>&1 || { grep "^session error" $(H)/logs/skew_$*.log; exit 1; }
 	@grep -q "^session done" $(H)/logs/skew_$*.log || { echo "skew session at $* did not finish"; exit 1; }
 
-# every view read back once: GDS by KLayout, abstracts, netlists, constraints
-# and parasitics by OpenROAD, timing models by OpenSTA
-$(H)/reports/read_back.txt: $(handoff_views) $(handoff_reports) flow/handoff/read_back.tcl flow/handoff/read_liberty.tcl flow/handoff/read_gds.py
+# every view read back once: GDS by KLayout, abstracts, netlists and
+# constraints by OpenROAD, parasitics and timing models by OpenSTA
+$(H)/reports/read_back.txt: $(handoff_views) $(handoff_reports) flow/handoff/read_back.tcl flow/handoff/read_parasitics.tcl \
+		flow/handoff/read_liberty.tcl flow/handoff/read_gds.py
 	@mkdir -p $(@D)
 	@rm -f $@.log
 	@for level in $(handoff_levels); do \
@@ -140,10 +144,33 @@ $(H)/reports/read_back.txt: $(handoff_views) $(handoff_reports) flow/handoff/rea
 			|| { grep "^FAIL" $@.log || tail -5 $@.log; exit 1; }; \
 		LEVEL=$$level VIEWS=$(H) $(HANDOFF_OPENROAD) flow/handoff/read_back.tcl >> $@.log 2>&1 \
 			|| { grep "^FAIL\|rror" $@.log || tail -5 $@.log; exit 1; }; \
+		LEVEL=$$level VIEWS=$(H) $(HANDOFF_STA) flow/handoff/read_parasitics.tcl >> $@.log 2>&1 \
+			|| { grep "^FAIL\|rror" $@.log || tail -5 $@.log; exit 1; }; \
 	done
 	LIBERTY="$(foreach level,$(handoff_levels),$(foreach corner,slow typ fast,$(H)/$(level)/$(level)_$(corner).lib))" \
 		$(HANDOFF_STA) flow/handoff/read_liberty.tcl >> $@.log 2>&1 || { grep "^FAIL\|rror" $@.log || tail -5 $@.log; exit 1; }
-	@grep "^read \|^linked\|^abstract\|^PASS\|^Found" $@.log > $@
+	@grep "^read \|^linked\|^abstract\|^parasitics\|^PASS" $@.log > $@
+	@cat $@
+
+# the chip timed flat from the hand-off copies alone, as the flat timing check
+# times signoff's own files, at slow and fast in both modes
+handoff_timing_views = $(H)/algenib/algenib.v $(H)/algenib/beam_channel.v $(H)/algenib/algenib_func.sdc $(H)/algenib/algenib_shift.sdc \
+	$(foreach level,$(handoff_levels),$(foreach corner,slow fast,$(H)/$(level)/$(level)_$(corner).spef))
+
+$(H)/reports/timing.rpt: $(handoff_timing_views) checks/sta/flat_timing.tcl checks/sta/flat_design.tcl
+	@mkdir -p $(@D) $(H)/logs/timing
+	TOP_NETLIST=$(H)/algenib/algenib.v PARTITION_NETLIST=$(H)/algenib/beam_channel.v \
+	TOP_SPEF_SLOW=$(H)/algenib/algenib_slow.spef TOP_SPEF_FAST=$(H)/algenib/algenib_fast.spef \
+	PARTITION_SPEF_SLOW=$(H)/beam_channel/beam_channel_slow.spef PARTITION_SPEF_FAST=$(H)/beam_channel/beam_channel_fast.spef \
+	SDC_FUNC=$(H)/algenib/algenib_func.sdc SDC_SHIFT=$(H)/algenib/algenib_shift.sdc TOP_OUT=$(H)/algenib PARTITION_OUT=$(H)/beam_channel \
+	CHECK_LOG_DIR=$(H)/logs/timing $(HANDOFF_STA) checks/sta/flat_timing.tcl > $(H)/logs/timing.log 2>&1 \
+		|| { grep "^FAIL" $(H)/logs/timing.log || tail -5 $(H)/logs/timing.log; exit 1; }
+	@echo "chip timed flat from the hand-off netlists, SPEF and SDC in $(H), with the kit's Liberty" > $@.new
+	@grep "^func \|^shift \|^PASS\|unannotated" $(H)/logs/timing.log >> $@.new
+	@for log in $(H)/logs/timing/flat_timing.*.log; do \
+		echo "$$log" | sed 's|.*flat_timing\.\(.*\)\.log|worst paths \1|' >> $@.new; grep "^  max \|^  min " $$log >> $@.new; \
+	done
+	@mv $@.new $@
 	@cat $@
 
 # pad order against the specification, in CI on the placed top
@@ -178,6 +205,21 @@ check-spares-wrong:
 	@grep -q "^FAIL no spare cells" $(SPARES_WRONG)/spares.rpt || { echo "spare_list missed the missing spares"; exit 1; }
 	@grep "^FAIL" $(SPARES_WRONG)/spares.rpt
 	@echo "spare_list rejected a level without spares"
+
+# the parasitic read-back must fail on a partition SPEF that lost the routed net of link_valid
+HANDOFF_WRONG := $(HANDOFF_BUILD)/checks_handoff_parasitics
+
+check-handoff-parasitics-wrong: $(H)/beam_channel/beam_channel.v $(foreach corner,slow typ fast,$(H)/beam_channel/beam_channel_$(corner).spef)
+	@rm -rf $(HANDOFF_WRONG) && mkdir -p $(HANDOFF_WRONG)/beam_channel
+	cp $(H)/beam_channel/beam_channel.v $(H)/beam_channel/beam_channel_typ.spef $(H)/beam_channel/beam_channel_fast.spef $(HANDOFF_WRONG)/beam_channel/
+	tclsh tests/cases/spef_net_removed.tcl $(H)/beam_channel/beam_channel_slow.spef $(HANDOFF_WRONG)/beam_channel/beam_channel_slow.spef link_valid
+	@if LEVEL=beam_channel VIEWS=$(HANDOFF_WRONG) $(HANDOFF_STA) flow/handoff/read_parasitics.tcl > $(HANDOFF_WRONG)/check.log 2>&1; then \
+		echo "read_parasitics passed a SPEF without the wire of link_valid"; exit 1; \
+	fi
+	@grep -q "^FAIL read_back beam_channel parasitics: .*slow: .* (net link_valid) has no parasitics" $(HANDOFF_WRONG)/check.log \
+		|| { echo "read_parasitics missed the removed net"; tail -3 $(HANDOFF_WRONG)/check.log; exit 1; }
+	@grep "^FAIL" $(HANDOFF_WRONG)/check.log
+	@echo "read_parasitics rejected the SPEF without link_valid"
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(handoff_default_goal)

@@ -41,7 +41,7 @@ if {$level eq "algenib"} {
     read_view read_verilog $views/algenib/beam_channel.v
 }
 read_view read_verilog $views/$level/$level.v
-# the chip keeps its hierarchy, so that each instance takes the partition's parasitics
+# the chip keeps its hierarchy, so that the constraints on partition pins find them
 set hierarchy [expr {$level eq "algenib" ? "-hier" : ""}]
 if {[catch {link_design {*}$hierarchy $level} message] || [ord::get_db_block] eq "NULL"} {
     fail "$level.v does not link: $message"
@@ -49,19 +49,12 @@ if {[catch {link_design {*}$hierarchy $level} message] || [ord::get_db_block] eq
 set block [ord::get_db_block]
 puts "linked $level: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
-# constraints of both modes and parasitics of every corner
+# constraints of both modes
+# OpenROAD's hierarchical link leaves the nets that cross a partition's pins
+# without parasitics on one side, so read_parasitics.tcl reads those in OpenSTA.
 foreach mode {func shift} {
     read_view read_sdc $views/$level/${level}_$mode.sdc
 }
-foreach corner {slow typ fast} {
-    read_view read_spef $views/$level/${level}_$corner.spef
-    if {$level eq "algenib"} {
-        foreach instance {u_channel0 u_channel1 u_channel2 u_channel3} {
-            read_view read_spef $views/beam_channel/beam_channel_$corner.spef -path $instance
-        }
-    }
-}
-report_parasitic_annotation -report_unannotated
 
 # abstract: every port a pin, each of the die's signal pins on a bond pad
 set ports {}
