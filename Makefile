@@ -13,7 +13,8 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all picture ci ci-function ci-flow ci-early ci-checks synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
+.PHONY: all picture ci ci-function ci-flow ci-early ci-checks ci-function-algenib ci-function-beam_channel \
+	ci-early-beam_channel ci-early-algenib ci-top-place ci-pad-order ci-scan-shift synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
 
 all: place
 
@@ -134,28 +135,52 @@ check-floorplan-wrong: build/beam_channel/6_place.odb flow/check_floorplan.tcl t
 # the landing checks: sign-off's function checks at both levels, the partition flow through placement
 # against the plan, and each level's constraints held to the limits
 SIGNOFF := signoff run
-ci: ci-function ci-flow ci-early ci-checks
 
-# the own checks that need no routed layout, each with its negative case; scan shift on the placed databases
-ci-checks: ci-early
-	$(MAKE) check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong
-	$(MAKE) check-pad-order check-pad-order-wrong
-	$(MAKE) check-scan-shift check-scan-shift-wrong SCAN_PARTITION_DB=build/beam_channel/6_place.odb SCAN_TOP_DB=build/algenib/3_place.odb
+# The parts run side by side, and their output is grouped by target. The fixed core lists of the top's flow and
+# the own checks give way to the cores that CI was given, so that they neither run outside them nor fail where
+# cores 12 to 14 are missing. The flow takes two threads: while the other parts hold the cores, more threads
+# spend their time waiting for each other in global placement.
+CI_JOBS ?= 8
+CI_SIGNOFF_JOBS ?= 3
+CI_THREADS ?= 2
+CI_CPUS = $(shell taskset -cp $$$$ | sed 's/.*: //')
 
-ci-function:
-	$(SIGNOFF) signoff/algenib.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/algenib_function
-	$(SIGNOFF) signoff/beam_channel.toml --only lock,design,bench,mutants -j 3 --out build/ci/beam_channel_function
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-flow ci-early ci-checks \
+		THREADS=$(CI_THREADS) ALGENIB_THREADS=$(CI_THREADS) ALGENIB_CPUS=$(CI_CPUS) SIM_CPUS=$(CI_CPUS) HANDOFF_CPUS=$(CI_CPUS)
+
+ci-function: ci-function-algenib ci-function-beam_channel
+
+ci-function-algenib:
+	$(SIGNOFF) signoff/algenib.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/ci/algenib_function
+
+ci-function-beam_channel:
+	$(SIGNOFF) signoff/beam_channel.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) --out build/ci/beam_channel_function
 
 ci-flow: build/beam_channel/reports/6_place.summary.txt check-floorplan-wrong check-floorplan
 
 # the top's views come from the placed partition here
 CI_PARTITION := ALGENIB_PARTITION_DB=build/beam_channel/6_place.odb ALGENIB_PARTITION_SPEF=
 
-ci-early: ci-flow
-	$(SIGNOFF) signoff/beam_channel.toml --early build/beam_channel/6_place.odb --out build/ci/beam_channel_early
-	$(MAKE) algenib-views $(CI_PARTITION)
+ci-early: ci-early-beam_channel ci-early-algenib
+
+ci-early-beam_channel: build/beam_channel/6_place.odb
+	$(SIGNOFF) signoff/beam_channel.toml --early $< --out build/ci/beam_channel_early
+
+ci-top-place: build/beam_channel/6_place.odb build/algenib/1_synth.v
 	$(MAKE) algenib-place $(CI_PARTITION)
+
+ci-early-algenib: ci-top-place
 	$(SIGNOFF) signoff/algenib.toml --early build/algenib/3_place.odb --out build/ci/algenib_early
+
+# the own checks that need no routed layout, each with its negative case; scan shift on the placed databases
+ci-checks: check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong ci-pad-order ci-scan-shift
+
+ci-pad-order: ci-top-place
+	$(MAKE) check-pad-order check-pad-order-wrong
+
+ci-scan-shift: ci-top-place
+	$(MAKE) check-scan-shift check-scan-shift-wrong SCAN_PARTITION_DB=build/beam_channel/6_place.odb SCAN_TOP_DB=build/algenib/3_place.odb
 
 clean-level:
 	rm -rf build/$(LEVEL)

@@ -7,6 +7,7 @@ import subprocess
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CPUS = os.environ.get("SIM_CPUS", "12-13")
+JOBS = str(sum(int(part.split("-")[-1]) - int(part.split("-")[0]) + 1 for part in CPUS.split(",")))
 
 
 class CheckFailure(Exception):
@@ -146,7 +147,7 @@ def digest(files, words):
 
 def verilate(top, files, obj_dir, log, timeout):
     # reused while its sources, options and the tool are unchanged
-    options = ["--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    options = ["--binary", "--timing", "-j", JOBS, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "+define+FUNCTIONAL", "-CFLAGS", "-O1", f"-I{HERE}",
                "--top-module", top, "-Mdir", obj_dir, "-o", "sim"]
     if shutil.which("verilator") is None:
