@@ -12,6 +12,8 @@ from netlist import Design, NetlistError, PLAIN_FLOP
 from simtools import (HERE, CheckFailure, kit_file, macros_in, run, sram_models, verilate, verilator_cells,
                       verilator_pads, write_netlist)
 
+SPARE = re.compile(r"^spare_\d+_")
+
 CHECK = "scan-shift"
 DRIVES = (10, 30)
 
@@ -46,14 +48,21 @@ def structure(design, spec):
     general = []
     clocks = {}
     plain = []
+    spares = 0
     for flop in design.flops():
         path, name, cell = flop
+        # spare flops are plain flops for metal-only changes, left out of the chains by design
+        if PLAIN_FLOP.match(cell) and SPARE.match(name):
+            spares += 1
+            continue
         if PLAIN_FLOP.match(cell):
             plain.append(flop)
             continue
         clocks[flop] = design.clock_root(path, design.connection(path, name, "CLK"))
     if plain:
         general.append(f"{len(plain)} flops without scan, e.g. {flop_name(plain[0])}")
+    if spares:
+        print(f"spare flops left out of the chains: {spares}")
 
     expected = {}
     claimed = set()
