@@ -3,7 +3,7 @@ Algenib-EVB design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the specification now carries, and the run or check that covers it. Cases 15 to 19 were found later in the same way, while the interface was being specified.
 
-Bench runs are named by their test (workload, throughput, errors, doublets, ringload, reset_core, reset_lane, reset_ring, reset_all, dark, merge and wrap). All twelve passed in run signoff_full_3, on the RTL and, from four start states each, on the synthesized and the final netlists of both levels. The project's own checks named below ran in the same run and passed, each with its negative case failing: check-reset-x on the RTL and the synthesized netlists, and check-output-skew, check-clock-insertion, check-flat-timing and check-lane-spread on the routed layouts of both levels. The floorplan check runs in CI on the placed partition and was last recorded in run beam_channel_place_6.
+Bench runs are named by their test (workload, throughput, errors, doublets, ringload, reset_core, reset_lane, reset_ring, reset_all, dark, merge and wrap). All twelve passed in run signoff_full_4, on the RTL and, from four start states each, on the synthesized and the final netlists of both levels. The project's own checks named below ran in the same run and passed, each with its negative case failing: check-reset-x on the RTL and the synthesized netlists, and check-output-skew, check-clock-insertion, check-flat-timing and check-lane-spread on the routed layouts of both levels. The floorplan check runs in CI on the placed partition and was last recorded in run beam_channel_place_6.
 
 .. list-table::
    :header-rows: 1
@@ -18,94 +18,94 @@ Bench runs are named by their test (workload, throughput, errors, doublets, ring
      - With offsets of 0, 0, 0 and 5 us, a quiet gap and two cells 3 us apart, the merge releases three pulses of the first cell because link 3 is idle. The first event leaves without beam 3 and the second is aborted by the late pulse.
      - high
      - Each pulse carries its commit count. A head is released when every link holds a head, or when it has itself waited its timeout. A pulse earlier than the open event's start is dropped as late and counted.
-     - bench run merge (unequal offsets, a quiet gap and two cells closer than the spread), run signoff_full_3
+     - bench run merge (unequal offsets, a quiet gap and two cells closer than the spread), run signoff_full_4
    * - 2
      - Two cells 4 ticks apart inside a window of 20 give the order A0 A1 B0 A2 B1 A3 B2 B3. After the first abort, A2, B1 and A3 open a new event, which leaves as one event of two cells.
      - high
      - After an abort the resolver drops and counts every pulse up to the window end and moves the end out for each pulse that it drops. WINDOW is shorter than 4 x min_sep.
-     - bench run doublets (two cells in one window, interleaved and with a missing beam, and a resolved doublet on all four beams), run signoff_full_3
+     - bench run doublets (two cells in one window, interleaved and with a missing beam, and a resolved doublet on all four beams), run signoff_full_4
    * - 3
      - A lane reset alone sets the commit pointer from 5 to 0, three Gray bits change at once and the core reads 13 records from eight slots. A ring reset alone flips a request toggle and the core makes a write that nobody sent.
      - high
      - Each crossing is reset as a unit through a held and acknowledged request. Toggle receivers load their last-seen value in reset. A channel stays empty while its lane side is in reset or its clock is stopped, and a ring node does not accept a frame while its core side is in reset or busy.
-     - bench runs reset_core, reset_lane, reset_ring and reset_all (each reset alone in mid-traffic and in each cycle of a crossing transfer, with an access in the first cycle after it, and all together at minimum length) and dark (a stopped lane clock), run signoff_full_3
+     - bench runs reset_core, reset_lane, reset_ring and reset_all (each reset alone in mid-traffic and in each cycle of a crossing transfer, with an access in the first cycle after it, and all together at minimum length) and dark (a stopped lane clock), run signoff_full_4
    * - 4
      - A divider reset with core_rst_n holds tx_clk low, so the tx_clk registers never see an edge in reset. After a reset in mid-traffic the read pointer keeps its old value and stale words go out as valid.
      - high
      - The divider is released at least two core cycles before the tx_clk registers.
-     - bench run reset_core (a core reset in mid-stream) and check-reset-x (the four-state simulation from power-up through a second core reset, on the RTL and the synthesized netlists: out_clk known with 140 and 83 rising edges after the two resets), run signoff_full_3
+     - bench run reset_core (a core reset in mid-stream) and check-reset-x (the four-state simulation from power-up through a second core reset, on the RTL and the synthesized netlists: out_clk known with 140 and 83 rising edges after the two resets), run signoff_full_4
    * - 5
      - At 10 pF the output pad takes 4.1 ns at slow. With 5% OCV and the clock-to-output on data only, the skew is about 0.88 ns before the pad's rise and fall difference and any wire, and one tx_clk leaf for 18 loads breaks the fanout limit.
      - high
      - All output pads are sg13g2_IOPadOut30mA, the output registers stand beside their pads on a balanced subtree of at most eight sinks a leaf, and out_clk carries a delay matched to one clock-to-output.
-     - check-output-skew on the routed chip with OCV, run signoff_full_3: 0.833 ns at slow, 0.612 ns at fast
+     - check-output-skew on the routed chip with OCV, run signoff_full_4: 0.813 ns at slow, 0.606 ns at fast
    * - 6
      - The last event of a burst is committed only by a later pulse, so after the traffic stops it never leaves.
      - medium
      - The open event is committed when no pulse has been released for MERGE_WAIT cycles.
-     - every bench run, each of which ends its traffic and expects every event at the pins, run signoff_full_3
+     - every bench run, each of which ends its traffic and expects every event at the pins, run signoff_full_4
    * - 7
      - A core reset after 41 of 72 beats leaves the host taking the next header as the rest of the old event, and its beat pairing stays shifted.
      - medium
      - out_valid is high from the first to the last beat of an event and any core reset forces it low. A fall inside an event marks it as truncated.
-     - bench run reset_core (a core reset inside an event, checking the truncation and the next event), run signoff_full_3
+     - bench run reset_core (a core reset inside an event, checking the truncation and the next event), run signoff_full_4
    * - 8
      - An event opens at 2^40 - 3, and an unsigned compare places the next cell at corrected time 20 before it.
      - medium
      - The merge and the resolver compare by the sign of the 40-bit difference. The times compared lie less than 2^39 apart.
-     - bench run wrap (across the wrap and with an offset larger than the raw timestamp), run signoff_full_3
+     - bench run wrap (across the wrap and with an offset larger than the raw timestamp), run signoff_full_4
    * - 9
      - A slot is busy about 384 cycles without waiting, so at the full rate a 20 us offset spread drops about 60% of the earliest beam's records.
      - medium
      - The supported spread is stated (700 ticks) and the offset registers are limited to it.
-     - bench run workload (at the largest supported spread with no drops), run signoff_full_3
+     - bench run workload (at the largest supported spread with no drops), run signoff_full_4
    * - 10
      - Loading the window (36 reads) before 128 cycles of correlation and 16 more gives 180 cycles a record against 147.2, and 18% of the records drop at the full rate.
      - medium
      - Two window banks, the next record loading while the current one correlates. Port B carries 52 reads a record.
-     - bench run throughput, run signoff_full_3: cycles_per_record 144
+     - bench run throughput, run signoff_full_4: cycles_per_record 144
    * - 11
      - The 784 um template store in a 1,210 um partition always covers the middle of the partition, where the core_clk pin was planned, and blocks Metal1 to Metal4 there.
      - medium
      - A 40 um pin band along the partition's north edge, above the store.
-     - floorplan check in CI (pin sides and keep-outs, run beam_channel_place_6) and check-clock-insertion, run signoff_full_3: insertion 3.974 ns, skew 0.518 ns at slow
+     - floorplan check in CI (pin sides and keep-outs, run beam_channel_place_6) and check-clock-insertion, run signoff_full_4: insertion 4.029 ns, skew 0.483 ns at slow
    * - 12
      - The input pad's rise and fall delays differ by about 0.6 ns at slow, so a lane can meet a budget at the partition's pins and fail flat. Link, ring and reset ports have no budget at the chip pins.
      - medium
      - The partition's port budgets are derived from the top-level paths at both corners, and flat timing confirms them.
-     - check-flat-timing in both modes at slow and fast, run signoff_full_3: func setup +0.229 ns at slow, hold +0.023 ns at fast
+     - check-flat-timing in both modes at slow and fast, run signoff_full_4: func setup +0.162 ns at slow, hold +0.002 ns at fast
    * - 13
      - Records arrive every 147.2 cycles and are served in 144, so no backlog builds and a plain mean reads 147.2.
      - low
      - The backlog is built first, by a burst that the output cannot carry or by faster lanes, and the output port sends events back to back.
-     - bench run throughput, run signoff_full_3: cycles_per_record 144 after the backlog is built
+     - bench run throughput, run signoff_full_4: cycles_per_record 144 after the backlog is built
    * - 14
      - The centred lane pins leave at most 245 um on each side, and the pulse buffer is 403 um wide.
      - low
      - A 40 um capture band along the south edge, with the buffer above it in MX and its pins facing north.
-     - floorplan check in CI (macro orientation and capture band, run beam_channel_place_6) and check-lane-spread, run signoff_full_3: 0.561 ns at slow, 0.229 ns at fast in the worst lane
+     - floorplan check in CI (macro orientation and capture band, run beam_channel_place_6) and check-lane-spread, run signoff_full_4: 0.590 ns at slow, 0.239 ns at fast in the worst lane
    * - 15
      - With one beam dark and the offsets at the supported spread, every head waits for the timeout and the later beams wait the spread again, so the earliest beam's buffer overflows.
      - high
      - Each beam's timeout is MERGE_WAIT less that beam's offset above the smallest, so one particle's heads time out together.
-     - bench run dark (one beam dark at the supported spread and the full rate, with no drops), run signoff_full_3
+     - bench run dark (one beam dark at the supported spread and the full rate, with no drops), run signoff_full_4
    * - 16
      - A head times out and is released while an earlier pulse is committed but still inside another channel, which then arrives late.
      - high
      - A timeout release waits while a link without a complete head has link_pending high or a header partly received. The MERGE_WAIT rule counts every difference in channel latency up to commit.
-     - bench run merge (an earlier pulse held in another channel past the timeout), run signoff_full_3
+     - bench run merge (an earlier pulse held in another channel past the timeout), run signoff_full_4
    * - 17
      - After an abort the end moves out by a whole window for each dropped pulse. When pulses come more often than once a window the abort never ends, and every later event is dropped.
      - high
      - The abort end becomes the dropped pulse's time plus one window, and the abort state ends after MERGE_WAIT cycles without a released pulse.
-     - bench run merge (window 46 ticks with an ambiguous group, then an abort and a long idle), run signoff_full_3
+     - bench run merge (window 46 ticks with an ambiguous group, then an abort and a long idle), run signoff_full_4
    * - 18
      - A lane reset while a pulse is halfway over the link leaves that link stalled with a partial header, and the merge then waits on all four beams.
      - high
      - The channel finishes the pulse already on the link, then empties and acknowledges, and holds its lane side in reset until then.
-     - bench run reset_lane (a lane reset while a pulse is part-sent, and with pulses held and queued at a stalled top), run signoff_full_3
+     - bench run reset_lane (a lane reset while a pulse is part-sent, and with pulses held and queued at a stalled top), run signoff_full_4
    * - 19
      - A template that reaches past the end of the window at the larger shifts changes the Gram matrix, so the stored coefficients give wrong amplitudes.
      - medium
      - A template has at most 17 nonzero taps, h[0] to h[16], so the whole pulse stays in the window at all 16 shifts, and samples outside the window count as zero.
-     - bench run doublets (peaks at the window's end checked against the reference model), run signoff_full_3
+     - bench run doublets (peaks at the window's end checked against the reference model), run signoff_full_4

@@ -1,7 +1,7 @@
 Algenib-EVB integration notes
 =============================
 
-Algenib-EVB is the whole die and replaces the previous part on the same board with the same pinout. The die is 6,480 x 1,690.56 um. Its width is set by the south pad row and its height by 52% starting utilization on the frozen netlists, as the specification derives in its section Floorplan. Every pin passes through an IHP SG13G2 pad cell of 80 x 180 um, with a 70 um bond pad outside it and a 180 um corner cell at each corner. The figures below come from the clean full run signoff_full_3 (make signoff from a fresh clone of commit 1babebb) unless another run is named.
+Algenib-EVB is the whole die and replaces the previous part on the same board with the same pinout. The die is 6,480 x 1,690.56 um. Its width is set by the south pad row and its height by 52% starting utilization on the frozen netlists, as the specification derives in its section Floorplan. Every pin passes through an IHP SG13G2 pad cell of 80 x 180 um, with a 70 um bond pad outside it and a 180 um corner cell at each corner. The figures below come from run signoff_full_4 (make signoff from a fresh clone of commit 6019331) unless another run is named.
 
 Pinout
 ------
@@ -152,58 +152,41 @@ lane_rst_n                      func         none       asynchronous, within 10 
 
 In the func mode scan_out[9:0] carry the chains' last flops and are not to be sampled. The two periods on the core_clk chains' outputs hold because nothing samples them in this mode, and the func mode's constraints carry that proof. On the board test_mode and scan_en are tied to 0.
 
-The table gives the worst slack at each interface in run signoff_full_3, from the flat timing check, which links both levels' netlists and parasitics. Every path not listed has at least the worst slack of its mode and corner (func setup +0.229 ns and hold +0.023 ns, shift setup +6.516 ns and hold +0.023 ns).
+The table gives the worst slack at each interface in run signoff_full_4, from the flat timing check, which links both levels' netlists and parasitics. Every path not listed has at least the worst slack of its mode and corner (func setup +0.162 ns and hold +0.002 ns, shift setup +6.572 ns and hold +0.002 ns).
 
 ============================= ====== ================================= ====================================
 interface                     mode   setup, slow                       hold
 ============================= ====== ================================= ====================================
-lane inputs                   func   +1.721 ns (lane1_data[1])         at least +0.023 ns
-output bus                    func   +3.440 ns (out_data[7])           +4.201 ns slow, +4.454 ns fast
+lane inputs                   func   +1.724 ns (lane2_data[6])         at least +0.002 ns
+output bus                    func   +3.475 ns (out_data[11])          +4.192 ns slow, +4.452 ns fast
                                                                        (out_data[0])
-ring output                   func   +46.555 ns (ring_out_frame)       at least +0.023 ns
-scan inputs                   shift  +14.263 ns (scan_in[4])           +0.077 ns fast (scan_in[9])
-scan outputs                  shift  +26.996 ns (scan_out[1])          at least +0.023 ns
-output bus                    shift  +20.528 ns (out_data[7])          +19.661 ns slow (out_data[0])
+ring output                   func   +46.556 ns (ring_out_frame)       at least +0.002 ns
+scan inputs                   shift  +14.332 ns (scan_in[4])           +0.079 ns fast (scan_in[9])
+scan outputs                  shift  +26.453 ns (scan_out[1])          at least +0.002 ns
+output bus                    shift  +20.577 ns (out_data[11])         +19.626 ns slow (out_data[0])
 ============================= ====== ================================= ====================================
 
-The output skew check measures data and valid against out_clk at the pins. At slow the data pins change at most 0.563 ns after and 0.833 ns before out_clk's rising edge, and at fast 0.243 and 0.612 ns, against the specification's 1.0 ns. The lane spread check gives 0.561 ns at slow and 0.229 ns at fast in the worst lane (lane 2), against 0.8 ns. The hand-off's skew reports give every input and output (runs/handoff_2). The specification, section Clock trees, gives every lane.
-
-Scan
-----
-
-In the shift mode test_mode and scan_en are 1, and core_clk, lane0_clk to lane3_clk and ring_clk run at 50 ns. A tester drives scan_in and the resets 10 ns after the rising clock edge and samples scan_out 10 ns before the next one. The ten chains run from scan_in[9:0] to scan_out[9:0] as the interface specification, section Test mode, assigns them. The scan shift check of run signoff_full_3 shifted a pattern through every chain of the routed chip and gave these lengths:
-
-=============================== ================ ======= ====================================================
-chain                           clock            flops   shifts for the first bit out
-=============================== ================ ======= ====================================================
-0 to 3, each channel's core     core_clk         3,900   3,900
-4 to 7, each channel's lane     lane0_clk to     134     133 with scan_in changed 10 ns after the rising edge,
-                                lane3_clk                134 with it changed after the falling edge
-8, the top's core               core_clk         2,815   2,815
-9, ring, top then u_channel0-3  ring_clk         982     982 (202 in the top, 195 in each channel)
-=============================== ================ ======= ====================================================
-
-Nine flops of each lane chain capture on the falling edge and lead the chain. A tester that drives scan_in on the shift mode's timing, 10 ns after the rising edge, therefore shifts the lane chains 133 times.
+The output skew check measures data and valid against out_clk at the pins: 0.813 ns at slow and 0.606 ns at fast, against the specification's 1.0 ns. The lane spread check gives 0.590 ns at slow and 0.239 ns at fast in the worst lane (lane 2), against 0.8 ns. The hand-off's skew reports give every input and output (runs/handoff_3). The specification, section Clock trees, gives every lane.
 
 Power
 -----
 
-The chip draws 93.67 mW on the sustained workload of the bench (1.658 ms simulated), as the sign-off command computed it at the typical corner in the func mode. The activity comes from a simulation without cell delays, so glitch power is left out, and each partition counts with the 15.27 mW of its own run.
+The chip draws 95.97 mW on the sustained workload of the bench (1.658 ms simulated), as the sign-off command computed it at the typical corner in the func mode. The activity comes from a simulation without cell delays, so glitch power is left out, and each partition counts with the 15.79 mW of its own run.
 
 ============================ ============== ==================
 group                        top (mW)       each partition (mW)
 ============================ ============== ==================
-clock network                8.27           6.26
-sequential cells             13.39          8.87
+clock network                8.28           6.46
+sequential cells             13.61          9.18
 combinational cells          0.17           0.12
-macros                       61.09          0.02
+macros                       63.16          0.02
 pads                         10.75          0
-total                        93.67          15.27
+total                        95.97          15.79
 ============================ ============== ==================
 
 The top's macros are the four partitions and the output FIFO. A partition's macros are its two SRAMs.
 
-The static IR drop is 1.63% on VDD in the top and 0.06% in a partition, 1.69% together against the 3% of the specification, which shares the limit as 2.0% in the top and 1.0% in a partition. The specification, section Power grid, gives both rails and the grid.
+The static IR drop is 1.57% on VDD in the top and 0.07% in a partition, 1.64% together against the 3% of the specification, which shares the limit as 2.0% in the top and 1.0% in a partition. The specification, section Power grid, gives both rails and the grid.
 
 Views
 -----
@@ -224,42 +207,68 @@ lane skew report, slow and fast         algenib                     flat, for ea
 output skew report, slow and fast       algenib                     flat, data and valid against out_clk at the pins
 pad table and pad order report          algenib                     the placed pad ring, against the pad table and the
                                                                     specification's south pad order
+spare cell list and report              beam_channel, algenib       the level's final database
+flat timing report, slow and fast       algenib                     the hand-off netlists, SPEF and SDC alone
 ======================================= =========================== =============================================================
 
 The pad table in this document is the committed copy of the one that ``make handoff`` writes, and the target fails when the two differ. The chip's timing models come with notes on what they leave out.
 
+Parasitics
+----------
+
+Each level's SPEF holds only that level's nets, as the sign-off command extracted them from its routed database. To time the chip, link both levels' netlists with their hierarchy in OpenSTA, read the chip's SPEF first, and then the partition's SPEF once under each of u_channel0 to u_channel3 with ``read_spef -path``, so that each net that crosses a partition pin joins its two halves. Read in the other order, 176 drivers are left partly annotated, and OpenROAD's hierarchical link leaves those nets without parasitics in either order. ``make handoff`` therefore reads every corner back in OpenSTA and fails when a driver with a routed wire lacks parasitics. Drivers without a wire fall into three classes:
+
+============ ========== ======= ==========================================================================
+class        partition  chip    reason
+============ ========== ======= ==========================================================================
+unconnected  269        1,288   an output that drives no pin: the spare cells' outputs, each partition's 16 pulse buffer port A data outputs and three unloaded buffers, and the output FIFO's 32 port A data outputs
+pad          0          30      an output pad's pad pin, joined to its chip pin only by the bond pad over it
+port         0          59      a chip input pin, joined to its input pad only by the bond pad
+============ ========== ======= ==========================================================================
+
+``make handoff-timing`` times the chip flat from the hand-off netlists, SPEF and SDC with the kit's Liberty, as the flat timing check does from the sign-off command's own files. Like that check, it adds the partition's lane crossings under the chip's clock names (set_max_delay 8.0 -ignore_clock_latency with set_false_path -hold between each rx_clk and core_clk, both ways) and a 20 ns bound from lane_rst_n, which the chip's SDC does not carry. An integrator who times the chip flat must add them too.
+
+Metal-only changes
+------------------
+
+Both levels carry spare cells for a change after tape-out that leaves the base layers alone. The specification, section Spare cells, gives the mix of a cluster, the placement rule and the counts. ``make handoff`` lists every spare of a level with its cell, place and cluster in build/handoff/LEVEL/LEVEL_spares.txt, and reports the logic cell farthest from a cluster.
+
+A change takes the cells of the nearest cluster. Each input of a spare that the change uses is taken off its tie cell and joined to the new logic, and each output that it uses is routed to its loads. The tie cell keeps its other loads. A spare flop is already clocked by core_clk from a leaf of the tree, with D and RESET_B tied low, so it can take new logic in the core_clk domain with no change to the tree. For another domain its CLK is moved to a leaf of that domain's tree within reach, whose fanout must stay at eight or below. RESET_B is joined to the reset of the domain. A spare flop is in no scan chain, so its faults are untested unless the change also stitches it into one.
+
+After the change, the level is routed again in the metal layers only, extracted and timed at both corners, and the sign-off command is run again on it. Its frozen check can then prove that the base layers are unchanged.
+
 Sign-off status
 ---------------
 
-Both levels are signed off. Run signoff_full_3, one make signoff from a fresh clone of commit 1babebb, ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case. ``signoff run --release`` then passed at both levels on a build whose databases and GDS are byte for byte those of that run.
+Both levels signed off in run signoff_full_4, one make signoff from a fresh clone of commit 6019331, which ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case. ``signoff run --release`` then passed at both levels on the same build.
 
 ============== ================ ======== ==============================================================================
 level          verdict          passed   figures
 ============== ================ ======== ==============================================================================
-beam_channel   SIGNOFF PASS     27       setup +0.027 ns at slow, hold +0.042 ns at fast, both modes
-algenib        SIGNOFF PASS     29       setup +0.597 ns at slow, hold +0.030 ns at fast, both modes; levels and the
+beam_channel   SIGNOFF PASS     27       setup +0.081 ns at slow, hold +0.026 ns at fast, both modes
+algenib        SIGNOFF PASS     29       setup +0.646 ns at slow, hold +0.036 ns at fast, both modes; levels and the
                                          die area goal pass
 ============== ================ ======== ==============================================================================
 
-The worst setup path of the partition runs from core_rst_n into u_ring_node.request_addr[4], and its worst hold path into the template store's A_DIN[16]. The top's worst setup path runs from the core reset pipeline through 13 fanout buffers into u_top_registers.smallest_low[9], and its worst hold path from u_record_emitter.write_data_q[15] into the output FIFO's A_DIN[15]. DRC found no violation and LVS passed at both levels. Every project check passed and each negative case failed:
+The worst setup path of the partition runs from core_rst_n into u_ring_node.request_addr[4], and its worst hold path into the template store's A_ADDR[4]. The top's worst setup path runs from u_channel0's link into g_link[0].u_link_receiver.age[15], and its worst hold path from u_record_emitter.write_data_q[31] into the output FIFO's A_DIN[31]. DRC found no violation and LVS passed at both levels. Every project check passed and each negative case failed, except that the scan shift check, which did not yet know the spare flops, failed on them in that run and passed on the same build once it left them out:
 
 ====================== ===================================================================================
-check                  result in run signoff_full_3
+check                  result in run signoff_full_4
 ====================== ===================================================================================
-scan shift             ten chains shifted whole, lengths in section Scan
+scan shift             ten chains shifted whole, lengths in section Scan, with the spare flops left out
 four-state reset       no control output unknown after reset, RTL and synthesized netlists
-flat timing            func setup +0.229 ns slow, +1.960 ns fast, hold +0.097 ns slow, +0.023 ns fast,
-                       shift setup +6.516 ns, hold +0.023 ns
-lane spread            0.561 ns slow, 0.229 ns fast (limit 0.8 ns)
-output skew            0.833 ns slow, 0.612 ns fast (limit 1.0 ns)
-clock insertion        insertion 3.974 ns, skew 0.518 ns at slow (limits 5.9 and 0.7 ns)
+flat timing            func setup +0.162 ns slow, +1.961 ns fast, hold +0.103 ns slow, +0.002 ns fast,
+                       shift setup +6.572 ns, hold +0.002 ns
+lane spread            0.590 ns slow, 0.239 ns fast (limit 0.8 ns)
+output skew            0.813 ns slow, 0.606 ns fast (limit 1.0 ns)
+clock insertion        insertion 4.029 ns, skew 0.483 ns at slow (limits 5.9 and 0.7 ns)
 channels               40.00 um (limit 40 um)
 utilization            51.98% (limit 52%)
 ====================== ===================================================================================
 
-The floorplan check and the pad order check run in CI on the placed databases and are not part of make signoff; ``make handoff`` runs the pad order check again on the routed top (runs/handoff_2). The sign-off configuration's list of open items is empty.
+The worst flat hold path, +0.002 ns at fast, is the partition's own worst path inside u_channel2, 0.024 ns below the partition's figure alone. The floorplan check and the pad order check run in CI on the placed databases and are not part of make signoff; ``make handoff`` runs the pad order check again on the routed top (runs/handoff_3). The sign-off configuration's list of open items is empty.
 
-These were not checked, or were estimated, in run signoff_full_3:
+These were not checked, or were estimated, in run signoff_full_4:
 
 - DRC and LVS inside the kit's cells that are black boxes (SRAMs, pad cells, bond pads, pad fillers and corners), and inside the partitions at the top, which their own run covers.
 - Metal density of the partition. The top's DRC checks density with the partitions as black boxes.
@@ -269,4 +278,4 @@ These were not checked, or were estimated, in run signoff_full_3:
 - Setup and hold of the top through the partition's timing models rather than flat. The flat timing check covers it.
 - Equivalence with scan_en at 0, since the chains are stitched after synthesis. The scan shift check covers shifting.
 - Three mutants survive, each with its reason in run bench_5.
-- Antennas under a stricter reading: a copy of the kit's antenna deck that gives no credit to a driver joined only by a higher metal, run outside the flow on both levels' GDS, finds one gate at a ratio of 204.4 against 200, an input gate of the pulse buffer SRAM inside each partition, and none at the partitions' pins (run signoff_full_2).
+- Antennas under a stricter reading of the kit's deck (``make antenna-strict``, the specification's section on antennas): no SRAM input is above 90% of the ratio of 200, but five standard-cell inputs in each partition and five in the top are, and two gates of fanout5110 in each partition read 200.3.

@@ -194,7 +194,7 @@ Placed cells by kind
 
 flow/cell_kinds.py counts a level's placed cells by kind, from its final netlist against its synthesized netlist. A cell whose name is found in the synthesized netlist is synthesized logic, even where a later stage changed its master. Flops that became scan flops therefore count as synthesized, and so do cells that repair resized, since a resized cell cannot be told from a synthesized one by name. Cells added later are classified by the prefix that each stage gives them, and tie cells by their master, since they are named after their load. A cell that fits no kind is listed in a row of its own. The script stops with an error on a netlist that it cannot read or that holds no cell.
 
-The table gives the counts of run signoff_full_3. The partition's netlist is the one that its ECO stage wrote. The top's ECO stage writes no netlist, so the top was counted on the netlist that the sign-off command exported from the top's final database, which leaves out cells without signal pins. The top's fill, decap and pad ring cells are therefore taken from the master list in the log of the same export.
+The table gives the counts of run signoff_full_4. The partition's netlist is the one that its ECO stage wrote. The top's ECO stage writes no netlist, so the top was counted on the netlist that the sign-off command exported from the top's final database, which leaves out cells without signal pins. The top's fill, decap and pad ring cells are therefore taken from the master list in the log of the same export.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +217,9 @@ The table gives the counts of run signoff_full_3. The partition's netlist is the
      - 12
    * - clock tree
      - clkbuf*, delaybuf*, clock_*, lane_capture_clock, lane_write_clock, tx_output*
-     - 948
-     - 566
-     - 4,358
+     - 966
+     - 568
+     - 4,432
    * - copies of synthesized cells
      - the lane clock's inverter, one copy for each falling-edge capture flop
      - 9
@@ -227,44 +227,49 @@ The table gives the counts of run signoff_full_3. The partition's netlist is the
      - 36
    * - fanout and slew buffers
      - fanout*, wire*, max_length*, max_cap*, load_slew*, split*
-     - 2,228
-     - 2,878
-     - 11,790
+     - 2,229
+     - 2,880
+     - 11,796
    * - hold cells
      - hold*
-     - 303
-     - 171
-     - 1,383
+     - 310
+     - 169
+     - 1,409
    * - timing repair
      - rebuffer*, clone*
-     - 60
+     - 57
      - 20
-     - 260
+     - 248
    * - port buffers
      - input*, output*, port_buffer*
-     - 39
+     - 38
      - 0
-     - 156
+     - 152
    * - tie cells
      - sg13g2_tiehi, sg13g2_tielo
-     - 808
-     - 637
-     - 3,869
+     - 882
+     - 691
+     - 4,219
    * - antenna cells
-     - ANTENNA*, partition_diode* (sg13g2_antennanp)
-     - 81
-     - 185
-     - 509
+     - ANTENNA*, partition_diode*, macro_diode* (sg13g2_antennanp)
+     - 549
+     - 476
+     - 2,672
+   * - spare cells
+     - spare_* (section Spare cells)
+     - 250
+     - 180
+     - 1,180
    * - placed logic cells
      -
-     - 24,001
-     - 19,382
-     - 115,386
+     - 24,815
+     - 19,909
+     - 119,169
    * - fill and decap (physical only)
      - sg13g2_decap_8, sg13g2_decap_4, sg13g2_fill_2, sg13g2_fill_1
-     - 30,887
-     - 78,782
-     - 202,330
+     - 30,135
+     - 78,388
+     - 198,928
    * - I/O pads
      - sg13g2_IOPad* (89 signal pads, and 22 supply pads from the export log)
      -
@@ -281,9 +286,9 @@ The table gives the counts of run signoff_full_3. The partition's netlist is the
      - 5
      - 9 SRAMs
 
-The chip column is four partitions and the top's own cells. The placed logic cells agree with the sign-off command's placed_cells figure at both levels (24,001 and 19,382). No cell was left unclassified. In the partition, 4,229 synthesized flops became scan flops and 57 other synthesized cells have a new master. In the top the counts are 3,017 and 10. The clock tree row of the partition holds 898 clkbuf and 40 delaybuf cells, and its fanout row 2,098 fanout cells, which include the buffer tree of scan_en since the two cannot be told apart by name.
+The chip column is four partitions and the top's own cells. The placed logic cells agree with the sign-off command's placed_cells figure at both levels (24,815 and 19,909). No cell was left unclassified. In the partition, 4,229 synthesized flops became scan flops and 57 other synthesized cells have a new master. In the top the counts are 3,017 and 8. The clock tree row of the partition holds 916 clkbuf and 40 delaybuf cells, and its fanout row 2,097 fanout cells, which include the buffer tree of scan_en since the two cannot be told apart by name.
 
-The chip has 115,386 placed logic cells against the "about 79,000" of the first estimate. Synthesized logic is 93,013 of them, as the corrected planned sizes expect, so most of the difference comes from the corrected sizes and not from the flow. The rest, 22,373 cells, is mostly fanout and slew buffers (11,790), which repair_design adds for the kit's Liberty fanout limit of eight, the clock trees (4,358) and tie cells (3,869). Tie cells were 21,601 in run signoff_full_1, one for each tied pin, because the floorplan's tie repair ignores its fanout limit; nearly all tie-high cells hold the asynchronous reset pin of a flop inactive, since every reset is synchronous. Since run beam_channel_budget_1 the flow merges the ties of each 40 um square into cells of at most eight loads once the loads are placed. Hold cells are 1,383, 303 in each partition, since the hold delay on link_ready went with its new minimum budget. The die does not depend on these counts, since its height follows from the synthesized netlists. They fill the partitions to 67.0% (section Regions).
+The chip has 119,169 placed logic cells against the "about 79,000" of the first estimate. Synthesized logic is 93,013 of them, as the corrected planned sizes expect, so most of the difference comes from the corrected sizes and not from the flow. The rest, 26,156 cells, is mostly fanout and slew buffers (11,796), which repair_design adds for the kit's Liberty fanout limit of eight, the clock trees (4,432), tie cells (4,219), antenna diodes (2,672, of which 2,134 stand at the SRAM inputs) and spare cells (1,180). Tie cells were 21,601 in run signoff_full_1, one for each tied pin, because the floorplan's tie repair ignores its fanout limit; nearly all tie-high cells hold the asynchronous reset pin of a flop inactive, since every reset is synchronous. Since run beam_channel_budget_1 the flow merges the ties of each 40 um square into cells of at most eight loads once the loads are placed. The die does not depend on these counts, since its height follows from the synthesized netlists. They fill the partitions to 67.8% (section Regions).
 
 Floorplan
 ---------
@@ -463,13 +468,13 @@ north strip (top level: clock trunk, links, ring, resets, scan)   0 to 5,760    
 
 The channel check measured 40.00 um between u_channel0 and u_channel1 and between u_channel2 and u_channel3 (run signoff_full_1), against the specification's 40 um. A placement blockage keeps the top's cells off each partition, so the top's logic stands in the strips, the plain channels and the top centre. The partitions route on Metal1 to Metal5, and the top on Metal2 to TopMetal2.
 
-The final layouts of run signoff_full_3 fill the regions as follows. Utilization counts standard cells and macros over the core area, with the partitions counted as macros in the top.
+The final layouts of run signoff_full_4 fill the regions as follows. Utilization counts standard cells and macros over the core area, with the partitions counted as macros in the top.
 
 =================== ================ ================ ==================== ============
 level               core (um²)       cells (um²)      macros (um²)         utilization
 =================== ================ ================ ==================== ============
-beam_channel        988,643          480,395          181,662              67.0%
-algenib             5,573,837        360,926          4,148,974            80.9%
+beam_channel        988,643          488,315          181,662              67.8%
+algenib             5,573,837        366,006          4,148,974            81.0%
 =================== ================ ================ ==================== ============
 
 Partition layout
@@ -494,7 +499,7 @@ core_clk
 
 core_clk enters from its pad at the middle of the north edge (die x = 3,200 to 3,280 um). The partitions' core_clk pins sit at the middle of their north edges, at core x = 604.8, 1,854.8, 3,904.8 and 5,154.8 um. The top's clock stage builds an H-tree in the north strip from the pad to these four pins, which splits the pins into halves by position and places a buffer at each branch point (19 buffers, named clock_trunk). A tap at the pad (clock_top, an sg13g2_buf_16) feeds the tree of the top's own 2,760 registers and the output FIFO, which the tree builder makes with at most eight sinks a leaf. Delay cells in front of that tap (clock_balance) then bring the top's sinks to the partitions' latency, counted at the partitions' pins plus the internal latency of their timing views. Before them the partitions' sinks arrived at 3.63 to 4.13 ns at slow and the top's at 1.70 to 1.91 ns. Four delay cells left the midpoints of the two ranges 0.026 ns apart (stage log of the top's clock trees, run signoff_full_1).
 
-Inside each partition the tree builder makes the trees of all three clocks from 17 clock roots, the outputs of the ten clock gates among them, with clusters of at most eight sinks within 60 um and buffers at most 200 um apart. It inserted 896 buffers and 44 delay buffers. A net left with more than eight sinks is split into groups of eight behind a new buffer (8 clock_split buffers). The latency balancer had placed the SRAMs' clock pins at the registers' latest arrival, behind delay buffers, so the delay buffers nearest each SRAM clock pin are removed until its latency is no later than the registers' mean. Run beam_channel_eco_1 gives the reason, and the stage log of run signoff_full_1 shows four removed. The partition's stage report gives these figures at the clock tree stage, on placement parasitics:
+Inside each partition the tree builder makes the trees of all three clocks from 17 clock roots, the outputs of the ten clock gates among them, with clusters of at most eight sinks within 60 um and buffers at most 200 um apart. It inserted 896 buffers and 44 delay buffers (run signoff_full_1; 916 and 40 in run signoff_full_4, whose core_clk tree also clocks the 50 spare flops). A net left with more than eight sinks is split into groups of eight behind a new buffer (8 clock_split buffers). The latency balancer had placed the SRAMs' clock pins at the registers' latest arrival, behind delay buffers, so the delay buffers nearest each SRAM clock pin are removed until its latency is no later than the registers' mean. Run beam_channel_eco_1 gives the reason, and the stage log of run signoff_full_1 shows four removed. The partition's stage report gives these figures at the clock tree stage, on placement parasitics:
 
 =========== ====== ========================= =========================
 clock       sinks  latency at slow (ns)      latency at fast (ns)
@@ -521,11 +526,13 @@ u_channel3, registers   3.519 to 3.961                 1.469 to 1.649
 u_channel3, SRAMs       3.765 to 3.792                 1.572 to 1.580
 ======================= ============================== ==============================
 
+The targets were measured again in run signoff_full_4, on 18,605 register clock pins, the spare flops among them, and the 9 SRAM clock pins:
+
 ================================================== ========= ================ ================
 target, flat                                       limit     slow             fast
 ================================================== ========= ================ ================
-insertion delay from the core_clk pad to any sink  5.9 ns    4.004 ns         1.668 ns
-skew across all partitions and macros              0.7 ns    0.485 ns         0.199 ns
+insertion delay from the core_clk pad to any sink  5.9 ns    4.029 ns         1.686 ns
+skew across all partitions and macros              0.7 ns    0.483 ns         0.214 ns
 ================================================== ========= ================ ================
 
 Lane clocks
@@ -545,15 +552,15 @@ left for the capture tree's insertion over the data wire, at slow and fast      
 
 The clock and data pads are the same cell, so their delays move together with the corner, and the 2.1 ns left covers the change of the common offset between slow and fast.
 
-Two sg13g2_buf_16 beside the lane_clk pin split the lane clock. lane_capture_clock drives the 18 capture flops, the nine falling-edge flops through an inverter each beside them, and lane_write_clock drives port A of the pulse buffer and the rest of the lane logic (117 loads). The tree builder then completes both trees. The lane spread check measured the spread flat in run signoff_full_1:
+Two sg13g2_buf_16 beside the lane_clk pin split the lane clock. lane_capture_clock drives the 18 capture flops, the nine falling-edge flops through an inverter each beside them, and lane_write_clock drives port A of the pulse buffer and the rest of the lane logic (117 loads). The tree builder then completes both trees. The lane spread check measured the spread flat in run signoff_full_4:
 
 ========== ================= =================
 lane       spread at slow    spread at fast
 ========== ================= =================
-0          0.495 ns          0.201 ns
-1          0.571 ns          0.234 ns
-2          0.614 ns          0.250 ns
-3          0.494 ns          0.201 ns
+0          0.497 ns          0.201 ns
+1          0.563 ns          0.232 ns
+2          0.590 ns          0.239 ns
+3          0.496 ns          0.201 ns
 ========== ================= =================
 
 In every lane the worst case is a falling data edge against the falling clock edge.
@@ -599,16 +606,16 @@ Each partition has Metal1 rails along its rows, joined directly to TopMetal1 str
 
 The top has a core ring on TopMetal1 and TopMetal2, 10 um wide with 4 um spacing, in the 40 um between the pads and the core, fed by the core supply pads. TopMetal2 straps 10 um wide at a 60 um pitch cross the whole core and join the partitions' TopMetal1 pins. Metal1 rails and TopMetal1 straps (2.2 um at 75.6 um) serve the top's own rows in the strips, the channels and the top centre, and Metal5 straps (2.0 um at 10 um) cross the output FIFO. Core supply pads stand on the north, east and west edges, and the south edge carries only the I/O supplies of its pads.
 
-The static IR drop of each rail is limited to 3% in total. Since the drops of the two levels add, the limit is shared as 1.0% inside a partition and 2.0% in the top. The sign-off command measured the drop in run signoff_full_1, with ideal supplies at the partition's 48 TopMetal1 pin shapes of each net and at the top's core supply pads.
+The static IR drop of each rail is limited to 3% in total. Since the drops of the two levels add, the limit is shared as 1.0% inside a partition and 2.0% in the top. The sign-off command measured the drop in run signoff_full_4, with ideal supplies at the partition's 48 TopMetal1 pin shapes of each net and at the top's core supply pads.
 
 ============== ======== ============================ ============================
 level          limit    VDD                          VSS
 ============== ======== ============================ ============================
-beam_channel   1.0%     0.10% (1.22 mV)              0.06% (0.71 mV)
-algenib        2.0%     1.63% (19.6 mV)              0.97% (11.7 mV)
+beam_channel   1.0%     0.07% (0.84 mV)              0.06% (0.74 mV)
+algenib        2.0%     1.57% (18.9 mV)              1.00% (12.0 mV)
 ============== ======== ============================ ============================
 
-The worst VDD drop of the chip is therefore 1.63% + 0.10% = 1.73% against 3%. The pads' own current is left out, and IOVdd and IOVss are not analysed, since they feed no core cell.
+The worst VDD drop of the chip is therefore 1.57% + 0.07% = 1.64% against 3%. The pads' own current is left out, and IOVdd and IOVss are not analysed, since they feed no core cell.
 
 Scan
 ----
@@ -635,11 +642,46 @@ sg13g2_dfrbpq_1  2     a register with the design's active-low asynchronous rese
 
 The clusters are chosen after global placement, on a 20 um grid of the rows. Every grid point that holds logic must lie within 150 um of a cluster, so that a change at any register or gate finds all ten cells within about 150 um of wire. The choice sweeps from the west. The first point not yet covered takes, of the allowed sites within reach, one that also covers the points above it, and of those the one that covers most, so that clusters follow the middle of a strip. A cluster stands only where logic stands, and never in the partition's capture band (the south 50 um) or north pin band, in a macro halo, which has no rows, or within 20 um of the top's fixed output registers. Points in those bands may lie beyond 150 um.
 
-@@SPARE_TABLE@@
+The counts of run signoff_full_4, with the farthest logic cell from a cluster as ``make handoff`` measures it on the final database:
+
+============= ======== ====== ====================== ======================================================
+level         clusters spares share of placed cells  logic cells beyond 150 um of a cluster
+============= ======== ====== ====================== ======================================================
+beam_channel  25       250    1.0% of 24,815         24 of 23,942, all in the capture band under the pulse
+                                                     buffer (farthest 241.7 um)
+algenib       18       180    0.9% of 19,909         380 of 19,199 (farthest 1,863 um), nearly all placed
+                                                     after the spares: 230 long-wire repeaters, mostly in
+                                                     the north strip, the clock trunk, hold and rebuffer
+                                                     cells, and the output registers' band
+chip          118      1,180  1.0% of 119,169
+============= ======== ====== ====================== ======================================================
+
+At the top the rule covers only the logic of global placement. The repeaters that repair_design puts on the long wires of the strips, the clock trunk and later repairs stand where no logic stood then, so a change on those nets can find its nearest cluster up to about 1.9 mm away.
 
 Every input of a spare is tied low by a tie cell that serves at most eight loads within 40 um, as every tied pin of the design is, and every output is left open. The spares are dont_touch, so no repair resizes, buffers or removes them. The spare flops are plain flops with reset, not scan flops, so they are in no scan chain, and with CLK, D and RESET_B tied low they are held in reset and in no clock tree.
 
 A change that uses a spare flop connects its CLK to a leaf net of its domain's clock tree, at a clock buffer within reach whose fanout stays at eight or below, its RESET_B to the reset of that domain, and its D to the new logic. Hold and the clock skew of that domain must then be timed again. The new flop is outside the scan chains, so its faults are untested unless the change also stitches it into a chain. ``make handoff`` lists every spare with its cell, place and cluster (build/handoff/LEVEL/LEVEL_spares.txt), and reports the logic cell farthest from a cluster.
+
+Antennas at the SRAM inputs
+---------------------------
+
+An SRAM input gate lies inside the macro, where no repair after routing can reach it, so every SRAM input gets an sg13g2_antennanp diode beside its pin before global routing, at both levels. Tied inputs are included, since the worst gate was one. Only the clock pins, on their built tree, and the tied delay pins get none. The diode's diffusion is 2.0 um², well above the 0.16 um² that either reading counts as a diode.
+
+The kit's antenna rule credits any diffusion above 0.16 um² on the finished net for every metal layer, and then holds the ratio to 20,000. A stricter reading of the same deck (``make antenna-strict``, written from the kit's deck at run time) follows the wafer as it is built. A diffusion, a driver's output or a diode, protects a gate only from the metal that first joins it to the gate upward, and every cumulative ratio is held to 200. It reports every gate above 90% of that limit. A gate whose driver or tie cell is joined only through a higher metal therefore passes the kit's rule, even where its lower metal alone is over 200. That reading put the pulse buffer's tied B_BIST_DIN[0] at 204.4 in release 1.0, with 176.4 of it on 176 um of Metal3, since its tie cell 200 um away joined the pin only through Metal4 and Metal5.
+
+The reading on the final GDS of release 1.0 and of run signoff_full_4:
+
+===================================== ============================================ ========================================
+input                                 release 1.0                                  release 1.1 build (signoff_full_4)
+===================================== ============================================ ========================================
+worst SRAM input, either level        204.4 (pulse buffer B_BIST_DIN[0])           below 180, none listed
+worst gate in a partition             204.4 (the same SRAM input)                  200.3 (fanout5110/A, sg13g2_buf_1)
+partition inputs above 180            8                                            5, all standard cells
+worst gate of the top's own cells     194.4 (_15524_/B_N)                          187.5 (_15862_/B)
+top's own inputs above 180            6                                            5, all standard cells
+===================================== ============================================ ========================================
+
+The standard-cell inputs above 180 are left as they are, since the kit's rule passes them and a later repair can still reach them.
 
 Sign-off
 --------
@@ -664,4 +706,4 @@ shift through every chain                                                       
 no unknown control output after reset                                                        four-state simulation
 ============================================================================================ ===============================
 
-The integration notes, section Sign-off status, say what run signoff_full_1 signed off and what is open.
+The integration notes, section Sign-off status, say what run signoff_full_4 signed off and what is open.

@@ -336,3 +336,25 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `signoff_full_4 <signoff_full_4.rst>`_
+     - both
+     - make signoff from a fresh clone of 6019331 (spare cells, SRAM input diodes), recorded; SIGNOFF PASS at both levels, scan shift check failed on the spare flops and passed once fixed
+     - +0.081 (partition), +0.646 (top)
+     - 0
+     - +0.026, +0.036
+     - 0
+     - 0
+     - 24,815 (partition), 19,909 (top)
+     - 488,315 (partition), 366,006 (top)
+     - 67.8%, 81.0% (partitions as macros)
+   * - `handoff_3 <handoff_3.rst>`_
+     - both
+     - hand-off views with complete parasitics, spare lists and flat timing from signoff_full_4's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,30 +1,30 @@
 name,figure,value
 algenib,bench_cycles_per_record,144
-algenib,cell_area_um2,360926
+algenib,cell_area_um2,366006
 algenib,core_area_um2,5.57384e+06
 algenib,die_area_um2,1.09548e+07
 algenib,excepted_endpoints,378
 algenib,exceptions,18
-algenib,hold_slack_ns,0.02962
+algenib,hold_slack_ns,0.035996
 algenib,max_delays_ns,68.695
 algenib,multicycles,3
 algenib,period_ns,8.695
-algenib,power_mw,93.6664
-algenib,setup_slack_ns,0.597304
+algenib,power_mw,95.9656
+algenib,setup_slack_ns,0.645908
 algenib,synth_cells,15016
 algenib,timed_endpoints,12382
-algenib,wire_length_um,1.21149e+06
+algenib,wire_length_um,1.21617e+06
 beam_channel,bench_cycles_per_record,144
-beam_channel,cell_area_um2,480395
+beam_channel,cell_area_um2,488315
 beam_channel,core_area_um2,988643
 beam_channel,die_area_um2,999581
-beam_channel,excepted_endpoints,538
+beam_channel,excepted_endpoints,542
 beam_channel,exceptions,24
-beam_channel,hold_slack_ns,0.042045
+beam_channel,hold_slack_ns,0.026348
 beam_channel,max_delays_ns,18
 beam_channel,period_ns,8.695
-beam_channel,power_mw,15.2705
-beam_channel,setup_slack_ns,0.027016
+beam_channel,power_mw,15.7879
+beam_channel,setup_slack_ns,0.080724
 beam_channel,synth_cells,19525
-beam_channel,timed_endpoints,17213
-beam_channel,wire_length_um,1.243e+06
+beam_channel,timed_endpoints,17215
+beam_channel,wire_length_um,1.25516e+06
