@@ -658,9 +658,9 @@ chip          118      1,180  1.0% of 119,169
 
 At the top the rule covers only the logic of global placement. The repeaters that repair_design puts on the long wires of the strips, the clock trunk and later repairs stand where no logic stood then, so a change on those nets can find its nearest cluster up to about 1.9 mm away.
 
-Every input of a spare is tied low by a tie cell that serves at most eight loads within 40 um, as every tied pin of the design is, and every output is left open. The spares are dont_touch, so no repair resizes, buffers or removes them. The spare flops are plain flops with reset, not scan flops, so they are in no scan chain, and with CLK, D and RESET_B tied low they are held in reset and in no clock tree.
+Every data input of a spare is tied low by a tie cell that serves at most eight loads within 40 um, as every tied pin of the design is, and every output is left open. The spares are dont_touch, so no repair resizes, buffers or removes them. The spare flops are plain flops with reset, not scan flops, so they are in no scan chain, and with D and RESET_B tied low they are held in reset. Their clock pins are on core_clk, and the tree builder balances them with their neighbours. A flop with its clock pin tied would be left out of the tree, but the sign-off command fails a register that no clock reaches in any mode (62 clock pins in a trial build), so the spare flops are clocked and are protected only once the tree is built.
 
-A change that uses a spare flop connects its CLK to a leaf net of its domain's clock tree, at a clock buffer within reach whose fanout stays at eight or below, its RESET_B to the reset of that domain, and its D to the new logic. Hold and the clock skew of that domain must then be timed again. The new flop is outside the scan chains, so its faults are untested unless the change also stitches it into a chain. ``make handoff`` lists every spare with its cell, place and cluster (build/handoff/LEVEL/LEVEL_spares.txt), and reports the logic cell farthest from a cluster.
+A change that uses a spare flop in the core_clk domain connects its RESET_B to the domain's reset and its D to the new logic, and leaves its clock as it is. For another domain its CLK is moved to a leaf net of that domain's tree, at a clock buffer within reach whose fanout stays at eight or below, and hold and the skew of that domain must then be timed again. The new flop is outside the scan chains, so its faults are untested unless the change also stitches it into a chain. ``make handoff`` lists every spare with its cell, place and cluster (build/handoff/LEVEL/LEVEL_spares.txt), and reports the logic cell farthest from a cluster.
 
 Antennas at the SRAM inputs
 ---------------------------
@@ -704,6 +704,9 @@ keep-outs, pin sides, macro orientation, routing layers, chains                 
 south pad order                                                                              pad order check
 shift through every chain                                                                    scan shift simulation
 no unknown control output after reset                                                        four-state simulation
+spare cells tied, protected and within reach of the logic                                    spare lists of make handoff
+every routed driver annotated in the hand-off parasitics                                     parasitics read-back
+no SRAM input above 90% of the ratio under the stricter antenna reading                      make antenna-strict
 ============================================================================================ ===============================
 
 The integration notes, section Sign-off status, say what run signoff_full_4 signed off and what is open.
