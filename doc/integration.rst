@@ -240,7 +240,7 @@ After the change, the level is routed again in the metal layers only, extracted 
 Sign-off status
 ---------------
 
-Both levels signed off in run signoff_full_4, one make signoff from a fresh clone of commit 6019331, which ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case. ``signoff run --release`` then passed at both levels on the same build.
+Release 1.1 signed off in run signoff_full_5, one make signoff from a fresh clone of commit 49601d2, which ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case. ``signoff run --release`` then passed at both levels on the same build. The layout is byte for byte that of run signoff_full_4, and so are the figures below.
 
 ============== ================ ======== ==============================================================================
 level          verdict          passed   figures
@@ -250,10 +250,10 @@ algenib        SIGNOFF PASS     29       setup +0.646 ns at slow, hold +0.036 ns
                                          die area goal pass
 ============== ================ ======== ==============================================================================
 
-The worst setup path of the partition runs from core_rst_n into u_ring_node.request_addr[4], and its worst hold path into the template store's A_ADDR[4]. The top's worst setup path runs from u_channel0's link into g_link[0].u_link_receiver.age[15], and its worst hold path from u_record_emitter.write_data_q[31] into the output FIFO's A_DIN[31]. DRC found no violation and LVS passed at both levels. Every project check passed and each negative case failed, except that the scan shift check, which did not yet know the spare flops, failed on them in that run and passed on the same build once it left them out:
+The worst setup path of the partition runs from core_rst_n into u_ring_node.request_addr[4], and its worst hold path into the template store's A_ADDR[4]. The top's worst setup path runs from u_channel0's link into g_link[0].u_link_receiver.age[15], and its worst hold path from u_record_emitter.write_data_q[31] into the output FIFO's A_DIN[31]. DRC found no violation and LVS passed at both levels. Every project check passed and each negative case failed:
 
 ====================== ===================================================================================
-check                  result in run signoff_full_4
+check                  result in run signoff_full_5
 ====================== ===================================================================================
 scan shift             ten chains shifted whole, lengths in section Scan, with the spare flops left out
 four-state reset       no control output unknown after reset, RTL and synthesized netlists
@@ -266,9 +266,9 @@ channels               40.00 um (limit 40 um)
 utilization            51.98% (limit 52%)
 ====================== ===================================================================================
 
-The worst flat hold path, +0.002 ns at fast, is the partition's own worst path inside u_channel2, 0.024 ns below the partition's figure alone. The floorplan check and the pad order check run in CI on the placed databases and are not part of make signoff; ``make handoff`` runs the pad order check again on the routed top (runs/handoff_3). The sign-off configuration's list of open items is empty.
+The worst flat hold path, +0.002 ns at fast, is the partition's own worst path inside u_channel2, 0.024 ns below the partition's figure alone. The floorplan check and the pad order check run in CI on the placed databases and are not part of make signoff; ``make handoff`` runs the pad order check again on the routed top (runs/handoff_4). The sign-off configuration's list of open items is empty.
 
-These were not checked, or were estimated, in run signoff_full_4:
+These were not checked, or were estimated, in run signoff_full_5:
 
 - DRC and LVS inside the kit's cells that are black boxes (SRAMs, pad cells, bond pads, pad fillers and corners), and inside the partitions at the top, which their own run covers.
 - Metal density of the partition. The top's DRC checks density with the partitions as black boxes.

@@ -709,4 +709,4 @@ every routed driver annotated in the hand-off parasitics                        
 no SRAM input above 90% of the ratio under the stricter antenna reading                      make antenna-strict
 ============================================================================================ ===============================
 
-The integration notes, section Sign-off status, say what run signoff_full_4 signed off and what is open.
+The integration notes, section Sign-off status, say what run signoff_full_5 signed off for release 1.1 and what is open.

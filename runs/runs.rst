@@ -358,3 +358,25 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `signoff_full_5 <signoff_full_5.rst>`_
+     - both
+     - make signoff from a fresh clone of 49601d2, recorded; SIGNOFF PASS at both levels, every own check passing, release runs passing; release 1.1
+     - +0.081 (partition), +0.646 (top)
+     - 0
+     - +0.026, +0.036
+     - 0
+     - 0
+     - 24,815 (partition), 19,909 (top)
+     - 488,315 (partition), 366,006 (top)
+     - 67.8%, 81.0% (partitions as macros)
+   * - `handoff_4 <handoff_4.rst>`_
+     - both
+     - hand-off views of release 1.1 from signoff_full_5's build, with their negative cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
