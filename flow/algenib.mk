@@ -36,7 +36,10 @@ algenib-place: $(ALGENIB_BUILD)/3_place.odb
 algenib-report: $(ALGENIB_BUILD)/reports/3_place_timing.rpt
 algenib-picture: $(ALGENIB_BUILD)/reports/placed.png
 
-$(ALGENIB_BUILD)/1_synth.v: $(wildcard rtl/*.v) flow/algenib/synth.tcl
+$(ALGENIB_BUILD)/hash/1_synth.md5: FORCE
+	$(call update_hash,$(ALGENIB_RTL) flow/algenib/synth.tcl flow/rtl_files.tcl,$(ALGENIB_SRAM_LIBS))
+
+$(ALGENIB_BUILD)/1_synth.v: $(ALGENIB_BUILD)/hash/1_synth.md5
 	mkdir -p $(ALGENIB_BUILD)/logs $(ALGENIB_BUILD)/reports
 	OUT=$(ALGENIB_BUILD) SLOW_LIB=$(ALGENIB_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	MACRO_LIBS="$(ALGENIB_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(ALGENIB_SRAM_LIBS)" \
