@@ -9,7 +9,7 @@ import time
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from simtools import HERE, CheckFailure, kit_file, macros_in, run, sram_models
+from simtools import HERE, CheckFailure, kit_file, macros_in, run, sram_models, tie_delayed_pins, verdict, write_models
 
 CHECK = "reset-x"
 
@@ -22,10 +22,7 @@ def icarus_cells(out_dir):
     source = kit_file("sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
     text = open(source).read()
     text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
-    text = re.sub(r"\bwire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;",
-                  lambda match: match.group(0) + "".join(
-                      f"\n\tassign {name.strip()} = {name.strip()[len('delayed_'):]};"
-                      for name in match.group(1).split(",")), text)
+    text = tie_delayed_pins(text, source)
 
     def delay_outputs(match):
         body = re.sub(r"\bbuf\s*\(\s*(Q|Q_N)\s*,", r"buf #(0.01) (\1,", match.group(0))
@@ -34,13 +31,7 @@ def icarus_cells(out_dir):
     text = re.sub(r"\bmodule\s+\w+.*?\bendmodule\b",
                   lambda match: delay_outputs(match) if "ihp_dff" in match.group(0) else match.group(0),
                   text, flags=re.S)
-    if "delayed_" in text and "assign delayed_" not in text:
-        raise CheckFailure(f"could not tie the delayed pins in {source}")
-    os.makedirs(out_dir, exist_ok=True)
-    path = os.path.join(out_dir, "sg13g2_stdcell_icarus.v")
-    with open(path, "w") as output:
-        output.write(text)
-    return path
+    return write_models(text, out_dir, "sg13g2_stdcell_icarus.v")
 
 
 def rtl_files(replacements):
@@ -97,6 +88,28 @@ def simulate(name, design_files, out_dir, macros):
     return [f"{name} {failure}" for failure in failures]
 
 
+def simulate_runs(args):
+    replacements = {}
+    for item in args.replace:
+        if "=" not in item:
+            raise CheckFailure(f"--replace wants RTL_FILE=COPY, not {item}")
+        original, copy = item.split("=", 1)
+        replacements[original] = copy
+    failed = []
+    for name in args.runs.split(","):
+        if name == "rtl":
+            files = rtl_files(replacements)
+        elif name == "netlist":
+            files = [args.top_netlist, args.partition_netlist]
+            for path in files:
+                if not os.path.isfile(path):
+                    raise CheckFailure(f"missing netlist {path}")
+        else:
+            raise CheckFailure(f"unknown run {name}")
+        failed += simulate(name, files, os.path.join(args.out, name), macros_in(files))
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", default="rtl,netlist")
@@ -106,40 +119,7 @@ def main():
                         default=os.environ.get("RESET_X_PARTITION_NETLIST", "build/beam_channel/1_synth.v"))
     parser.add_argument("--out", default="build/checks_sim/reset_x")
     args = parser.parse_args()
-
-    failed = []
-    try:
-        replacements = {}
-        for item in args.replace:
-            if "=" not in item:
-                raise CheckFailure(f"--replace wants RTL_FILE=COPY, not {item}")
-            original, copy = item.split("=", 1)
-            replacements[original] = copy
-        runs = args.runs.split(",")
-        for name in runs:
-            if name == "rtl":
-                files = rtl_files(replacements)
-            elif name == "netlist":
-                files = [args.top_netlist, args.partition_netlist]
-                for path in files:
-                    if not os.path.isfile(path):
-                        raise CheckFailure(f"missing netlist {path}")
-            else:
-                raise CheckFailure(f"unknown run {name}")
-            failed += simulate(name, files, os.path.join(args.out, name), macros_in(files))
-    except CheckFailure as error:
-        print(f"FAIL {CHECK}: {error}")
-        return 1
-    except Exception as error:
-        print(f"FAIL {CHECK}: {type(error).__name__}: {error}")
-        return 1
-
-    if failed:
-        more = f" (and {len(failed) - 1} more)" if len(failed) > 1 else ""
-        print(f"FAIL {CHECK}: {failed[0]}{more}")
-        return 1
-    print(f"PASS {CHECK}")
-    return 0
+    return verdict(CHECK, simulate_runs, args)
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from netlist import Design, NetlistError, PLAIN_FLOP
-from simtools import (HERE, CheckFailure, kit_file, macros_in, run, sram_models, verilate, verilator_cells,
+from simtools import (HERE, CheckFailure, kit_file, macros_in, run, sram_models, verdict, verilate, verilator_cells,
                       verilator_pads, write_netlist)
 
 SPARE = re.compile(r"^spare_\d+_")
@@ -223,6 +223,32 @@ def check_level(level, netlists, out_dir, seed):
     return failed + [f"{level}: {reason}" for reason in general]
 
 
+# the netlist given for a level, or else one written from its database
+def level_netlist(level, netlist, database, out_dir):
+    if netlist is None:
+        netlist = os.path.join(out_dir, f"{level}.v")
+        write_netlist(database, netlist, os.path.join(out_dir, f"write_{level}.log"))
+    elif not os.path.isfile(netlist):
+        raise CheckFailure(f"missing netlist {netlist}")
+    return netlist
+
+
+def check_levels(args):
+    levels = args.levels.split(",")
+    unknown = [level for level in levels if level not in LEVELS]
+    if unknown:
+        raise CheckFailure(f"unknown level {unknown[0]}")
+    os.makedirs(args.out, exist_ok=True)
+    partition = level_netlist("beam_channel", args.partition_netlist, args.partition_db, args.out)
+    failed = []
+    for level in levels:
+        netlists = [partition]
+        if level == "algenib":
+            netlists = [level_netlist("algenib", args.top_netlist, args.top_db, args.out), partition]
+        failed += check_level(level, netlists, os.path.join(args.out, level), args.seed)
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--levels", default="beam_channel,algenib")
@@ -233,44 +259,7 @@ def main():
     parser.add_argument("--out", default="build/checks_sim/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-
-    failed = []
-    try:
-        levels = args.levels.split(",")
-        unknown = [level for level in levels if level not in LEVELS]
-        if unknown:
-            raise CheckFailure(f"unknown level {unknown[0]}")
-        os.makedirs(args.out, exist_ok=True)
-        partition = args.partition_netlist
-        if partition is None:
-            partition = os.path.join(args.out, "beam_channel.v")
-            write_netlist(args.partition_db, partition, os.path.join(args.out, "write_beam_channel.log"))
-        elif not os.path.isfile(partition):
-            raise CheckFailure(f"missing netlist {partition}")
-        for level in levels:
-            netlists = [partition]
-            if level == "algenib":
-                top = args.top_netlist
-                if top is None:
-                    top = os.path.join(args.out, "algenib.v")
-                    write_netlist(args.top_db, top, os.path.join(args.out, "write_algenib.log"))
-                elif not os.path.isfile(top):
-                    raise CheckFailure(f"missing netlist {top}")
-                netlists = [top, partition]
-            failed += check_level(level, netlists, os.path.join(args.out, level), args.seed)
-    except CheckFailure as error:
-        print(f"FAIL {CHECK}: {error}")
-        return 1
-    except Exception as error:
-        print(f"FAIL {CHECK}: {type(error).__name__}: {error}")
-        return 1
-
-    if failed:
-        more = f" (and {len(failed) - 1} more)" if len(failed) > 1 else ""
-        print(f"FAIL {CHECK}: {failed[0]}{more}")
-        return 1
-    print(f"PASS {CHECK}")
-    return 0
+    return verdict(CHECK, check_levels, args)
 
 
 if __name__ == "__main__":

@@ -82,12 +82,7 @@ def write_netlist(database, netlist, log):
         raise CheckFailure(f"openroad reported an error writing {netlist}, see {log}")
 
 
-def verilator_cells(out_dir):
-    # Verilator ignores specify blocks, so the delayed copies of D, CLK and the resets that the
-    # kit's flops and clock gates read would stay undriven and no flop would ever load. Each is
-    # tied to its pin in a copy of the models.
-    source = kit_file("sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
-    text = open(source).read()
+def tie_delayed_pins(text, source):
     tied = 0
 
     def tie(match):
@@ -99,11 +94,23 @@ def verilator_cells(out_dir):
     text = re.sub(r"\bwire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", tie, text)
     if tied == 0:
         raise CheckFailure(f"no delayed timing-check pins found in {source}")
+    return text
+
+
+def write_models(text, out_dir, name):
     os.makedirs(out_dir, exist_ok=True)
-    path = os.path.join(out_dir, "sg13g2_stdcell_verilator.v")
+    path = os.path.join(out_dir, name)
     with open(path, "w") as output:
         output.write(text)
     return path
+
+
+def verilator_cells(out_dir):
+    # Verilator ignores specify blocks, so the delayed copies of D, CLK and the resets that the
+    # kit's flops and clock gates read would stay undriven and no flop would ever load. Each is
+    # tied to its pin in a copy of the models.
+    source = kit_file("sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
+    return write_models(tie_delayed_pins(open(source).read(), source), out_dir, "sg13g2_stdcell_verilator.v")
 
 
 def verilator_pads(out_dir):
@@ -129,11 +136,26 @@ def verilator_pads(out_dir):
     text = re.sub(r"module\s+(\w+)(.*?)endmodule", direct, text, flags=re.S)
     if changed == 0:
         raise CheckFailure(f"no input or output pad found in {source}")
-    os.makedirs(out_dir, exist_ok=True)
-    path = os.path.join(out_dir, "sg13g2_io_verilator.v")
-    with open(path, "w") as output:
-        output.write(text)
-    return path
+    return write_models(text, out_dir, "sg13g2_io_verilator.v")
+
+
+# PASS or FAIL from the failures that the body returns, and FAIL when it cannot run
+def verdict(check, body, *args):
+    try:
+        failed = body(*args)
+    except CheckFailure as error:
+        print(f"FAIL {check}: {error}")
+        return 1
+    except Exception as error:
+        print(f"FAIL {check}: {type(error).__name__}: {error}")
+        return 1
+
+    if failed:
+        more = f" (and {len(failed) - 1} more)" if len(failed) > 1 else ""
+        print(f"FAIL {check}: {failed[0]}{more}")
+        return 1
+    print(f"PASS {check}")
+    return 0
 
 
 def digest(files, words):

@@ -1,28 +1,6 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set level $::env(LEVEL)
-set views $::env(VIEWS)
+source flow/handoff/read_common.tcl
+set check "read_back $level parasitics"
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
-
-proc fail {reason} {
-    puts "FAIL read_back $::level parasitics: $reason"
-    exit 1
-}
-
-proc need {path} {
-    if {![file readable $path] || [file size $path] == 0} { fail "no view at $path" }
-    return $path
-}
-
-# kit at slow; the link needs no other corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set macros {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-if {$level eq "algenib"} {
-    lappend macros RM_IHPSG13_2P_512x32_c2_bm_bist
-    read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-}
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
 
 # netlists; the chip links the partition's netlist under each instance
 if {$level eq "algenib"} {
