@@ -56,7 +56,7 @@ CHECK_CPUS ?= 14
 CHECK_STA = taskset -c $(CHECK_CPUS) sta -no_init -no_splash -threads 1 -exit
 CHECK_OPENROAD = taskset -c $(CHECK_CPUS) openroad -no_init -threads 1 -exit
 CHECK_INPUTS := TOP_OUT PARTITION_OUT TOP_NETLIST PARTITION_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST \
-	PARTITION_SPEF_SLOW PARTITION_SPEF_FAST SDC_FUNC SDC_SHIFT TOP_DB CHECK_LOG_DIR
+	PARTITION_SPEF_SLOW PARTITION_SPEF_FAST SDC_FUNC SDC_SHIFT SDC_FLAT_FUNC SDC_FLAT_SHIFT TOP_DB CHECK_LOG_DIR
 export $(CHECK_INPUTS)
 STA_CHECKS := check-flat-timing check-lane-spread check-output-skew check-clock-insertion check-channels check-utilization
 .PHONY: $(STA_CHECKS) $(addsuffix -wrong,$(STA_CHECKS))

@@ -201,6 +201,8 @@ LEF abstract                            beam_channel, algenib       the level's 
 Verilog netlist                         beam_channel, algenib       the netlist that the sign-off command exported
 SPEF, slow, typical and fast            beam_channel, algenib       the sign-off command's extraction of each corner
 SDC, func and shift                     beam_channel, algenib       the project's constraints of each mode
+SDC for flat timing, func and shift     algenib                     the partition's lane crossing and lane reset bounds, under
+                                                                    the chip's clock names
 Liberty, slow, typical and fast         beam_channel, algenib       the partition's model from its routed database and parasitics,
                                                                     and the chip's model with its pads on the partition's model
 lane skew report, slow and fast         algenib                     flat, for each of the four instances
@@ -211,7 +213,9 @@ spare cell list and report              beam_channel, algenib       the level's 
 flat timing report, slow and fast       algenib                     the hand-off netlists, SPEF and SDC alone
 ======================================= =========================== =============================================================
 
-The pad table in this document is the committed copy of the one that ``make handoff`` writes, and the target fails when the two differ. The chip's timing models come with notes on what they leave out.
+The pad table in this document is the committed copy of the one that ``make handoff`` writes, and the target fails when the two differ.
+
+The chip's timing models are of the func mode, and every output has an arc in them. write_timing_model makes arcs only from clocks defined on a pin, so the arcs of out_data, out_valid and scan_out[8], which tx_clk launches, and of out_clk are measured from the rising edge of core_clk through the divider, in the session that writes each model, and added as rising_edge arcs related to core_clk. The read-back fails when an output has no arc from an input. tx_clk changes only on rising edges of core_clk, so the data change on every second rising edge, the one on which out_clk rises, and out_clk falls on the edges between. An integrator who times the output bus from the model therefore defines out_clk on the model's out_clk pin as core_clk divided by two and adds a hold multicycle of one from core_clk to out_clk. The arcs carry no on-chip variation and hold the late delay, for an ideal edge at core_clk's pin. The notes that come with the models (build/handoff/algenib/timing_model_notes.txt) give the constraints and the early delays.
 
 Parasitics
 ----------
@@ -226,7 +230,7 @@ pad          0          30      an output pad's pad pin, joined to its chip pin 
 port         0          59      a chip input pin, joined to its input pad only by the bond pad
 ============ ========== ======= ==========================================================================
 
-``make handoff-timing`` times the chip flat from the hand-off netlists, SPEF and SDC with the kit's Liberty, as the flat timing check does from the sign-off command's own files. Like that check, it adds the partition's lane crossings under the chip's clock names (set_max_delay 8.0 -ignore_clock_latency with set_false_path -hold between each rx_clk and core_clk, both ways) and a 20 ns bound from lane_rst_n, which the chip's SDC does not carry. An integrator who times the chip flat must add them too.
+The chip's SDC sees each partition as a cell, so it cannot carry the partition's own bounds on the lane crossings and the lane reset. The hand-off therefore adds two files for timing the chip flat, algenib/algenib_flat_func.sdc and algenib/algenib_flat_shift.sdc, each read after the chip's SDC of its mode. Both bound every crossing between an rx_clk and core_clk, both ways, to 8.0 ns with set_max_delay -ignore_clock_latency and remove its hold check with set_false_path -hold. The func file also bounds lane_rst_n to 20 ns from its pad, the sum of the top's and the partition's 10 ns, with no hold check. ``make handoff-timing`` times the chip flat from the hand-off netlists, SPEF and SDC, these additions among them, with the kit's Liberty, as the flat timing check does from the sign-off command's own files and the committed additions.
 
 Metal-only changes
 ------------------

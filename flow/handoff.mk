@@ -28,13 +28,13 @@ H := $(HANDOFF_OUT)
 handoff_views = $(foreach level,$(handoff_levels),$(H)/$(level)/$(level).gds $(H)/$(level)/$(level).lef $(H)/$(level)/$(level).v \
 	$(foreach corner,slow typ fast,$(H)/$(level)/$(level)_$(corner).lib $(H)/$(level)/$(level)_$(corner).spef) \
 	$(H)/$(level)/$(level)_func.sdc $(H)/$(level)/$(level)_shift.sdc) \
-	$(H)/algenib/beam_channel.v $(H)/algenib/timing_model_notes.txt
+	$(H)/algenib/algenib_flat_func.sdc $(H)/algenib/algenib_flat_shift.sdc $(H)/algenib/beam_channel.v $(H)/algenib/timing_model_notes.txt
 handoff_reports = $(foreach corner,slow fast,$(H)/reports/lane_skew_$(corner).rpt $(H)/reports/output_skew_$(corner).rpt) \
 	$(H)/pad_table.rst $(H)/reports/pad_order.txt $(foreach level,$(handoff_levels),$(H)/$(level)/$(level)_spares.txt)
 
 .DELETE_ON_ERROR:
 .PHONY: handoff handoff-views handoff-reports handoff-read-back handoff-timing check-pad-order check-pad-order-wrong \
-	check-spares-wrong check-handoff-parasitics-wrong FORCE
+	check-spares-wrong check-handoff-parasitics-wrong check-handoff-liberty-wrong FORCE
 
 handoff: $(H)/reports/read_back.txt $(H)/reports/timing.rpt
 	@grep -h "^lane .*limit\|^skew\|^host" $(H)/reports/lane_skew_*.rpt $(H)/reports/output_skew_*.rpt
@@ -125,7 +125,8 @@ $(H)/reports/pad_order.txt: $(H)/hash/algenib.md5 flow/handoff/check_pad_order.t
 	grep "^PASS\|^south" $@.log > $@
 
 # lane and output skew, one flat session for each corner
-$(H)/reports/lane_skew_%.rpt $(H)/reports/output_skew_%.rpt: $(H)/hash/algenib.md5 $(H)/hash/beam_channel.md5 flow/handoff/skew.tcl checks/sta/flat_design.tcl
+$(H)/reports/lane_skew_%.rpt $(H)/reports/output_skew_%.rpt: $(H)/hash/algenib.md5 $(H)/hash/beam_channel.md5 flow/handoff/skew.tcl \
+		checks/sta/flat_design.tcl checks/sta/skew_paths.tcl
 	@mkdir -p $(@D)
 	CORNER=$* LANE_REPORT=$(H)/reports/lane_skew_$*.rpt OUTPUT_REPORT=$(H)/reports/output_skew_$*.rpt \
 	TOP_OUT=$(HANDOFF_BUILD)/signoff/algenib PARTITION_OUT=$(HANDOFF_BUILD)/signoff/beam_channel CHECK_LOG_DIR=$(H)/logs \
@@ -136,7 +137,7 @@ $(H)/reports/lane_skew_%.rpt $(H)/reports/output_skew_%.rpt: $(H)/hash/algenib.m
 # every view read back once: GDS by KLayout, abstracts, netlists and
 # constraints by OpenROAD, parasitics and timing models by OpenSTA
 $(H)/reports/read_back.txt: $(handoff_views) $(handoff_reports) flow/handoff/read_back.tcl flow/handoff/read_parasitics.tcl \
-		flow/handoff/read_liberty.tcl flow/handoff/read_gds.py
+		flow/handoff/read_common.tcl flow/handoff/read_liberty.tcl flow/handoff/read_gds.py
 	@mkdir -p $(@D)
 	@rm -f $@.log
 	@for level in $(handoff_levels); do \
@@ -152,9 +153,11 @@ $(H)/reports/read_back.txt: $(handoff_views) $(handoff_reports) flow/handoff/rea
 	@grep "^read \|^linked\|^abstract\|^parasitics\|^PASS" $@.log > $@
 	@cat $@
 
-# the chip timed flat from the hand-off copies alone, as the flat timing check
-# times signoff's own files, at slow and fast in both modes
+# the chip timed flat from the hand-off copies alone, with the chip's additions
+# for flat timing, as the flat timing check times signoff's own files, at slow
+# and fast in both modes
 handoff_timing_views = $(H)/algenib/algenib.v $(H)/algenib/beam_channel.v $(H)/algenib/algenib_func.sdc $(H)/algenib/algenib_shift.sdc \
+	$(H)/algenib/algenib_flat_func.sdc $(H)/algenib/algenib_flat_shift.sdc \
 	$(foreach level,$(handoff_levels),$(foreach corner,slow fast,$(H)/$(level)/$(level)_$(corner).spef))
 
 $(H)/reports/timing.rpt: $(handoff_timing_views) checks/sta/flat_timing.tcl checks/sta/flat_design.tcl
@@ -162,7 +165,8 @@ $(H)/reports/timing.rpt: $(handoff_timing_views) checks/sta/flat_timing.tcl chec
 	TOP_NETLIST=$(H)/algenib/algenib.v PARTITION_NETLIST=$(H)/algenib/beam_channel.v \
 	TOP_SPEF_SLOW=$(H)/algenib/algenib_slow.spef TOP_SPEF_FAST=$(H)/algenib/algenib_fast.spef \
 	PARTITION_SPEF_SLOW=$(H)/beam_channel/beam_channel_slow.spef PARTITION_SPEF_FAST=$(H)/beam_channel/beam_channel_fast.spef \
-	SDC_FUNC=$(H)/algenib/algenib_func.sdc SDC_SHIFT=$(H)/algenib/algenib_shift.sdc TOP_OUT=$(H)/algenib PARTITION_OUT=$(H)/beam_channel \
+	SDC_FUNC=$(H)/algenib/algenib_func.sdc SDC_SHIFT=$(H)/algenib/algenib_shift.sdc \
+	SDC_FLAT_FUNC=$(H)/algenib/algenib_flat_func.sdc SDC_FLAT_SHIFT=$(H)/algenib/algenib_flat_shift.sdc TOP_OUT=$(H)/algenib PARTITION_OUT=$(H)/beam_channel \
 	CHECK_LOG_DIR=$(H)/logs/timing $(HANDOFF_STA) checks/sta/flat_timing.tcl > $(H)/logs/timing.log 2>&1 \
 		|| { grep "^FAIL" $(H)/logs/timing.log || tail -5 $(H)/logs/timing.log; exit 1; }
 	@echo "chip timed flat from the hand-off netlists, SPEF and SDC in $(H), with the kit's Liberty" > $@.new
@@ -220,6 +224,20 @@ check-handoff-parasitics-wrong: $(H)/beam_channel/beam_channel.v $(foreach corne
 		|| { echo "read_parasitics missed the removed net"; tail -3 $(HANDOFF_WRONG)/check.log; exit 1; }
 	@grep "^FAIL" $(HANDOFF_WRONG)/check.log
 	@echo "read_parasitics rejected the SPEF without link_valid"
+
+# the Liberty read-back must fail on a chip model that lost the arcs of out_data[0]
+LIBERTY_WRONG := $(HANDOFF_BUILD)/checks_handoff_liberty
+
+check-handoff-liberty-wrong: $(H)/algenib/algenib_slow.lib
+	@rm -rf $(LIBERTY_WRONG) && mkdir -p $(LIBERTY_WRONG)
+	tclsh tests/cases/liberty_arc_removed.tcl $< $(LIBERTY_WRONG)/algenib_slow.lib 'out_data[0]'
+	@if LIBERTY=$(LIBERTY_WRONG)/algenib_slow.lib $(HANDOFF_STA) flow/handoff/read_liberty.tcl > $(LIBERTY_WRONG)/check.log 2>&1; then \
+		echo "read_liberty passed a model without the arcs of out_data[0]"; exit 1; \
+	fi
+	@grep -q "^FAIL read_back: .*: no timing arc on out_data\[0\]$$" $(LIBERTY_WRONG)/check.log \
+		|| { echo "read_liberty missed the removed arcs"; tail -3 $(LIBERTY_WRONG)/check.log; exit 1; }
+	@grep "^FAIL" $(LIBERTY_WRONG)/check.log
+	@echo "read_liberty rejected the model without the arcs of out_data[0]"
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(handoff_default_goal)

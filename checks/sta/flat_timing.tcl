@@ -3,30 +3,6 @@ set check_script [file normalize [info script]]
 source [file join [file dirname $check_script] flat_design.tcl]
 set slack_limit [setting FLAT_SLACK_LIMIT 0.0]
 
-# The top's constraints see each partition as a cell, so two of the
-# partition's own constraints have no counterpart in them and are added here
-# under the flat clock names.
-proc flat_additions {mode} {
-    # Slot pointers and the flush handshake cross between each lane clock and
-    # core_clk in Gray code through two-flop synchronizers; the partition
-    # bounds each crossing to 8.0 ns with no hold relation.
-    foreach lane {0 1 2 3} {
-        set lane_clock [get_clocks rx_clk$lane]
-        set_max_delay 8.0 -ignore_clock_latency -from $lane_clock -to [get_clocks core_clk]
-        set_false_path -hold -from $lane_clock -to [get_clocks core_clk]
-        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clock
-        set_false_path -hold -from [get_clocks core_clk] -to $lane_clock
-    }
-    if {$mode eq "func"} {
-        # The top bounds the raw lane_rst_n to the partition pins (10 ns) and
-        # each partition from its pin to its synchronizer (10 ns). A bound on a
-        # partition pin is no endpoint once flat, so the sum holds from the pad.
-        set_max_delay 20.0 -ignore_clock_latency -from [get_ports lane_rst_n]
-        # the raw lane reset has no clock, so no hold check
-        set_false_path -hold -from [get_ports lane_rst_n]
-    }
-}
-
 proc worst_paths {delay} {
     foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
         set path [$end path]
@@ -37,7 +13,9 @@ proc worst_paths {delay} {
 
 proc measure {corner mode} {
     load_flat $corner $mode
-    flat_additions $mode
+    # The top's constraints see each partition as a cell, so the partition's
+    # lane crossings and lane reset bound are read from their own file.
+    read_sdc [need_file [setting SDC_FLAT_[string toupper $mode] constraints/algenib_flat_$mode.sdc] "flat $mode constraints"]
 
     foreach delay {max min} {
         set worst [sta::worst_slack_cmd $delay]

@@ -1,39 +1,16 @@
 set_thread_count 1
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set level $::env(LEVEL)
-set views $::env(VIEWS)
+source flow/handoff/read_common.tcl
+set check "read_back $level"
 
-proc fail {reason} {
-    puts "FAIL read_back $::level: $reason"
-    exit 1
-}
-
-proc need {path} {
-    if {![file readable $path] || [file size $path] == 0} { fail "no view at $path" }
-    return $path
-}
-
-proc read_view {command path args} {
-    if {[catch {$command {*}$args [need $path]} message]} {
-        fail "$command $path: [lindex [split $message "\n"] 0]"
-    }
-    puts "read $path"
-}
-
-# kit
+# kit abstracts
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set macros {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 if {$level eq "algenib"} {
-    lappend macros RM_IHPSG13_2P_512x32_c2_bm_bist
     read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
     read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-    read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 }
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # netlist, linked
@@ -49,11 +26,14 @@ if {[catch {link_design {*}$hierarchy $level} message] || [ord::get_db_block] eq
 set block [ord::get_db_block]
 puts "linked $level: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
-# constraints of both modes
+# constraints of both modes, and the chip's additions for flat timing
 # OpenROAD's hierarchical link leaves the nets that cross a partition's pins
 # without parasitics on one side, so read_parasitics.tcl reads those in OpenSTA.
 foreach mode {func shift} {
     read_view read_sdc $views/$level/${level}_$mode.sdc
+    if {$level eq "algenib"} {
+        read_view read_sdc $views/algenib/algenib_flat_$mode.sdc
+    }
 }
 
 # abstract: every port a pin, each of the die's signal pins on a bond pad

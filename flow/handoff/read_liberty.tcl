@@ -14,6 +14,24 @@ foreach path $::env(LIBERTY) {
         exit 1
     }
     set pins [llength [get_lib_pins -quiet [get_name $library]/$level/*]]
-    puts "read $path: cell $level, $pins pins"
+
+    # every output needs an arc from an input pin
+    set bare {}
+    foreach port [get_lib_pins -quiet [get_name $library]/$level/*] {
+        if {[get_property $port direction] eq "output" && ![$port is_bus]} {
+            lappend bare [$port name]
+        }
+    }
+    foreach arcs [$cell timing_arc_sets] {
+        set from [$arcs from]
+        if {$from ne "NULL" && [get_property $from direction] eq "input"} {
+            set bare [lsearch -all -inline -exact -not $bare [[$arcs to] name]]
+        }
+    }
+    if {[llength $bare]} {
+        puts "FAIL read_back: $path: no timing arc on [join [lsort -dictionary $bare] {, }]"
+        exit 1
+    }
+    puts "read $path: cell $level, $pins pins, every output with an arc"
 }
 puts "PASS read_back liberty"
