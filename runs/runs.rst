@@ -380,3 +380,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `handoff_5 <handoff_5.rst>`_
+     - top
+     - hand-off of signoff_full_5's build with the chip model's tx_clk arcs and the flat bounds as constraints; own checks on the changed files, with their negative cases
+     - +0.162 (flat)
+     - 0
+     - +0.002 (flat)
+     -
+     -
+     -
+     -
+     -
