@@ -27,11 +27,13 @@ build/beam_channel/final.gds: build/beam_channel/stream.gds flow/gds/fill.py
 		--layers Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 \
 		--macro 'RM_IHPSG13_.*=Metal1,Metal2,Metal3,Metal4' > build/beam_channel/reports/gds_fill.txt
 
+ALGENIB_STREAM = $(GDS_STREAM) $(call gds_srams,RM_IHPSG13_2P_512x32_c2_bm_bist) \
+	--lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef --gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	--lef $(GDS_PLATFORM)/lef/bondpad_70x70.lef --gds $(GDS_PLATFORM)/gds/bondpad_70x70.gds
+
 build/algenib/stream.gds: build/algenib/final.def build/beam_channel/final.gds $(ALGENIB_VIEWS)/beam_channel.lef flow/gds/stream.py
 	@mkdir -p build/algenib/reports
-	$(GDS_STREAM) $(call gds_srams,RM_IHPSG13_2P_512x32_c2_bm_bist) \
-		--lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef --gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
-		--lef $(GDS_PLATFORM)/lef/bondpad_70x70.lef --gds $(GDS_PLATFORM)/gds/bondpad_70x70.gds \
+	$(ALGENIB_STREAM) \
 		--lef $(ALGENIB_VIEWS)/beam_channel.lef --block beam_channel=build/beam_channel/final.gds \
 		--def $< --top algenib --out $@ --report build/algenib/reports/gds_stream.txt
 
@@ -41,12 +43,14 @@ build/algenib/seal.gds: build/algenib/stream.gds flow/gds/seal.py
 # The pad ring takes Metal2 fill: its pads carry 7 to 31% Metal2 and its fillers and corners none, and kept
 # free over the 29% of the die that they cover, global Metal2 read 31.9% against the deck's 35% (M2.j).
 # The other layers keep the pad cells free: Metal3 to TopMetal1 cover about 80% of each of them.
+ALGENIB_FILL = $(GDS_PYTHON) flow/gds/fill.py --top algenib --inset 40 \
+	--solid 'bondpad_70x70' \
+	--macro 'sg13g2_(IOPad.*|Corner|Filler[0-9]+)=Metal1,Metal3,Metal4,Metal5,TopMetal1,TopMetal2' \
+	--macro 'RM_IHPSG13_.*=Metal1,Metal2,Metal3,Metal4' \
+	--macro 'beam_channel=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1'
+
 build/algenib/final.gds: build/algenib/stream.gds build/algenib/seal.gds flow/gds/fill.py
-	$(GDS_PYTHON) flow/gds/fill.py --in $< --seal build/algenib/seal.gds --out $@ --top algenib --inset 40 \
-		--solid 'bondpad_70x70' \
-		--macro 'sg13g2_(IOPad.*|Corner|Filler[0-9]+)=Metal1,Metal3,Metal4,Metal5,TopMetal1,TopMetal2' \
-		--macro 'RM_IHPSG13_.*=Metal1,Metal2,Metal3,Metal4' \
-		--macro 'beam_channel=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1' > build/algenib/reports/gds_fill.txt
+	$(ALGENIB_FILL) --in $< --seal build/algenib/seal.gds --out $@ > build/algenib/reports/gds_fill.txt
 
 build/%/reports/gds_density.txt: build/%/final.gds flow/gds/density.py
 	$(GDS_PYTHON) flow/gds/density.py $< --top $* > $@
