@@ -218,7 +218,7 @@ An event of n pulses (n = 1 to 4) is 4 + 8n words of 32 bits. Blocks are the eve
 ======== ====================================================================================
 word     contents
 ======== ====================================================================================
-0        [31:30] beam of block 0, [29:28] block 1, [27:26] block 2, [25:24] block 3, [23:21] n, [20:17] unresolved flags of blocks 3 to 0, [16:13] doublet flags of blocks 3 to 0, [12:8] zero, [7:0] event time [39:32]
+0        [31:30] beam of block 0, [29:28] block 1, [27:26] block 2, [25:24] block 3, [23:21] n, [20:17] unresolved flags of blocks 3 to 0, [16:13] doublet flags of blocks 3 to 0, [12:8] sequence number (zero in revision 0), [7:0] event time [39:32]
 1        event time [31:0], the corrected time of block 0
 2        [31:16] amplitude of block 1, [15:0] amplitude of block 0
 3        [31:16] amplitude of block 3, [15:0] amplitude of block 2
@@ -226,6 +226,8 @@ word     contents
 ======== ====================================================================================
 
 Fields of absent blocks are zero. The flags of block i are bits 17 + i and 13 + i.
+
+The sequence number counts the events committed since the last core reset, modulo 32. The first event committed after a core reset carries 0 and each later one carries one more, so a gap in the numbers shows the host that an event was lost between the chip and its memory. An aborted event takes no number. The sequence number is the low five bits of EVENTS before the event itself is counted.
 
 Output port
 ~~~~~~~~~~~
@@ -289,7 +291,10 @@ address   name          access reset  meaning
 0x0011    ABORTS        RO     0      events aborted
 0x0012    LATE          RO     0      pulses dropped as late
 0x0013    ABORT_DROPS   RO     0      pulses discarded by aborts
+0x0015    REVISION      RO     1      metal revision of the chip, 1 (revision 0 reads 0, as at any unlisted address)
 ========= ============= ====== ====== ============================================================
+
+A write to a read-only register leaves it unchanged and sets accept. Reading or writing an unlisted top address returns or leaves zero and sets accept.
 
 Channel registers (hop 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,3 +407,17 @@ scan_in[9]       ring chain: top, then channels 0 to 3
 ================ ===============================================================
 
 scan_out[i] ends the chain that scan_in[i] starts. At the partition, scan_in[0], [1] and [2] start the core, lane and ring chains.
+
+Revisions
+---------
+
+Metal revision 1 changes two things at the top level, made in the metal layers of release 1.1. Ports, pad order, clocks, constraints and every other behaviour are those of revision 0.
+
+============================== ======================== ===============================================
+item                           revision 0               revision 1
+============================== ======================== ===============================================
+event word 0, bits [12:8]      zero                     sequence number (see the event layout)
+top register 0x0015 (hop 0)    unlisted, reads 0        REVISION, read-only, reads 1
+============================== ======================== ===============================================
+
+A host tells the revisions apart by reading REVISION once the ring accepts frames after the resets. A chip that returns 1 numbers its events, and one that returns 0 leaves bits [12:8] of word 0 at zero.
