@@ -30,8 +30,11 @@ check-scan-shift-wrong:
 # four-state simulation of the chip after reset, on the RTL and on both levels' synthesized netlists
 RESET_X_WRONG := build/checks_sim/reset_x_wrong
 
-check-reset-x: build/algenib/1_synth.v build/beam_channel/1_synth.v
-	$(PYTHON_EXE) checks/sim/reset_x.py --top-netlist build/algenib/1_synth.v --partition-netlist build/beam_channel/1_synth.v
+RESET_X_TOP_NETLIST ?= build/algenib/1_synth.v
+RESET_X_OPTIONS ?=
+
+check-reset-x: $(RESET_X_TOP_NETLIST) build/beam_channel/1_synth.v
+	$(PYTHON_EXE) checks/sim/reset_x.py --top-netlist $(RESET_X_TOP_NETLIST) --partition-netlist build/beam_channel/1_synth.v $(RESET_X_OPTIONS)
 
 # the check must fail on RTL in which out_valid, or the tx_clk divider, keeps its value through reset
 check-reset-x-wrong:
