@@ -1,4 +1,4 @@
-lassign $argv work notes
+lassign $argv work notes reports
 
 # bus bits from 0 upwards as one range
 proc port_list {names} {
@@ -64,5 +64,5 @@ puts $file "  set_output_delay -clock out_clk -clock_fall -max 4.0 \[get_ports {
 puts $file "  set_output_delay -clock out_clk -clock_fall -min -4.0 \[get_ports {out_data\[*\] out_valid}\]"
 puts $file "  set_multicycle_path -hold 1 -from \[get_clocks core_clk\] -to \[get_clocks out_clk\]"
 puts $file ""
-puts $file "The model's arcs carry no on-chip variation, and each table holds the late delay. The early delay of the arcs above is shorter by at most [join [lrange $spread 0 end-1] {, }] and [lindex $spread end]. Derates applied to the model also act on the clock path that the data and out_clk share inside the chip, so their skew comes out larger than in reports/output_skew_slow.rpt and reports/output_skew_fast.rpt. Every arc holds for an ideal edge at core_clk's pin, since the tables have no axis for its transition."
+puts $file "The model's arcs carry no on-chip variation, and each table holds the late delay. The early delay of the arcs above is shorter by at most [join [lrange $spread 0 end-1] {, }] and [lindex $spread end]. Derates applied to the model also act on the clock path that the data and out_clk share inside the chip, so their skew comes out larger than in $reports/output_skew_slow.rpt and $reports/output_skew_fast.rpt. Every arc holds for an ideal edge at core_clk's pin, since the tables have no axis for its transition."
 close $file

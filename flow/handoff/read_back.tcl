@@ -1,6 +1,6 @@
 set_thread_count 1
 source flow/handoff/read_common.tcl
-set check "read_back $level"
+set check "read_back $folder"
 
 # kit abstracts
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -15,31 +15,31 @@ foreach macro $macros {
 
 # netlist, linked
 if {$level eq "algenib"} {
-    read_view read_verilog $views/algenib/beam_channel.v
+    read_view read_verilog $views/$folder/beam_channel.v
 }
-read_view read_verilog $views/$level/$level.v
+read_view read_verilog $views/$folder/$level.v
 # the chip keeps its hierarchy, so that the constraints on partition pins find them
 set hierarchy [expr {$level eq "algenib" ? "-hier" : ""}]
 if {[catch {link_design {*}$hierarchy $level} message] || [ord::get_db_block] eq "NULL"} {
     fail "$level.v does not link: $message"
 }
 set block [ord::get_db_block]
-puts "linked $level: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
+puts "linked $folder: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
 # constraints of both modes, and the chip's additions for flat timing
 # OpenROAD's hierarchical link leaves the nets that cross a partition's pins
 # without parasitics on one side, so read_parasitics.tcl reads those in OpenSTA.
 foreach mode {func shift} {
-    read_view read_sdc $views/$level/${level}_$mode.sdc
+    read_view read_sdc $views/$folder/${level}_$mode.sdc
     if {$level eq "algenib"} {
-        read_view read_sdc $views/algenib/algenib_flat_$mode.sdc
+        read_view read_sdc $views/$folder/algenib_flat_$mode.sdc
     }
 }
 
 # abstract: every port a pin, each of the die's signal pins on a bond pad
 set ports {}
 foreach term [$block getBTerms] { lappend ports [$term getName] }
-read_view read_lef $views/$level/$level.lef
+read_view read_lef $views/$folder/$level.lef
 set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} { fail "$level.lef holds no macro $level" }
 set pins {}
@@ -66,6 +66,6 @@ foreach pin $pins {
     if {$pin ni $ports && $pin ni $supplies} { lappend faults "pin $pin of $level.lef is no port of the netlist" }
 }
 if {[llength $faults]} { fail "[llength $faults] faults in $level.lef, first: [lindex $faults 0]" }
-puts [format "abstract %s: %.2f x %.2f um, %d pins (supplies %s), every port a pin" $level \
+puts [format "abstract %s: %.2f x %.2f um, %d pins (supplies %s), every port a pin" $folder \
     [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] [llength $pins] [join $supplies {, }]]
-puts "PASS read_back $level"
+puts "PASS read_back $folder"

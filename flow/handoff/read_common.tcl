@@ -1,6 +1,9 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set level $::env(LEVEL)
 set views $::env(VIEWS)
+# a metal revision keeps the design name in a folder of its own
+set folder $level
+if {[info exists ::env(FOLDER)] && $::env(FOLDER) ne ""} { set folder $::env(FOLDER) }
 
 proc fail {reason} {
     puts "FAIL $::check: $reason"

@@ -1,12 +1,12 @@
 source flow/handoff/read_common.tcl
-set check "read_back $level parasitics"
+set check "read_back $folder parasitics"
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 
 # netlists; the chip links the partition's netlist under each instance
 if {$level eq "algenib"} {
-    read_verilog [need $views/algenib/beam_channel.v]
+    read_verilog [need $views/$folder/beam_channel.v]
 }
-read_verilog [need $views/$level/$level.v]
+read_verilog [need $views/$folder/$level.v]
 if {[catch {link_design $level} message] || ![llength [get_cells -quiet *]]} {
     fail "$level.v does not link: $message"
 }
@@ -71,7 +71,7 @@ proc driver_class {name} {
 # parasitics of every corner, the chip's own first so that each partition's
 # port nets join the chip's nets they continue
 foreach corner {slow typ fast} {
-    set spef [need $views/$level/${level}_$corner.spef]
+    set spef [need $views/$folder/${level}_$corner.spef]
     if {[catch {read_spef -name $corner $spef} message]} { fail "read_spef $spef: [lindex [split $message "\n"] 0]" }
     puts "read $spef"
     if {$level eq "algenib"} {
@@ -119,7 +119,7 @@ foreach corner {slow typ fast} {
     }
     if {$found ne $listed} { fail "the annotation report at $corner counts $found drivers but lists $listed" }
     set summary [lmap {class count} $counts { expr {"$count $class"} }]
-    puts "parasitics $level $corner: [join $summary {, }] drivers without a wire, [dict get $found partial] partly annotated"
+    puts "parasitics $folder $corner: [join $summary {, }] drivers without a wire, [dict get $found partial] partly annotated"
 }
 dict for {class reason} $classes {
     puts "parasitics class $class: $reason"
@@ -127,4 +127,4 @@ dict for {class reason} $classes {
 if {[llength $faults]} {
     fail "[llength $faults] drivers with a wire lack parasitics over the three corners, first: [lindex $faults 0]"
 }
-puts "PASS read_back $level parasitics"
+puts "PASS read_back $folder parasitics"
