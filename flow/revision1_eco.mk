@@ -1,7 +1,7 @@
 # metal revision 1 on the routed top of release 1.1: spare cells reconnected, then only the touched nets routed
 REVISION1_OPENROAD = THREADS=$(ALGENIB_THREADS) taskset -c $(ALGENIB_CPUS) openroad -python -no_init -threads $(ALGENIB_THREADS) -exit
 
-.PHONY: revision1-eco revision1-netlist
+.PHONY: revision1-eco revision1-netlist revision1-picture
 
 revision1-netlist: $(REVISION1_BUILD)/10_netlist.odb
 revision1-eco: $(REVISION1_BUILD)/final.odb
@@ -66,3 +66,10 @@ $(REVISION1_BUILD)/final.odb: $(REVISION1_BUILD)/11_route.odb
 	$(REVISION1_ROUTE) > $(REVISION1_BUILD)/logs/13_check.log 2>&1 \
 		|| { grep "FAIL" $(REVISION1_REPORTS)/final/eco_route.summary.txt; exit 1; }
 	@grep "^untouched\|^nets rerouted\|^router\|^antenna\|^eco route" $(REVISION1_REPORTS)/final/eco_route.summary.txt
+
+# picture of the rerouted wires and the spares used, for the run record
+revision1-picture: $(REVISION1_REPORTS)/revision1.png
+
+$(REVISION1_REPORTS)/revision1.png: $(REVISION1_BUILD)/final.def flow/eco/revision1_picture.py
+	$(GDS_PYTHON) flow/eco/revision1_picture.py $< $(REVISION1_REPORTS)/revision1_routed_nets.txt \
+		$(REVISION1_REPORTS)/revision1_netlist.txt $(BASE_BUILD)/algenib/views/beam_channel.lef $@

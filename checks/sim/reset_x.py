@@ -57,7 +57,9 @@ def rtl_files(replacements):
 def simulate(name, design_files, out_dir, macros):
     os.makedirs(out_dir, exist_ok=True)
     cells = icarus_cells(os.path.join(out_dir, "cells"))
-    files = [os.path.join(HERE, "reset_x_tb.sv"), *design_files, cells,
+    # a routed netlist also holds the bond pads, which are metal alone
+    pads = write_models("module bondpad_70x70 (inout pad);\nendmodule\n", os.path.join(out_dir, "cells"), "bondpad.v")
+    files = [os.path.join(HERE, "reset_x_tb.sv"), *design_files, cells, pads,
              kit_file("sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
              kit_file("sg13g2_io", "verilog", "sg13g2_io.v"), *sram_models(macros)]
     image = os.path.join(out_dir, "sim.vvp")
