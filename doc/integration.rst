@@ -217,7 +217,7 @@ flat timing report, slow and fast       algenib, algenib_rev1                 th
 
 The pad table in this document is the committed copy of the one that ``make handoff`` writes, and the target fails when the two differ.
 
-Revision 1 has the ports, pad order, clocks and constraints of release 1.1 (revision 0) and the same partition. It differs from release 1.1 only in the masks of the top's metal and via layers that its change reroutes, among Metal1 to TopMetal2 and Via1 to TopVia2. Every other mask, and every mask of the partitions, is that of release 1.1. The host tells the revisions apart as follows:
+Revision 1 has the ports, pad order, clocks and constraints of release 1.1 (revision 0) and the same partition. It differs from release 1.1 only in the masks of the top's Metal1 to Metal5 and Via1 to Via4 (run revision1_eco_1). TopMetal1, TopMetal2, TopVia1 and TopVia2 keep the masks of release 1.1. Every other mask, and every mask of the partitions, is that of release 1.1. The host tells the revisions apart as follows:
 
 =============================== ============================= ======================================
 item                            release 1.1 (revision 0)      revision 1

@@ -683,6 +683,43 @@ top's own inputs above 180            6                                         
 
 The standard-cell inputs above 180 are left as they are, since the kit's rule passes them and a later repair can still reach them.
 
+Metal revision 1
+----------------
+
+Revision 1 adds two functions at the top level in the metal and via layers of release 1.1: the event sequence number in bits [12:8] of header word 0, and the read-only REVISION register, which reads 1. The interface specification, section Revisions, gives both as seen at the pins. Every cell keeps its place and size, the partition is unchanged, and the change reconnects spare cells of the routed top database of release 1.1.
+
+Function
+~~~~~~~~
+
+command_commit and count_event leave one register, so in the cycle in which a commit reaches the record emitter EVENTS still holds the count before that event. The record emitter loads header word 0 into commit_words on that commit, and commit_words[12:8], which carry header words 1 to 3 after each shift, take EVENTS[4:0] instead of zero. The read data register takes 1 in bit 0 on a request to REVISION.
+
+REVISION stands at 0x0015 rather than 0x0014. The release netlist already decodes address bits [15:4] = 0x001, bits [3:2] = 01 and bits [1:0] = 01 as single nets below the fanout limit, left by the decodes of 0x0005, 0x0011 and the other registers. Address bits 0 and 1 themselves each drive eight loads, the fanout limit, so a decode of bits [1:0] = 00 for 0x0014 needs a spare buffer on each bit with one of its loads moved, besides one more gate in a second cluster, 7 cells against 4.
+
+Every new term that feeds a register keeps that register's synchronous reset. The commit term is gated by the same reset as commit_words, and the REVISION term by the request and the reset, as ack_q is, so neither sets its register in a reset cycle or from the request address, which has no reset.
+
+============================= ====================================================================================
+register input                new logic, from existing nets of the release netlist
+============================= ====================================================================================
+commit_words[12:8] D          commit_load = nor2(~(command_valid & command_commit), ~core_rst_n), then for each bit
+                              D = commit_load ? EVENTS[k] : D of revision 0, by a mux2, or by a21oi and an inverter
+rdata_q[0] D                  nor2 of the decodes of bits [15:4] and [3:2], a mux2 with one input held low that
+                              ANDs it with the decode of bits [1:0], then a21oi with the request out of reset and
+                              the revision 0 D, and an inverter
+============================= ====================================================================================
+
+The equivalence check of the sign-off command compares the ECO netlist register by register with the synthesis of the patched RTL (eco/revision1.patch).
+
+ECO
+~~~
+
+The RTL, bench, model and case changes stand as one patch, which make applies to a copy under build/algenib_rev1/src. rtl/ and the base flow are unchanged, so make still builds release 1.1. The ECO runs on the base only after the base's checksums match those of release 1.1 (eco/release_1_1.md5): the final database, DEF and GDS of both levels. The base rebuilds byte for byte only at its thread counts, 6 for the partition and 4 for the top.
+
+flow/algenib/revision1_netlist.py finds each term that it needs by its function. It evaluates every net whose fan-in lies within the address, request, reset and commit registers over all their values, and taps the net of the wanted function that lies nearest to the spare, below the fanout limit. It takes the nearest free spares, frees their inputs from the tie nets, connects them, and moves the D pins of the six registers to the new outputs. flow/algenib/eco_route.py then routes only the touched nets. Every other net becomes fixed special wiring in a scratch copy of the database, the touched nets are routed on Metal2 to Metal5, with Metal1 for pin access, and their new wires are copied into the original database. Metal5 is among them because both nets that decode address bits [15:4] = 0x001 are routed on it, and a tapped net is routed again in full. A short trial route names the held nets beside which the router cannot finish, and the route proper takes those along, so that they can move aside. The tie nets of every cluster used are routed again with them, since a held tie wire beside a freed pin leaves no legal access. No placement, filler, resize or diode command runs. The counter bits lie 500 to 700 um from the clusters beside commit_words, and the detailed router can leave a long branch to a small gate on a layer that joins the driver only through a higher one. Jumpers are inserted on the global route, and a net that still fails the antenna check after detailed routing is routed again on its own with every other net held, first up to Metal4 and then up to Metal3, until each layer joins the gate and the driver at once. A final pass checks the whole change against the database before the route.
+
+The GDS is streamed from the ECO's DEF with the top's recipe. Only the metal layers that differ from the base's stream are filled again, and every other fill layer, Activ and GatPoly included, is copied from the base's GDS, since their fill avoids every instance of the top, vias included. The mask comparison (make check-masks) compares the revision's GDS with the release's cell by cell and fails on any change of a base layer or of the partition cell.
+
+Run revision1_eco_1 built the revision on the routed top of run signoff_full_5. It used 12 spares in four clusters and routed 48 nets again, 19,501 other wires unchanged. The revision's masks are Metal1 to Metal5 and Via1 to Via4, with every base layer and the partition cell equal to release 1.1's. signoff/algenib_rev1.toml, with the top's limits, freezes TopMetal1, TopMetal2, TopVia1 and TopVia2 against the release's database and bounds the cells added, removed, moved and resized to 0 and the nets rerouted to 48. It gave SIGNOFF PASS with setup +0.646 ns at slow and hold +0.035 ns at fast, against +0.646 ns and +0.036 ns in release 1.1.
+
 Sign-off
 --------
 

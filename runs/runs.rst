@@ -391,3 +391,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `revision1_eco_1 <revision1_eco_1.rst>`_
+     - top, revision 1
+     - metal ECO on release 1.1's routed top (signoff_full_5's build): 12 spares, 48 nets routed again, masks Metal1 to Metal5 and Via1 to Via4; SIGNOFF PASS for algenib_rev1, recorded; own checks passing
+     - +0.646
+     - 0
+     - +0.035
+     -
+     - 0
+     - 19,909
+     - 366,006
+     -

@@ -14,6 +14,21 @@ algenib,setup_slack_ns,0.645908
 algenib,synth_cells,15016
 algenib,timed_endpoints,12382
 algenib,wire_length_um,1.21617e+06
+algenib_rev1,bench_cycles_per_record,144
+algenib_rev1,cell_area_um2,366006
+algenib_rev1,core_area_um2,5.57384e+06
+algenib_rev1,die_area_um2,1.09548e+07
+algenib_rev1,excepted_endpoints,378
+algenib_rev1,exceptions,18
+algenib_rev1,hold_slack_ns,0.035413
+algenib_rev1,max_delays_ns,68.695
+algenib_rev1,multicycles,3
+algenib_rev1,period_ns,8.695
+algenib_rev1,power_mw,95.9703
+algenib_rev1,setup_slack_ns,0.645669
+algenib_rev1,synth_cells,15100
+algenib_rev1,timed_endpoints,12382
+algenib_rev1,wire_length_um,1.22163e+06
 beam_channel,bench_cycles_per_record,144
 beam_channel,cell_area_um2,488315
 beam_channel,core_area_um2,988643
