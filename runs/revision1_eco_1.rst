@@ -101,7 +101,28 @@ Own checks
 
 ``make signoff-revision1-checks`` on the revision's sign-off views gave PASS for each: scan shift (with the spare flops still outside the chains), reset-x on the patched RTL and on the ECO netlist with the partition's, flat timing (func setup +0.162 ns slow, hold +0.101 ns slow and +0.002 ns fast, as in release 1.1 but for the slow hold, from +0.103 ns), lane spread (0.497, 0.563, 0.590 and 0.496 ns slow, at most 0.239 ns fast), output skew (0.813 ns slow, 0.606 ns fast), clock insertion and channels. reset-x first failed to compile on the routed netlist, which holds the bond pads with no simulation model. The check now gives them an empty module.
 
+Hand-off
+--------
+
+``make handoff`` then wrote and read back the revision's views in build/handoff/algenib_rev1 beside the release's, on cores 10 and 11::
+
+    read build/handoff/algenib_rev1/algenib.gds: top algenib, 6480.00 x 1690.56 um, 501 cells, 57 layers
+    linked algenib_rev1: 119378 instances, 89 ports
+    PASS read_back algenib_rev1
+    parasitics algenib_rev1 slow: 1276 unconnected, 30 pad, 59 port drivers without a wire, 0 partly annotated
+    PASS read_back algenib_rev1 parasitics
+    read build/handoff/algenib_rev1/algenib_slow.lib: cell algenib, 100 pins, every output with an arc
+    PASS read_back liberty
+
+Twelve fewer outputs are unconnected than in release 1.1 (1,288), the outputs of the twelve spares used. The typical and fast parasitics read the same counts.
+
 Not run here
 ------------
 
-This build's base came from run signoff_full_5, so release 1.1 was not rebuilt from a fresh clone for the revision, and the sign-off command's lock check was not applicable. ``signoff run --release`` did not run on algenib_rev1. The stricter antenna reading (make antenna-strict) was not run on the revision's GDS.
+This build's base came from run signoff_full_5, so release 1.1 was not rebuilt from a fresh clone for the revision, and the sign-off command's lock check was not applicable. ``signoff run --release`` did not run on algenib_rev1.
+
+The stricter antenna reading ran on the revision's GDS with the deck and script of make antenna-strict, by hand, since the target names the GDS top after its build folder. It found the 20 gates above 90% of the limit that release 1.1 has, with the same worst (200.3 at fanout5110/A in the partition), and none on a net that the revision routed again. It therefore fails as on release 1.1::
+
+    worst ratio 200.3 against 200.0 (Ant.b_Metal4)
+    gates above 90% of the limit: 20
+    FAIL 20 gates above 90% of the antenna limit
