@@ -7,7 +7,7 @@ ANTENNA_DECK := build/antenna_strict.drc
 ANTENNA_WRONG := build/antenna_strict_wrong
 ANTENNA_SCRIPT = $(PYTHON_EXE) flow/gds/antenna_ratio.py --share $(ANTENNA_SHARE)
 
-.PHONY: antenna-strict antenna-strict-wrong
+.PHONY: antenna-strict antenna-strict-wrong antenna-strict-revision1
 
 # The stricter reading takes the cumulative ratio layer by layer, as the wafer is built: a diffusion (a
 # driver's output or a diode) protects a gate only from the metal that first joins it to the gate upward, and
@@ -29,23 +29,29 @@ $(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc flow/antenna.mk
 build/%/antenna_strict.lyrdb: build/%/final.gds $(ANTENNA_DECK)
 	@mkdir -p build/$*/logs
 	rm -f $@
-	taskset -c $(ANTENNA_CPUS) klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $<) -rd topcell=$* \
+	taskset -c $(ANTENNA_CPUS) klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $<) -rd topcell=$(or $(antenna_top_$*),$*) \
 		-rd report=$(abspath $@) -rd threads=$(ANTENNA_THREADS) > build/$*/logs/antenna_strict.log 2>&1
 	@test -s $@ || { echo "the antenna deck wrote no report; see build/$*/logs/antenna_strict.log"; exit 1; }
 
-# beam_channel: the partition's own DEF; algenib: the top's and the partition's, which the top's GDS holds
-antenna_defs_beam_channel = --def beam_channel=build/beam_channel/final.def
-antenna_defs_algenib = --def algenib=build/algenib/final.def --def beam_channel=build/beam_channel/final.def
+# Each level's top cell and the placed DEFs that name its instances: beam_channel, the partition's own;
+# algenib, the top's and the partition's, which the top's GDS holds; algenib_rev1, metal revision 1 of the top,
+# whose GDS keeps the cell name algenib and holds the same partition.
+antenna_top_algenib_rev1 = algenib
+antenna_defs_beam_channel = beam_channel=build/beam_channel/final.def
+antenna_defs_algenib = algenib=build/algenib/final.def beam_channel=build/beam_channel/final.def
+antenna_defs_algenib_rev1 = algenib=build/algenib_rev1/final.def beam_channel=build/beam_channel/final.def
 
 antenna-strict: $(foreach level,$(ANTENNA_LEVELS),build/$(level)/antenna_strict.lyrdb)
 	@mkdir -p $(foreach level,$(ANTENNA_LEVELS),build/$(level)/reports)
-	@status=0; for level in $(ANTENNA_LEVELS); do \
-		defs=; [ "$$level" = beam_channel ] && defs="$(antenna_defs_beam_channel)"; \
-		[ "$$level" = algenib ] && defs="$(antenna_defs_algenib)"; \
-		for def in $$defs; do case $$def in *=*) [ -f $${def#*=} ] || defs=;; esac; done; \
-		taskset -c $(ANTENNA_CPUS) $(ANTENNA_SCRIPT) build/$$level/antenna_strict.lyrdb --gds build/$$level/final.gds \
-			--top $$level $$defs --out build/$$level/reports/antenna_strict.txt || status=1; \
-	done; exit $$status
+	@status=0; $(foreach level,$(ANTENNA_LEVELS),\
+		defs=; for def in $(antenna_defs_$(level)); do [ -f $${def#*=} ] && defs="$$defs --def $$def"; done; \
+		taskset -c $(ANTENNA_CPUS) $(ANTENNA_SCRIPT) build/$(level)/antenna_strict.lyrdb --gds build/$(level)/final.gds \
+			--top $(or $(antenna_top_$(level)),$(level)) $$defs --out build/$(level)/reports/antenna_strict.txt || status=1;) \
+	exit $$status
+
+# the stricter reading of metal revision 1's GDS
+antenna-strict-revision1:
+	$(MAKE) antenna-strict ANTENNA_LEVELS=algenib_rev1
 
 # the script must fail on an empty report, on a cut one, and on a layout with a gate over the share
 antenna-strict-wrong: $(ANTENNA_DECK)
