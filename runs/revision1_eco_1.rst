@@ -127,4 +127,8 @@ The stricter antenna reading ran on the revision's GDS with the deck and script 
     gates above 90% of the limit: 20
     FAIL 20 gates above 90% of the antenna limit
 
-``make antenna-strict-revision1`` now runs that reading on the revision's folder, with the GDS top cell algenib. Given the report of the run by hand as its deck output (make -o), its script wrote the same list line for line and failed in the same way; the target's deck step was not run again on this build.
+``make antenna-strict-revision1`` now runs that reading on the revision's folder, with the GDS top cell algenib. On this build, from its deck step on cores 12 and 13 (16 min 21 s), it wrote the list of the run by hand line for line and failed in the same way::
+
+    markers 88, gates 20, rules 13
+    worst ratio 200.3 against 200.0 (Ant.b_Metal4)
+    FAIL 20 gates above 90% of the antenna limit
