@@ -87,7 +87,7 @@ $(ALGENIB_BUILD)/reports/3_place_timing.rpt: $(ALGENIB_BUILD)/3_place.odb flow/a
 
 # layout picture from the placed DEF, drawn by KLayout's Python module
 ALGENIB_PYTHON ?= $(or $(PYTHON_EXE),python3)
-$(ALGENIB_BUILD)/reports/placed.png: $(ALGENIB_BUILD)/3_place.odb flow/algenib/picture.py
+$(ALGENIB_BUILD)/reports/placed.png: $(ALGENIB_BUILD)/3_place.odb flow/algenib/picture.py flow/gds/layout_picture.py
 	$(ALGENIB_PYTHON) flow/algenib/picture.py $(ALGENIB_BUILD)/3_place.def $@
 
 # the including Makefile keeps its own default goal

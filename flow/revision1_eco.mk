@@ -70,6 +70,6 @@ $(REVISION1_BUILD)/final.odb: $(REVISION1_BUILD)/11_route.odb
 # picture of the rerouted wires and the spares used, for the run record
 revision1-picture: $(REVISION1_REPORTS)/revision1.png
 
-$(REVISION1_REPORTS)/revision1.png: $(REVISION1_BUILD)/final.def flow/eco/revision1_picture.py
+$(REVISION1_REPORTS)/revision1.png: $(REVISION1_BUILD)/final.def flow/eco/revision1_picture.py flow/gds/layout_picture.py
 	$(GDS_PYTHON) flow/eco/revision1_picture.py $< $(REVISION1_REPORTS)/revision1_routed_nets.txt \
 		$(REVISION1_REPORTS)/revision1_netlist.txt $(BASE_BUILD)/algenib/views/beam_channel.lef $@

@@ -3,32 +3,14 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "gds"))
+from layout_picture import new_picture, read_top_def, save_picture  # noqa: E402
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 width = 1200
 
-kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-lefs = [
-    f"{kit}/sg13g2_stdcell/lef/sg13g2_tech.lef",
-    f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-    f"{kit}/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
-    f"{kit}/sg13g2_io/lef/sg13g2_io.lef",
-    f"{os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-    os.path.join(os.path.dirname(os.path.abspath(def_file)), "views", "beam_channel.lef"),
-]
-
-config = db.LEFDEFReaderConfiguration()
-config.lef_files = lefs
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.macro_resolution_mode = 1
-options = db.LoadLayoutOptions()
-options.lefdef_config = config
-options.warn_level = 0
-placed = db.Layout()
-placed.read(def_file, options)
-top = placed.top_cell()
+placed, top = read_top_def(def_file, os.path.join(os.path.dirname(os.path.abspath(def_file)), "views", "beam_channel.lef"))
 
 # one layer for each kind of instance, drawn from the cells' outlines
 kinds = {
@@ -40,10 +22,7 @@ kinds = {
     "die": (6, 0x303030),
     "lane pads": (7, 0xd02020),
 }
-picture = db.Layout()
-picture.dbu = placed.dbu
-canvas = picture.create_cell("algenib")
-layers = {kind: picture.layer(number, 0) for kind, (number, _) in kinds.items()}
+picture, canvas, layers = new_picture(placed, "algenib", kinds)
 
 def kind_of(name):
     if name == "beam_channel":
@@ -79,23 +58,10 @@ for lane in range(4):
     if xs:
         canvas.shapes(layers["lane pads"]).insert(db.Box(min(xs), bounds.bottom - 2 * depth, max(xs) + depth, bounds.bottom - depth))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("cell-box-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(picture)
-view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
-for kind, (number, colour) in kinds.items():
-    properties = lay.LayerProperties()
-    properties.source = f"{number}/0@1"
-    properties.fill_color = colour
-    properties.frame_color = 0x303030 if kind in ("pad ring", "partition", "fifo") else colour
-    properties.dither_pattern = {"die": 1, "supply straps": 5}.get(kind, 0)
-    properties.width = 1
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_box(db.DBox(canvas.dbbox()).enlarged(20, 20))
+def style(kind, colour):
+    frame = 0x303030 if kind in ("pad ring", "partition", "fifo") else colour
+    return frame, {"die": 1, "supply straps": 5}.get(kind, 0), 1
+
 bounds = canvas.dbbox()
 height = round(width * (bounds.height() + 40) / (bounds.width() + 40))
-view.save_image(png_file, width, height)
+save_picture(picture, kinds, style, db.DBox(bounds).enlarged(20, 20), png_file, width, height)

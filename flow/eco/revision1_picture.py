@@ -2,35 +2,15 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "gds"))
+from layout_picture import new_picture, read_top_def, save_picture  # noqa: E402
 
 def_file, nets_file, netlist_report, partition_lef, png_file = sys.argv[1:6]
 width = 1200
 
-kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-lefs = [
-    f"{kit}/sg13g2_stdcell/lef/sg13g2_tech.lef",
-    f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-    f"{kit}/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
-    f"{kit}/sg13g2_io/lef/sg13g2_io.lef",
-    f"{os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-    partition_lef,
-]
 names = {line.strip() for line in open(nets_file) if line.strip()}
-
-config = db.LEFDEFReaderConfiguration()
-config.lef_files = lefs
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.macro_resolution_mode = 1
-config.net_property_name = "net"
-config.instance_property_name = "instance"
-options = db.LoadLayoutOptions()
-options.lefdef_config = config
-options.warn_level = 0
-placed = db.Layout()
-placed.read(def_file, options)
-top = placed.top_cell()
+placed, top = read_top_def(def_file, partition_lef, properties=True)
 
 # cells in grey, used spares in red, and the wires of the rerouted nets by layer
 kinds = {
@@ -42,10 +22,7 @@ kinds = {
     "Metal4": (6, 0xe08000),
     "Metal5": (7, 0x9040c0),
 }
-picture = db.Layout()
-picture.dbu = placed.dbu
-canvas = picture.create_cell("revision1")
-layers = {kind: picture.layer(number, 0) for kind, (number, _) in kinds.items()}
+picture, canvas, layers = new_picture(placed, "revision1", kinds)
 
 area = db.Box()
 for index in placed.layer_indexes():
@@ -71,24 +48,10 @@ for instance in top.each_inst():
     if instance.property("instance") in spares:
         canvas.shapes(layers["spares"]).insert(instance.bbox())
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("cell-box-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(picture)
-view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
-for kind, (number, colour) in kinds.items():
-    properties = lay.LayerProperties()
-    properties.source = f"{number}/0@1"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    properties.width = 1 if kind in ("cells", "partition", "spares") else 2
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
+def style(kind, colour):
+    return colour, 0, 1 if kind in ("cells", "partition", "spares") else 2
+
 bounds = area.to_dtype(placed.dbu).enlarged(40, 40)
-view.zoom_box(bounds)
 height = round(width * bounds.height() / bounds.width())
-view.save_image(png_file, width, height)
+save_picture(picture, kinds, style, bounds, png_file, width, height)
 print(f"rerouted wires drawn over {bounds.width():.0f} x {bounds.height():.0f} um")
