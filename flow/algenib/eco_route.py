@@ -49,6 +49,17 @@ def read_database(path):
     return database
 
 
+def wire_shapes(wire):
+    """Each shape of a routed wire, path by path, as the path iterator gives it."""
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            yield path_shape.shape
+
+
 def raw_wire(net):
     wire = net.getWire()
     if wire is None:
@@ -172,18 +183,12 @@ if not check_only:
             if wire is not None:
                 # a touched net that reaches above the allowed layers would lose shapes there
                 levels = set()
-                iterator = odb.dbWirePathItr()
-                iterator.begin(wire)
-                path = odb.dbWirePath()
-                path_shape = odb.dbWirePathShape()
-                while iterator.getNextPath(path):
-                    while iterator.getNextShape(path_shape):
-                        shape = path_shape.shape
-                        if shape.isVia():
-                            via = shape.getTechVia() if shape.getTechVia() else shape.getVia()
-                            levels |= {box.getTechLayer().getRoutingLevel() for box in via.getBoxes()}
-                        else:
-                            levels.add(shape.getTechLayer().getRoutingLevel())
+                for shape in wire_shapes(wire):
+                    if shape.isVia():
+                        via = shape.getTechVia() if shape.getTechVia() else shape.getVia()
+                        levels |= {box.getTechLayer().getRoutingLevel() for box in via.getBoxes()}
+                    else:
+                        levels.add(shape.getTechLayer().getRoutingLevel())
                 if max(levels, default=0) > top_level:
                     sys.exit(f"eco_route: touched net {name} is routed above {input_top_layer or top_layer} in the input")
                 odb.dbWire_destroy(wire)
@@ -197,21 +202,15 @@ if not check_only:
         swire = odb.dbSWire_create(net, "FIXED")
         paths = 0
         shapes = 0
-        iterator = odb.dbWirePathItr()
-        iterator.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while iterator.getNextPath(path):
-            while iterator.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    via = shape.getTechVia() if shape.getTechVia() else shape.getVia()
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    box = shape.getBox()
-                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-                shapes += 1
+        for shape in wire_shapes(wire):
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() if shape.getTechVia() else shape.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                box = shape.getBox()
+                odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            shapes += 1
 
         # patches are not shapes of the path iterator; each lies relative to the last point
         decoder = Decoder()
