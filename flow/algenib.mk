@@ -39,12 +39,17 @@ algenib-picture: $(ALGENIB_BUILD)/reports/placed.png
 $(ALGENIB_BUILD)/hash/1_synth.md5: FORCE
 	$(call update_hash,$(ALGENIB_RTL) flow/algenib/synth.tcl flow/rtl_files.tcl,$(ALGENIB_SRAM_LIBS))
 
-$(ALGENIB_BUILD)/1_synth.v: $(ALGENIB_BUILD)/hash/1_synth.md5
-	mkdir -p $(ALGENIB_BUILD)/logs $(ALGENIB_BUILD)/reports
-	OUT=$(ALGENIB_BUILD) SLOW_LIB=$(ALGENIB_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# the top's synthesis of the RTL files $(2) into the folder $(1), for release 1.1 and for metal revision 1
+define algenib_synth
+	mkdir -p $(1)/logs $(1)/reports
+	OUT=$(1) SLOW_LIB=$(ALGENIB_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	MACRO_LIBS="$(ALGENIB_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(ALGENIB_SRAM_LIBS)" \
-	RTL_FILES="$(ALGENIB_RTL)" CLOCK_PERIOD_PS=8695 \
-	taskset -c $(ALGENIB_CPUS) yosys -c flow/algenib/synth.tcl -q -l $(ALGENIB_BUILD)/logs/synth.log
+	RTL_FILES="$(2)" CLOCK_PERIOD_PS=8695 \
+	taskset -c $(ALGENIB_CPUS) yosys -c flow/algenib/synth.tcl -q -l $(1)/logs/synth.log
+endef
+
+$(ALGENIB_BUILD)/1_synth.v: $(ALGENIB_BUILD)/hash/1_synth.md5
+	$(call algenib_synth,$(ALGENIB_BUILD),$(ALGENIB_RTL))
 
 # partition views: the abstract, then one timing view per corner, each in its own session
 $(ALGENIB_BUILD)/hash/partition.md5: FORCE

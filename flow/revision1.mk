@@ -27,11 +27,7 @@ $(REVISION1_BUILD)/hash/1_synth.md5: $(REVISION1_SOURCE)/patched FORCE
 	$(call update_hash,$(REVISION1_RTL) flow/algenib/synth.tcl flow/rtl_files.tcl,$(ALGENIB_SRAM_LIBS))
 
 $(REVISION1_BUILD)/1_synth.v: $(REVISION1_BUILD)/hash/1_synth.md5
-	mkdir -p $(REVISION1_BUILD)/logs $(REVISION1_BUILD)/reports
-	OUT=$(REVISION1_BUILD) SLOW_LIB=$(ALGENIB_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	MACRO_LIBS="$(ALGENIB_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(ALGENIB_SRAM_LIBS)" \
-	RTL_FILES="$(REVISION1_RTL)" CLOCK_PERIOD_PS=8695 \
-	taskset -c $(ALGENIB_CPUS) yosys -c flow/algenib/synth.tcl -q -l $(REVISION1_BUILD)/logs/synth.log
+	$(call algenib_synth,$(REVISION1_BUILD),$(REVISION1_RTL))
 
 # landing checks: the patched bench on the patched RTL, and on the released RTL, where it must fail
 ci-function: ci-function-revision1
