@@ -255,20 +255,23 @@ After the change, the level is routed again in the metal layers only, extracted 
 Sign-off status
 ---------------
 
-Release 1.1 signed off in run signoff_full_5, one make signoff from a fresh clone of commit 49601d2, which ran the sign-off command on both levels in both modes at every corner and then every project check with its negative case. ``signoff run --release`` then passed at both levels on the same build. The layout is byte for byte that of run signoff_full_4, and so are the figures below.
+Release 1.2 signed off in run signoff_full_6, one make signoff from a fresh clone of commit e95668c beside the specification's locked limits. It rebuilt release 1.1, whose final databases, DEF and GDS matched the committed checksums, applied metal revision 1 to the rebuilt top, ran the sign-off command on beam_channel, algenib (revision 0) and algenib_rev1 (revision 1) in both modes at every corner, and then every project check on both revisions, with the negative cases. ``signoff run --release`` then passed for all three on the same build. The layouts are byte for byte those of runs signoff_full_5 (release 1.1) and revision1_eco_1, and so are the figures below.
 
 ============== ================ ======== ==============================================================================
 level          verdict          passed   figures
 ============== ================ ======== ==============================================================================
-beam_channel   SIGNOFF PASS     27       setup +0.081 ns at slow, hold +0.026 ns at fast, both modes
-algenib        SIGNOFF PASS     29       setup +0.646 ns at slow, hold +0.036 ns at fast, both modes; levels and the
+beam_channel   SIGNOFF PASS     28       setup +0.081 ns at slow, hold +0.026 ns at fast, both modes
+algenib        SIGNOFF PASS     30       setup +0.646 ns at slow, hold +0.036 ns at fast, both modes; levels and the
                                          die area goal pass
+algenib_rev1   SIGNOFF PASS     31       setup +0.646 ns at slow, hold +0.035 ns at fast, both modes; [frozen]
+                                         against release 1.1, 0 cells added, removed, moved or resized, 47 nets
+                                         rerouted
 ============== ================ ======== ==============================================================================
 
-The worst setup path of the partition runs from core_rst_n into u_ring_node.request_addr[4], and its worst hold path into the template store's A_ADDR[4]. The top's worst setup path runs from u_channel0's link into g_link[0].u_link_receiver.age[15], and its worst hold path from u_record_emitter.write_data_q[31] into the output FIFO's A_DIN[31]. DRC found no violation and LVS passed at both levels. Every project check passed and each negative case failed:
+The worst setup path of the partition runs from core_rst_n into u_ring_node.request_addr[4], and its worst hold path into the template store's A_ADDR[4]. The top's worst setup path runs from u_channel0's link into g_link[0].u_link_receiver.age[15], and its worst hold path from u_record_emitter.write_data_q[31] into the output FIFO's A_DIN[31]. DRC found no violation and LVS passed in all three configurations. Every project check passed on release 1.1 and each negative case failed:
 
 ====================== ===================================================================================
-check                  result in run signoff_full_5
+check                  result in run signoff_full_6
 ====================== ===================================================================================
 scan shift             ten chains shifted whole, lengths in section Scan, with the spare flops left out
 four-state reset       no control output unknown after reset, RTL and synthesized netlists
@@ -281,9 +284,9 @@ channels               40.00 um (limit 40 um)
 utilization            51.98% (limit 52%)
 ====================== ===================================================================================
 
-The worst flat hold path, +0.002 ns at fast, is the partition's own worst path inside u_channel2, 0.024 ns below the partition's figure alone. The floorplan check and the pad order check run in CI on the placed databases and are not part of make signoff; ``make handoff`` runs the pad order check again on the routed top (runs/handoff_4). The sign-off configuration's list of open items is empty.
+On revision 1 the same checks passed with the same figures, but for flat hold at slow, +0.101 ns; the revision places no cell, so utilization was not run on it. The worst flat hold path, +0.002 ns at fast in both revisions, is the partition's own worst path inside u_channel2, 0.024 ns below the partition's figure alone. The floorplan check and the pad order check run in CI on the placed databases and are not part of make signoff; ``make handoff`` runs the pad order check again on the routed top (runs/handoff_4). The sign-off configuration's list of open items is empty.
 
-These were not checked, or were estimated, in run signoff_full_5:
+These were not checked, or were estimated, in run signoff_full_6:
 
 - DRC and LVS inside the kit's cells that are black boxes (SRAMs, pad cells, bond pads, pad fillers and corners), and inside the partitions at the top, which their own run covers.
 - Metal density of the partition. The top's DRC checks density with the partitions as black boxes.

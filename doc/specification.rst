@@ -718,7 +718,7 @@ flow/algenib/revision1_netlist.py finds each term that it needs by its function.
 
 The GDS is streamed from the ECO's DEF with the top's recipe. Only the metal layers that differ from the base's stream are filled again, and every other fill layer, Activ and GatPoly included, is copied from the base's GDS, since their fill avoids every instance of the top, vias included. The mask comparison (make check-masks) compares the revision's GDS with the release's cell by cell and fails on any change of a base layer or of the partition cell.
 
-Run revision1_eco_1 built the revision on the routed top of run signoff_full_5. It used 12 spares in four clusters and routed 48 nets again, 19,501 other wires unchanged. The revision's masks are Metal1 to Metal5 and Via1 to Via4, with every base layer and the partition cell equal to release 1.1's. signoff/algenib_rev1.toml, with the top's limits, freezes TopMetal1, TopMetal2, TopVia1 and TopVia2 against the release's database and bounds the cells added, removed, moved and resized to 0 and the nets rerouted to 48. It gave SIGNOFF PASS with setup +0.646 ns at slow and hold +0.035 ns at fast, against +0.646 ns and +0.036 ns in release 1.1.
+Run revision1_eco_1 built the revision on the routed top of run signoff_full_5. It used 12 spares in four clusters and routed 48 nets again, 19,501 other wires unchanged. The revision's masks are Metal1 to Metal5 and Via1 to Via4, with every base layer and the partition cell equal to release 1.1's. signoff/algenib_rev1.toml, with the top's limits, freezes TopMetal1, TopMetal2, TopVia1 and TopVia2 against the release's database and bounds the cells added, removed, moved and resized to 0 and the nets rerouted to 48. It gave SIGNOFF PASS with setup +0.646 ns at slow and hold +0.035 ns at fast, against +0.646 ns and +0.036 ns in release 1.1. Run signoff_full_6 then rebuilt release 1.1 from a fresh clone to its checksums, applied the ECO again with the same result to the byte, and gave SIGNOFF PASS for beam_channel, algenib and algenib_rev1, which make release 1.2.
 
 Sign-off
 --------
@@ -746,4 +746,4 @@ every routed driver annotated in the hand-off parasitics                        
 no SRAM input above 90% of the ratio under the stricter antenna reading                      make antenna-strict
 ============================================================================================ ===============================
 
-The integration notes, section Sign-off status, say what run signoff_full_5 signed off for release 1.1 and what is open.
+The integration notes, section Sign-off status, say what run signoff_full_6 signed off for release 1.2 (release 1.1 and its metal revision 1) and what is open.

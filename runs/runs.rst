@@ -402,3 +402,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 19,909
      - 366,006
      -
+   * - `signoff_full_6 <signoff_full_6.rst>`_
+     - both, revision 1
+     - make signoff from a fresh clone of e95668c beside the locked limits, recorded: release 1.1 rebuilt to its checksums, the revision 1 ECO, SIGNOFF PASS for beam_channel, algenib and algenib_rev1, every own check passing on both revisions, release runs passing, hand-off of both revisions; release 1.2
+     - +0.081 (partition), +0.646 (top), +0.646 (revision 1)
+     - 0
+     - +0.026, +0.036, +0.035
+     - 0
+     - 0
+     - 24,815 (partition), 19,909 (top)
+     - 488,315 (partition), 366,006 (top)
+     - 67.8%, 81.0% (partitions as macros)
