@@ -23,6 +23,14 @@ FIT_LAST = 272
 FIT_MERGE_WAIT = 100
 RECORD_TICKS = 64 * LANE_PS / CORE_PS
 
+# core reset offsets of the commit sweep, in core_clk cycles from the first beat of an event that the reset spares
+COMMIT_FIRST = -24
+COMMIT_LAST = 2
+
+# offsets of the REVISION sweep, in ring_clk cycles from the rise of core_rst_n to the launch of the access
+REVISION_FIRST = -4
+REVISION_LAST = 14
+
 EXACT, SUBSEQUENCE, OPEN, FREE = 0, 1, 2, 3
 
 # latency variants of the timing model; an exact expectation is written only when all of them agree
@@ -930,6 +938,47 @@ def run_reset_core():
     particles(case, 4, 100, spacing, offsets, base_time=0x97_0000)
     case.finish()
     case.check_counters(names=("EVENTS", "RECORDS", "PULSES"))
+
+    # core reset in each cycle around the commit of an event, then two events that must be numbered 0 and 1
+    case.configure(merge_wait=FIT_MERGE_WAIT, window=16, offsets=[0, 0, 0, 0])
+    iterations = COMMIT_LAST - COMMIT_FIRST + 2
+    case.begin(OPEN, drain=2500, limit_us=1500, keyword="sweep", arguments=("commit", COMMIT_FIRST, COMMIT_LAST, 1))
+    sweep_records(case, iterations, ((0, 1, 2, 3),) * 3, 0x9A_0000, [0, 0, 0, 0])
+    case.finish(extra=lambda produced, indices: [
+        (0, "expect", indices[id(pulse)]) for n, (record, pulses) in enumerate(produced) if n % 12 >= 4
+        for pulse in pulses])
+    case.core_reset_model()
+    case.chip.merge_wait = FIT_MERGE_WAIT
+    case.forget_counters()
+    case.check_config()
+    case.check("evs", 0, model.TOP_REGISTERS["EVENTS"], 0)
+    case.emit("chkpulses")
+
+    # core reset, then the first read and the first write of REVISION that the node can carry out after it
+    case.ring_clock(FASTEST_RING_PS)
+    case.begin(OPEN, drain=100, limit_us=600, keyword="sweep", arguments=("revision", REVISION_FIRST, REVISION_LAST, 1))
+    case.finish()
+    case.ring_clock(FAST_RING_PS)
+    case.core_reset_model()
+    case.check_config()
+    case.read(0, model.TOP_REGISTERS["REVISION"], model.REVISION)
+
+    # 40 particles after the reset, so that the sequence number wraps, one of them ambiguous: beam 0 sends a second
+    # pulse inside its window, which aborts the event and takes no number
+    case.configure(window=20)
+    case.begin(EXACT, drain=2000, limit_us=300)
+    spacing = 2 * RECORD_TICKS
+    for i in range(40):
+        shift = case.random.randrange(0, 16)
+        tick = 100 + i * spacing
+        time = 0x9B_0000 + int(round(tick))
+        for beam in range(4):
+            case.record(beam, tick, 0, time, [(shift, case.random.randrange(3000, 20000))])
+        if i == 20:
+            case.record(0, tick + RECORD_TICKS, 0, time + 8, [(shift, case.random.randrange(3000, 20000))])
+    case.finish(expect_kinds=["singlet"] * 161)
+    case.check_counters()
+    case.check("evs", 0, model.TOP_REGISTERS["EVENTS"], 0)
     case.end()
     return case
 

@@ -642,6 +642,7 @@ module algenib (
   wire        count_abort;
   wire        count_late;
   wire [2:0]  count_abort_drops;
+  wire [4:0]  event_sequence;
   wire [15:0] merge_wait;
   wire [39:0] offsets;
   wire [67:0] end_offsets;
@@ -660,6 +661,7 @@ module algenib (
     .count_abort       (count_abort),
     .count_late        (count_late),
     .count_abort_drops (count_abort_drops),
+    .event_sequence    (event_sequence),
     .merge_wait        (merge_wait),
     .offsets           (offsets),
     .end_offsets       (end_offsets),
@@ -949,6 +951,7 @@ module algenib (
     .command_unresolved (command_unresolved),
     .command_doublet    (command_doublet),
     .command_amplitude  (command_amplitude),
+    .event_sequence     (event_sequence),
     .word_valid         (word_valid),
     .word_data          (word_data),
     .word_last          (word_last),

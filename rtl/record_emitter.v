@@ -11,6 +11,7 @@ module record_emitter (
   input  wire        command_unresolved,
   input  wire        command_doublet,
   input  wire [15:0] command_amplitude,
+  input  wire [4:0]  event_sequence,
 
   input  wire        word_valid,
   input  wire [31:0] word_data,
@@ -42,7 +43,7 @@ module record_emitter (
   reg [39:0] event_time;
   reg [63:0] amplitudes;
 
-  wire [31:0] header0 = {block_beams, pulses, unresolved_flags, doublet_flags, 5'd0, event_time[39:32]};
+  wire [31:0] header0 = {block_beams, pulses, unresolved_flags, doublet_flags, event_sequence, event_time[39:32]};
   wire [31:0] header1 = event_time[31:0];
   wire [31:0] header2 = amplitudes[31:0];
   wire [31:0] header3 = amplitudes[63:32];

@@ -13,6 +13,7 @@ module top_registers (
   input  wire        count_abort,
   input  wire        count_late,
   input  wire [2:0]  count_abort_drops,
+  output wire [4:0]  event_sequence,
 
   output wire [15:0] merge_wait,
   output wire [39:0] offsets,
@@ -30,6 +31,7 @@ module top_registers (
   localparam ADDRESS_ABORTS      = 16'h0011;
   localparam ADDRESS_LATE        = 16'h0012;
   localparam ADDRESS_ABORT_DROPS = 16'h0013;
+  localparam ADDRESS_REVISION    = 16'h0015;
 
   localparam OFFSET_LIMIT = 10'd700;
 
@@ -87,6 +89,9 @@ module top_registers (
     end
   end
 
+  // count_event comes with the commit, so the emitter takes the count of the earlier events
+  assign event_sequence = events[4:0];
+
   // read data, acknowledged one cycle after the request
   reg        ack_q;
   reg [31:0] rdata_q;
@@ -109,6 +114,7 @@ module top_registers (
           ADDRESS_ABORTS:      rdata_q <= aborts;
           ADDRESS_LATE:        rdata_q <= late;
           ADDRESS_ABORT_DROPS: rdata_q <= abort_drops;
+          ADDRESS_REVISION:    rdata_q <= 32'd1;
           default:             rdata_q <= 32'd0;
         endcase
       end

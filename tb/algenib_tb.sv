@@ -13,6 +13,7 @@ module algenib_tb;
   localparam logic [15:0] ADDR_WINDOW = 16'h0001;
   localparam logic [15:0] ADDR_LATE = 16'h0012;
   localparam logic [15:0] ADDR_ABORT_DROPS = 16'h0013;
+  localparam logic [15:0] ADDR_REVISION = 16'h0015;
   localparam logic [15:0] ADDR_CRC_ERRORS = 16'h0210;
   localparam logic [15:0] ADDR_RECORDS = 16'h0212;
   localparam logic [15:0] ADDR_PULSES = 16'h0213;
@@ -74,6 +75,7 @@ module algenib_tb;
   // run state
 
   string test_name = "workload";
+  string case_folder = "tests/cases";
   int seed = 1;
   bit verbose = 1'b0;
   int max_errors = 20;
@@ -668,8 +670,6 @@ module algenib_tb;
     int beams_seen = 0;
     logic [39:0] start = {words[0][7:0], words[1]};
     logic [39:0] time_of;
-    if (words[0][12:8] != 0)
-      fail($sformatf("event word 0 %h has bits 12:8 set", words[0]));
     for (int i = 0; i < 4; i++) begin
       int beam = int'(words[0] >> (30 - 2 * i)) & 3;
       int flags = int'(words[0][17 + i]) | (int'(words[0][13 + i]) << 1);
@@ -701,10 +701,13 @@ module algenib_tb;
     end
   endfunction
 
+  // bits 12:8 of word 0 carry the sequence number, which event_done checks
   function automatic bit same_event(logic [31:0] words [36], int length, int e);
     if (exp_length[e] != length)
       return 1'b0;
-    for (int i = 0; i < length; i++)
+    if ((exp_words[e][0] ^ words[0]) & ~32'h00001F00)
+      return 1'b0;
+    for (int i = 1; i < length; i++)
       if (exp_words[e][i] != words[i])
         return 1'b0;
     return 1'b1;
@@ -717,6 +720,12 @@ module algenib_tb;
     if (phase_events < MAX_EVENTS)
       phase_event_start[phase_events] = start;
     phase_events++;
+
+    // every event committed since the last core reset leaves the port in order, so its number is the count of
+    // events seen since then, except in test mode, which leaves the resolver undefined
+    if (phase_mode != 3 && words[0][12:8] != 5'(events_since))
+      fail($sformatf("event %h %h carries sequence number %0d, expected %0d", words[0], words[1], words[0][12:8],
+                     events_since % 32));
     events_since++;
     blocks_since += n;
     if (phase_mode != 3)
@@ -1111,6 +1120,140 @@ module algenib_tb;
     end
   endtask
 
+  // A core reset in each cycle around the commit of an event, then two events that must carry 0 and 1. The first
+  // iteration has no reset and gives the time from the records to the event's first beat, from which the others
+  // place their reset. Each iteration sends a particle on all four lanes, whose event commits once the resolver
+  // has been idle for FIT_MERGE_WAIT cycles, and then two more particles.
+  task automatic sweep_commit();
+    real simulated_period = 2.0 * $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+    int iterations = (sweep_last - sweep_first) / sweep_step + 2;
+    int expected = 0;
+    real latency = 0.0;
+    real first_phase = 0.0;
+    int lost = 0;
+    int cut = 0;
+    int whole = 0;
+    int lost_run = 0;
+    int lost_before = -1;
+    for (int a = 0; a < act_count; a++)
+      if (act_kind[a] == "expect")
+        expected++;
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      int offset = sweep_first + (iteration - 1) * sweep_step;
+      int events_before = phase_events;
+      int truncated_before = truncated;
+      real sent;
+      real phase;
+
+      // the records start at a lane clock edge whose phase to core_clk is within 0.5 ns of the first iteration's,
+      // so that the commit comes in the same core_clk cycle after the start in every iteration
+      forever begin
+        @(posedge lane_clk[0]);
+        sent = $realtime;
+        phase = sent - simulated_period * $floor(sent / simulated_period) - first_phase;
+        if (phase < 0.0)
+          phase += simulated_period;
+        if (iteration == 0 || phase < 0.5 || phase > simulated_period - 0.5)
+          break;
+      end
+      if (iteration == 0)
+        first_phase = sent - simulated_period * $floor(sent / simulated_period);
+      for (int k = 0; k < 4; k++)
+        enqueue_record(12 * iteration + k, sent);
+      if (iteration == 0) begin
+        while (phase_events == events_before) begin
+          if (phase_over_time()) begin
+            fail("commit sweep: the reference event never came out");
+            return;
+          end
+          #(100);
+        end
+        latency = phase_event_start[events_before] - sent;
+        $display("commit sweep: first beat %0.1f ns after the records start", latency);
+      end else begin
+        wait_until(sent + latency + offset * core_period);
+        core_reset_pulse();
+        if (phase_events > events_before || truncated > truncated_before) begin
+          if (phase_events > events_before)
+            whole++;
+          else
+            cut++;
+          if (lost_before < 0)
+            lost_before = lost_run;
+          lost_run = 0;
+        end else begin
+          lost++;
+          lost_run++;
+        end
+        ring_write(0, ADDR_MERGE_WAIT, FIT_MERGE_WAIT);
+      end
+      for (int k = 0; k < 4; k++)
+        enqueue_record(12 * iteration + 4 + k, $realtime);
+      for (int k = 0; k < 4; k++)
+        enqueue_record(12 * iteration + 8 + k, $realtime + 96 * lane_period[k]);
+      while (!lanes_idle())
+        #(100);
+      wait_expected((iteration + 1) * expected / iterations, phase_drain);
+    end
+    $display("commit sweep: %0d resets, event lost %0d, cut %0d, whole %0d times, %0d lost before the first out",
+             iterations - 1, lost, cut, whole, lost_before);
+
+    // The four header words are written in the cycles after the commit, and the port starts the event about eight
+    // cycles after the last of them, so twelve resets that lose the event before the first that lets it out have
+    // covered the commit and all its header writes.
+    if (lost_before < 12 || cut + whole == 0)
+      fail("commit sweep: the resets did not cover the cycles of the commit");
+  endtask
+
+  // A core reset, and a read or a write of REVISION whose frame makes the top's node launch it n ring_clk cycles after
+  // core_rst_n rises, for n from sweep_first to sweep_last. A frame that arrives while the node still waits for its
+  // core side returns with accept 0, so the first accepted frame of each kind is the first access after the reset.
+  task automatic sweep_revision();
+    logic [31:0] value;
+    for (int write = 0; write < 2; write++) begin
+      string access = write ? "write" : "read";
+      int refused = 0;
+      int accepted = 0;
+      for (int offset = sweep_first; offset <= sweep_last; offset += sweep_step) begin
+        logic [53:0] frames [BATCH];
+        logic [53:0] replies [BATCH];
+        bit returned;
+        real rise;
+        frames[0] = make_frame(0, 1'(write), ADDR_REVISION, write ? 32'hFFFFFFFF : 32'h0);
+        @(negedge core_clk);
+        rise = $realtime + core_reset_cycles() * core_period;
+        fork
+          core_reset_pulse();
+          begin
+            // a read launches at the edge that samples bit 21, a write at the one that samples bit 53
+            wait_until(rise + (offset - (write ? 54 : 22)) * ring_period);
+            @(negedge ring_clk);
+            ring_batch(frames, 1, returned, replies, 1'b1);
+          end
+        join
+        if (returned && replies[0][0]) begin
+          accepted++;
+          if (!write && replies[0][32:1] != 32'd1)
+            fail($sformatf("REVISION reads %h in a read %0d ring_clk cycles after a core reset", replies[0][32:1],
+                           offset));
+        end else begin
+          if (accepted > 0)
+            fail($sformatf("a %s of REVISION %0d ring_clk cycles after a core reset was refused after an earlier one",
+                           access, offset));
+          refused++;
+        end
+        if (write)
+          ring_write(0, ADDR_REVISION, 32'hFFFFFFFF);
+        ring_read(0, ADDR_REVISION, value);
+        if (value != 32'd1)
+          fail($sformatf("REVISION reads %h after a %s %0d ring_clk cycles after a core reset", value, access, offset));
+      end
+      $display("revision sweep: %0d %ss refused, %0d accepted", refused, access, accepted);
+      if (refused == 0 || accepted == 0)
+        fail($sformatf("revision sweep: the %ss did not reach the first access after the reset", access));
+    end
+  endtask
+
   // waits until count pulses of expect actions have come out, or for at most limit ticks
   task automatic wait_expected(int count, longint limit);
     real give_up = $realtime + limit * core_period;
@@ -1312,6 +1455,10 @@ module algenib_tb;
       sweep_fit();
     else if (sweep_kind == "edge")
       sweep_edge();
+    else if (sweep_kind == "commit")
+      sweep_commit();
+    else if (sweep_kind == "revision")
+      sweep_revision();
     else
       fail($sformatf("unknown sweep %s", sweep_kind));
     settle(phase_drain, "sweep");
@@ -1567,7 +1714,9 @@ module algenib_tb;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 20;
     void'($urandom(seed));
-    path = {"tests/cases/", test_name, ".txt"};
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    path = {case_folder, "/", test_name, ".txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $display("error: cannot open %s", path);
