@@ -93,13 +93,11 @@ endef
 -include flow/algenib_route.mk
 -include flow/route.mk
 -include flow/gds.mk
--include flow/revision1_masks.mk
--include flow/revision1_eco.mk
+-include flow/metal_eco.mk
 -include flow/antenna.mk
 -include checks/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
--include flow/revision1.mk
 
 LEVELS ?= beam_channel $(TOP_LEVELS)
 $(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))

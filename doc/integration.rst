@@ -193,31 +193,31 @@ Views
 
 The hand-off views are rebuilt by ``make handoff`` from a build that ``make signoff`` has finished. It rebuilds nothing in the layout. It copies the signed-off GDS, netlists, parasitics and constraints into build/handoff/, writes the abstracts and timing models, and then reads every view back once. A level's views are written again whenever the content of their inputs changes.
 
-The views of metal revision 1 of the top, algenib_rev1 in the table, are taken from build/algenib_rev1/final.gds and the revision's sign-off run in build/signoff/algenib_rev1/, and are read back by the same scripts. They are written to build/handoff/algenib_rev1/ with the file names of the release's top (algenib.gds, algenib.v, algenib_slow.lib and so on). The GDS cell, the netlist module, the LEF macro and the Liberty cell are named algenib in both revisions, so the folder tells the revisions apart and a revision's files replace the release's without a change to the netlist or scripts that use the chip. The revision's skew, flat timing and read-back reports are in build/handoff/algenib_rev1/reports/. beam_channel is the same in both revisions, so the revision's chip views use the partition's views in build/handoff/beam_channel/. Its spare cell list is not written, because the revision has taken spare cells into its logic.
+A later metal change of the top is a level of its own in the hand-off, named in handoff_revisions of flow/handoff.mk. Its views are written to build/handoff/LEVEL/ with the file names of the release's top, read back by the same scripts, and use the partition's views in build/handoff/beam_channel/. The GDS cell, the netlist module, the LEF macro and the Liberty cell keep the name algenib, so the folder tells the two apart.
 
 ======================================= ===================================== =============================================================
 view                                    levels                                source
 ======================================= ===================================== =============================================================
-GDS                                     beam_channel, algenib, algenib_rev1   the level's final GDS with its fill, and the seal ring at the top
-LEF abstract                            beam_channel, algenib, algenib_rev1   the level's final database
-Verilog netlist                         beam_channel, algenib, algenib_rev1   the netlist that the sign-off command exported
-SPEF, slow, typical and fast            beam_channel, algenib, algenib_rev1   the sign-off command's extraction of each corner
-SDC, func and shift                     beam_channel, algenib, algenib_rev1   the project's constraints of each mode
-SDC for flat timing, func and shift     algenib, algenib_rev1                 the partition's lane crossing and lane reset bounds, under
+GDS                                     beam_channel, algenib                 the level's final GDS with its fill, and the seal ring at the top
+LEF abstract                            beam_channel, algenib                 the level's final database
+Verilog netlist                         beam_channel, algenib                 the netlist that the sign-off command exported
+SPEF, slow, typical and fast            beam_channel, algenib                 the sign-off command's extraction of each corner
+SDC, func and shift                     beam_channel, algenib                 the project's constraints of each mode
+SDC for flat timing, func and shift     algenib                               the partition's lane crossing and lane reset bounds, under
                                                                               the chip's clock names
-Liberty, slow, typical and fast         beam_channel, algenib, algenib_rev1   the partition's model from its routed database and parasitics,
+Liberty, slow, typical and fast         beam_channel, algenib                 the partition's model from its routed database and parasitics,
                                                                               and the chip's model with its pads on the partition's model
-lane skew report, slow and fast         algenib, algenib_rev1                 flat, for each of the four instances
-output skew report, slow and fast       algenib, algenib_rev1                 flat, data and valid against out_clk at the pins
+lane skew report, slow and fast         algenib                               flat, for each of the four instances
+output skew report, slow and fast       algenib                               flat, data and valid against out_clk at the pins
 pad table and pad order report          algenib                               the placed pad ring, against the pad table and the
                                                                               specification's south pad order
 spare cell list and report              beam_channel, algenib                 the level's final database
-flat timing report, slow and fast       algenib, algenib_rev1                 the hand-off netlists, SPEF and SDC alone
+flat timing report, slow and fast       algenib                               the hand-off netlists, SPEF and SDC alone
 ======================================= ===================================== =============================================================
 
 The pad table in this document is the committed copy of the one that ``make handoff`` writes, and the target fails when the two differ.
 
-Revision 1 has the ports, pad order, clocks and constraints of release 1.1 (revision 0) and the same partition. It differs from release 1.1 only in the masks of the top's Metal1 to Metal5 and Via1 to Via4 (run revision1_eco_1). TopMetal1, TopMetal2, TopVia1 and TopVia2 keep the masks of release 1.1. Every other mask, and every mask of the partitions, is that of release 1.1. The host tells the revisions apart as follows:
+Revision 1 has the ports, pad order, clocks and constraints of release 1.1 (revision 0) and the same partition. The host tells the function revisions apart as follows:
 
 =============================== ============================= ======================================
 item                            release 1.1 (revision 0)      revision 1
@@ -225,6 +225,8 @@ item                            release 1.1 (revision 0)      revision 1
 REVISION, top register 0x0015   reads 0                       reads 1
 event word 0, bits [12:8]       0                             the event's sequence number
 =============================== ============================= ======================================
+
+Two mask sets carry revision 1. Release 1.2 is the masks of release 1.1 with the top's Metal1 to Metal5 and Via1 to Via4 changed (run revision1_eco_1). Release 1.3 is a new full-layer base, built from RTL that holds revision 1, with every mask new. Both read REVISION = 1 and behave alike at the pins, so no register tells them apart. The mask set is told apart only outside the chip: by the GDS of the release, whose files have the checksums that make release-checksums writes at the release (eco/release_1_3.md5 for release 1.3, and release 1.1's checksums with the metal revision's GDS for release 1.2, at commit e95668c), and by the part's marking, which must therefore differ between the two. The two parts differ in power, as section Power gives.
 
 The chip's timing models are of the func mode, and every output has an arc in them. write_timing_model makes arcs only from clocks defined on a pin, so the arcs of out_data, out_valid and scan_out[8], which tx_clk launches, and of out_clk are measured from the rising edge of core_clk through the divider, in the session that writes each model, and added as rising_edge arcs related to core_clk. The read-back fails when an output has no arc from an input. tx_clk changes only on rising edges of core_clk, so the data change on every second rising edge, the one on which out_clk rises, and out_clk falls on the edges between. An integrator who times the output bus from the model therefore defines out_clk on the model's out_clk pin as core_clk divided by two and adds a hold multicycle of one from core_clk to out_clk. The arcs carry no on-chip variation and hold the late delay, for an ideal edge at core_clk's pin. The notes that come with the models (build/handoff/algenib/timing_model_notes.txt) give the constraints and the early delays.
 

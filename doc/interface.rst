@@ -291,7 +291,7 @@ address   name          access reset  meaning
 0x0011    ABORTS        RO     0      events aborted
 0x0012    LATE          RO     0      pulses dropped as late
 0x0013    ABORT_DROPS   RO     0      pulses discarded by aborts
-0x0015    REVISION      RO     1      metal revision of the chip, 1 (revision 0 reads 0, as at any unlisted address)
+0x0015    REVISION      RO     1      function revision of the chip, 1 (revision 0 reads 0, as at any unlisted address)
 ========= ============= ====== ====== ============================================================
 
 A write to a read-only register leaves it unchanged and sets accept. Reading or writing an unlisted top address returns or leaves zero and sets accept.
@@ -411,7 +411,7 @@ scan_out[i] ends the chain that scan_in[i] starts. At the partition, scan_in[0],
 Revisions
 ---------
 
-Metal revision 1 changes two things at the top level, made in the metal layers of release 1.1. Ports, pad order, clocks, constraints and every other behaviour are those of revision 0.
+Revision 1 changes two things at the top level. Ports, pad order, clocks, constraints and every other behaviour are those of revision 0.
 
 ============================== ======================== ===============================================
 item                           revision 0               revision 1
@@ -421,3 +421,5 @@ top register 0x0015 (hop 0)    unlisted, reads 0        REVISION, read-only, rea
 ============================== ======================== ===============================================
 
 A host tells the revisions apart by reading REVISION once the ring accepts frames after the resets. A chip that returns 1 numbers its events, and one that returns 0 leaves bits [12:8] of word 0 at zero.
+
+REVISION gives the function revision, not the mask set. Revision 1 was first made in the metal layers of release 1.1 (release 1.2), and it is part of the base from release 1.3 on, so both of those parts read 1 and behave alike at the pins. The integration notes, section Views, say how their mask sets are told apart.

@@ -686,7 +686,9 @@ The standard-cell inputs above 180 are left as they are, since the kit's rule pa
 Metal revision 1
 ----------------
 
-Revision 1 adds two functions at the top level in the metal and via layers of release 1.1: the event sequence number in bits [12:8] of header word 0, and the read-only REVISION register, which reads 1. The interface specification, section Revisions, gives both as seen at the pins. Every cell keeps its place and size, the partition is unchanged, and the change reconnects spare cells of the routed top database of release 1.1.
+Revision 1 adds two functions at the top level: the event sequence number in bits [12:8] of header word 0, and the read-only REVISION register, which reads 1. The interface specification, section Revisions, gives both as seen at the pins. Revision 1 was first made in the metal and via layers of release 1.1 and released as release 1.2, from commit e95668c, whose flow this section describes. Every cell kept its place and size, the partition was unchanged, and the change reconnected spare cells of the routed top database of release 1.1.
+
+From release 1.3 the function of revision 1 stands in rtl/, and tb/, model/ and tests/cases/ are the revision 1 bench, model and cases, so the base itself carries it. The patch, the netlist change script, the revision's configuration and the rebuild of release 1.1 remain only at commit e95668c, from which release 1.2 is rebuilt. The tools that serve any later metal change on the new base stay in the flow (flow/metal_eco.mk): the release checksums and the check that stops an ECO on another base (make release-checksums, check-base, check-base-wrong), the route of the touched nets with every other net held (flow/algenib/eco_route.py), the GDS with only the changed metals filled again, and the mask comparison (check-masks, check-masks-wrong). make signoff runs both negative cases on the build that it signs off.
 
 Function
 ~~~~~~~~
@@ -707,12 +709,12 @@ rdata_q[0] D                  nor2 of the decodes of bits [15:4] and [3:2], a mu
                               the revision 0 D, and an inverter
 ============================= ====================================================================================
 
-The equivalence check of the sign-off command compares the ECO netlist register by register with the synthesis of the patched RTL (eco/revision1.patch).
+The equivalence check of the sign-off command compares the ECO netlist register by register with the synthesis of the patched RTL (eco/revision1.patch at commit e95668c).
 
 ECO
 ~~~
 
-The RTL, bench, model and case changes stand as one patch, which make applies to a copy under build/algenib_rev1/src. rtl/ and the base flow are unchanged, so make still builds release 1.1. The ECO runs on the base only after the base's checksums match those of release 1.1 (eco/release_1_1.md5): the final database, DEF and GDS of both levels. The base rebuilds byte for byte only at its thread counts, 6 for the partition and 4 for the top.
+For release 1.2 the RTL, bench, model and case changes stood as one patch, which make applied to a copy under build/algenib_rev1/src, so that make still built release 1.1. The ECO runs on the base only after the base's checksums match those of release 1.1 (eco/release_1_1.md5): the final database, DEF and GDS of both levels. The base rebuilds byte for byte only at its thread counts, 6 for the partition and 4 for the top.
 
 flow/algenib/revision1_netlist.py finds each term that it needs by its function. It evaluates every net whose fan-in lies within the address, request, reset and commit registers over all their values, and taps the net of the wanted function that lies nearest to the spare, below the fanout limit. It takes the nearest free spares, frees their inputs from the tie nets, connects them, and moves the D pins of the six registers to the new outputs. flow/algenib/eco_route.py then routes only the touched nets. Every other net becomes fixed special wiring in a scratch copy of the database, the touched nets are routed on Metal2 to Metal5, with Metal1 for pin access, and their new wires are copied into the original database. Metal5 is among them because both nets that decode address bits [15:4] = 0x001 are routed on it, and a tapped net is routed again in full. A short trial route names the held nets beside which the router cannot finish, and the route proper takes those along, so that they can move aside. The tie nets of every cluster used are routed again with them, since a held tie wire beside a freed pin leaves no legal access. No placement, filler, resize or diode command runs. The counter bits lie 500 to 700 um from the clusters beside commit_words, and the detailed router can leave a long branch to a small gate on a layer that joins the driver only through a higher one. Jumpers are inserted on the global route, and a net that still fails the antenna check after detailed routing is routed again on its own with every other net held, first up to Metal4 and then up to Metal3, until each layer joins the gate and the driver at once. A final pass checks the whole change against the database before the route.
 

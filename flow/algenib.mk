@@ -39,7 +39,7 @@ algenib-picture: $(ALGENIB_BUILD)/reports/placed.png
 $(ALGENIB_BUILD)/hash/1_synth.md5: FORCE
 	$(call update_hash,$(ALGENIB_RTL) flow/algenib/synth.tcl flow/rtl_files.tcl,$(ALGENIB_SRAM_LIBS))
 
-# the top's synthesis of the RTL files $(2) into the folder $(1), for release 1.1 and for metal revision 1
+# the top's synthesis of the RTL files $(2) into the folder $(1), also for the reference netlist of a later metal change
 define algenib_synth
 	mkdir -p $(1)/logs $(1)/reports
 	OUT=$(1) SLOW_LIB=$(ALGENIB_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -7,7 +7,7 @@ ANTENNA_DECK := build/antenna_strict.drc
 ANTENNA_WRONG := build/antenna_strict_wrong
 ANTENNA_SCRIPT = $(PYTHON_EXE) flow/gds/antenna_ratio.py --share $(ANTENNA_SHARE)
 
-.PHONY: antenna-strict antenna-strict-wrong antenna-strict-revision1
+.PHONY: antenna-strict antenna-strict-wrong
 
 # The stricter reading takes the cumulative ratio layer by layer, as the wafer is built: a diffusion (a
 # driver's output or a diode) protects a gate only from the metal that first joins it to the gate upward, and
@@ -34,12 +34,10 @@ build/%/antenna_strict.lyrdb: build/%/final.gds $(ANTENNA_DECK)
 	@test -s $@ || { echo "the antenna deck wrote no report; see build/$*/logs/antenna_strict.log"; exit 1; }
 
 # Each level's top cell and the placed DEFs that name its instances: beam_channel, the partition's own;
-# algenib, the top's and the partition's, which the top's GDS holds; algenib_rev1, metal revision 1 of the top,
-# whose GDS keeps the cell name algenib and holds the same partition.
-antenna_top_algenib_rev1 = algenib
+# algenib, the top's and the partition's, which the top's GDS holds. A metal change of the top that keeps the cell
+# name algenib sets antenna_top_LEVEL = algenib.
 antenna_defs_beam_channel = beam_channel=build/beam_channel/final.def
 antenna_defs_algenib = algenib=build/algenib/final.def beam_channel=build/beam_channel/final.def
-antenna_defs_algenib_rev1 = algenib=build/algenib_rev1/final.def beam_channel=build/beam_channel/final.def
 
 antenna-strict: $(foreach level,$(ANTENNA_LEVELS),build/$(level)/antenna_strict.lyrdb)
 	@mkdir -p $(foreach level,$(ANTENNA_LEVELS),build/$(level)/reports)
@@ -48,10 +46,6 @@ antenna-strict: $(foreach level,$(ANTENNA_LEVELS),build/$(level)/antenna_strict.
 		taskset -c $(ANTENNA_CPUS) $(ANTENNA_SCRIPT) build/$(level)/antenna_strict.lyrdb --gds build/$(level)/final.gds \
 			--top $(or $(antenna_top_$(level)),$(level)) $$defs --out build/$(level)/reports/antenna_strict.txt || status=1;) \
 	exit $$status
-
-# the stricter reading of metal revision 1's GDS
-antenna-strict-revision1:
-	$(MAKE) antenna-strict ANTENNA_LEVELS=algenib_rev1
 
 # the script must fail on an empty report, on a cut one, and on a layout with a gate over the share
 antenna-strict-wrong: $(ANTENNA_DECK)

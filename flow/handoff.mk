@@ -20,7 +20,7 @@ handoff_corner_slow := slow_1p08V_125C
 handoff_corner_typ := typ_1p20V_25C
 handoff_corner_fast := fast_1p32V_m40C
 handoff_levels := beam_channel algenib
-handoff_revisions := algenib_rev1
+handoff_revisions ?=
 handoff_design = $(if $(filter $(handoff_revisions),$(1)),algenib,$(1))
 handoff_layout = $(HANDOFF_BUILD)/signoff/$(1)/layout
 handoff_spef = $(HANDOFF_BUILD)/signoff/$(1)/parasitics/$(handoff_corner_$(2)).spef
@@ -291,9 +291,10 @@ check-handoff-liberty-wrong: $(H)/$(LIBERTY_WRONG_LEVEL)/algenib_slow.lib
 	@grep "^FAIL" $(LIBERTY_WRONG)/check.log
 	@echo "read_liberty rejected the model without the arcs of out_data[0]"
 
-# a revision's parasitic read-back must fail on its own chip SPEF when that lost the routed net of out_valid_core
+# A revision's parasitic read-back must fail on its own chip SPEF when that lost the routed net of out_valid_core.
+# A metal change names its level in handoff_revisions; with none, the check has nothing to read and fails.
 REVISION_WRONG := $(HANDOFF_BUILD)/checks_handoff_revision
-REVISION_WRONG_LEVEL ?= $(firstword $(handoff_revisions))
+REVISION_WRONG_LEVEL ?= $(or $(firstword $(handoff_revisions)),no_revision)
 
 check-handoff-revision-wrong: $(H)/$(REVISION_WRONG_LEVEL)/algenib.v $(H)/$(REVISION_WRONG_LEVEL)/beam_channel.v \
 		$(foreach corner,slow typ fast,$(H)/$(REVISION_WRONG_LEVEL)/algenib_$(corner).spef $(H)/beam_channel/beam_channel_$(corner).spef)

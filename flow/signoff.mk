@@ -6,15 +6,14 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_CPUS ?= 4-11
 SIGNOFF_STATUS := build/signoff_status
 
-.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-revision1 signoff-revision1-checks
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-eco-tools
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	-$(MAKE) signoff-partition
 	-$(MAKE) signoff-top
 	-$(MAKE) signoff-checks
-	-$(MAKE) signoff-revision1
-	-$(MAKE) signoff-revision1-checks
+	-$(MAKE) signoff-eco-tools
 	@$(PYTHON_EXE) flow/signoff_summary.py $(SIGNOFF_STATUS)
 
 signoff-partition:
@@ -44,29 +43,8 @@ signoff-checks:
 		tail -1 build/signoff/checks/$$check.log; \
 	done
 
-# metal revision 1: the ECO on the top of release 1.1 once its checksums match, its masks against the release's,
-# its own sign-off configuration, and the own checks that read the top's layout
-signoff-revision1:
-	$(MAKE) check-masks; echo $$? > $(SIGNOFF_STATUS)/revision1_masks
-	$(MAKE) check-masks-wrong; echo $$? > $(SIGNOFF_STATUS)/revision1_masks-wrong
-	$(MAKE) check-base-wrong; echo $$? > $(SIGNOFF_STATUS)/revision1_base-wrong
-	$(MAKE) revision1-synth
-	@mkdir -p build/signoff
-	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) signoff/algenib_rev1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-		--out build/signoff/algenib_rev1 > build/signoff/algenib_rev1.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/algenib_rev1
-	@tail -1 build/signoff/algenib_rev1.log
-
-REVISION1_CHECKS := check-scan-shift check-reset-x check-flat-timing check-lane-spread check-output-skew \
-	check-clock-insertion check-channels
-REVISION1_CHECK_VARIABLES = TOP_OUT=build/signoff/algenib_rev1 TOP_DB=build/algenib_rev1/final.odb \
-	SCAN_TOP_DB=build/algenib_rev1/final.odb RESET_X_TOP_NETLIST=build/signoff/algenib_rev1/layout/final.v \
-	RESET_X_OPTIONS="$(foreach file,algenib record_emitter top_registers,--replace rtl/$(file).v=$(REVISION1_SOURCE)/rtl/$(file).v) \
-	--out build/checks_sim/reset_x_rev1" CHECK_LOG_DIR=build/checks_sta/revision1
-
-signoff-revision1-checks:
-	@mkdir -p $(SIGNOFF_STATUS)/revision1_checks build/signoff/revision1_checks
-	@for check in $(REVISION1_CHECKS); do \
-		$(MAKE) $$check $(REVISION1_CHECK_VARIABLES) > build/signoff/revision1_checks/$$check.log 2>&1; \
-		echo $$? > $(SIGNOFF_STATUS)/revision1_checks/$$check; \
-		tail -1 build/signoff/revision1_checks/$$check.log; \
-	done
+# The tools of a later metal change, the base checksum check and the mask comparison, are seen to fail on a
+# changed DEF and on moved shapes of this build.
+signoff-eco-tools:
+	$(MAKE) check-base-wrong; echo $$? > $(SIGNOFF_STATUS)/check-base-wrong
+	$(MAKE) check-masks-wrong; echo $$? > $(SIGNOFF_STATUS)/check-masks-wrong

@@ -7,10 +7,7 @@ expected = ["beam_channel", "algenib"] + [os.path.join("checks", name) for name 
     "check-scan-shift", "check-reset-x", "check-flat-timing", "check-lane-spread", "check-output-skew",
     "check-clock-insertion", "check-channels", "check-utilization"]]
 expected += [name + "-wrong" for name in expected if name.startswith("checks")]
-expected += ["revision1_masks", "revision1_masks-wrong", "revision1_base-wrong", "algenib_rev1"] + [
-    os.path.join("revision1_checks", name) for name in [
-        "check-scan-shift", "check-reset-x", "check-flat-timing", "check-lane-spread", "check-output-skew",
-        "check-clock-insertion", "check-channels"]]
+expected += ["check-base-wrong", "check-masks-wrong"]
 failed = []
 for name in expected:
     path = os.path.join(status_dir, name)
@@ -22,7 +19,7 @@ for name in expected:
         failed.append(f"{name} exit {code}")
     print(f"{name:36s} {'pass' if code == '0' else 'FAIL'}")
 # only SIGNOFF PASS signs a level off; OPEN exits 0 too
-for level in ["beam_channel", "algenib", "algenib_rev1"]:
+for level in ["beam_channel", "algenib"]:
     path = os.path.join("build/signoff", level + ".log")
     lines = open(path).read().strip().splitlines() if os.path.isfile(path) else []
     verdict = lines[-1] if lines else "no log"

@@ -413,3 +413,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 24,815 (partition), 19,909 (top)
      - 488,315 (partition), 366,006 (top)
      - 67.8%, 81.0% (partitions as macros)
+   * - `bench_6 <bench_6.rst>`_
+     - both
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

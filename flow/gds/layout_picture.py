@@ -1,5 +1,5 @@
-"""Reading a placed or routed top DEF and drawing a picture of it with KLayout, shared by the top's placement
-picture (flow/algenib/picture.py) and metal revision 1's picture (flow/eco/revision1_picture.py)."""
+"""Reading a placed or routed top DEF and drawing a picture of it with KLayout, for the top's placement picture
+(flow/algenib/picture.py) and the picture of a metal change."""
 import os
 
 import klayout.db as db
