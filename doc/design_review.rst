@@ -133,19 +133,19 @@ The change request for metal revision 1 was reviewed in the same way against the
      - The new nets reach clusters up to 200 um away, so a global router can take them onto the upper metals, and an incremental detailed route moves neighbours and clock trunks. A moved neighbour can take the flat hold margin at fast, +0.002 ns in release 1.1, below zero with no cell free to repair it. Removing and placing fillers again breaks the base layers.
      - high
      - Only the touched nets are routed, on Metal2 to Metal5, with every other net held as fixed special wiring in a scratch copy of the database and the new wires copied back. No placement, filler, resize or diode command runs.
-     - the [frozen] check of signoff/algenib_rev1.toml with TopMetal1, TopMetal2, TopVia1 and TopVia2 frozen, the goal nets_rerouted, and the ECO route's own comparison of every untouched net's wire with the base's
+     - the [frozen] check of the configuration algenib_rev1 (at commit e95668c) with TopMetal1, TopMetal2, TopVia1 and TopVia2 frozen, the goal nets_rerouted, and the ECO route's own comparison of every untouched net's wire with the base's, in runs revision1_eco_1 and signoff_full_6
    * - 22
      - A mux at commit_words[8+k] selected by command_commit alone loads EVENTS[k] in a reset cycle that follows a commit, where the patched RTL loads 0. A decode ORed into rdata_q[0] sets it during a reset, since the request address has no reset, and makes it unknown at power-up.
      - medium
      - The commit term is gated by the core reset as commit_words is, and the REVISION term by the request out of reset, the term of ack_q.
-     - equivalence of the ECO netlist with the patched RTL in the sign-off run of algenib_rev1 (the release netlist fails it on exactly the six changed registers), and check-reset-x on the ECO netlist and the patched RTL
+     - equivalence of the ECO netlist with the patched RTL in the sign-off run of algenib_rev1 in runs revision1_eco_1 and signoff_full_6 (the release netlist fails it on exactly the six changed registers), and check-reset-x on the ECO netlist and the patched RTL
    * - 23
      - A 16-bit decode of 0x0014 gated by the request and the reset, built from scratch, needs about 18 two-input gates beside five muxes, about 25 cells from five or six clusters. Tapped nets that already drive eight loads fail the fanout limit.
      - medium
      - The terms are found in the release netlist by their function and reused below the fanout limit. Address bits 0 and 1 each drive eight loads, so REVISION moves to 0x0015, whose decode exists as three nets. The change takes 12 spares in four clusters.
-     - the spare and tapped-net tables of the ECO's run record, and the electrical check of the sign-off run of algenib_rev1
+     - the spare and tapped-net tables of the ECO's run record, and the electrical check of the sign-off run of algenib_rev1 in run signoff_full_6
    * - 24
      - Long new nets end on the smallest gates of the design, and the flow's only antenna repair is a diode, a new cell on the base layers.
      - medium
      - Antennas on the new nets are repaired by jumpers on the global route, and a net that still fails after detailed routing is routed again alone below the failing layer, so that no stretch joins its driver only through a higher layer. No diode is added.
-     - the antenna check of the sign-off run of algenib_rev1, and the ECO route's check_antennas on every touched net
+     - the antenna check of the sign-off run of algenib_rev1 in run signoff_full_6, and the ECO route's check_antennas on every touched net
