@@ -98,6 +98,7 @@ endef
 -include checks/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/power.mk
 
 LEVELS ?= beam_channel $(TOP_LEVELS)
 $(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))

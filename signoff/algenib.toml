@@ -1,4 +1,4 @@
-include = "signoff/algenib.limits.toml"
+include = ["signoff/algenib.limits.toml", "signoff/power_algenib.toml"]
 design = "designs/algenib.json"
 
 [files]
@@ -28,6 +28,8 @@ name = "beam_channel"
 lef = "build/algenib/views/beam_channel.lef"
 gds = "build/beam_channel/final.gds"
 lib = { slow = "build/algenib/views/beam_channel_slow.lib", typical = "build/algenib/views/beam_channel_typ.lib", fast = "build/algenib/views/beam_channel_fast.lib" }
+# the top counts each partition with the power of this report
+report = "build/signoff/beam_channel/report.json"
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -1,4 +1,4 @@
-include = "signoff/beam_channel.limits.toml"
+include = ["signoff/beam_channel.limits.toml", "signoff/power_beam_channel.toml"]
 design = "designs/beam_channel.json"
 
 # a trial on a copy of the layout: -D build=FOLDER

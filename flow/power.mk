@@ -1,0 +1,53 @@
+# power window and SRAM energy of the workload
+
+.PHONY: power-settings check-power-window check-power-window-wrong check-power-settings check-power-settings-wrong
+
+POWER_PYTHON = SIM_CPUS=$(SIM_CPUS) $(PYTHON_EXE) flow/power/workload_window.py
+POWER_BUILD := build/power
+POWER_WRONG := build/power/wrong
+POWER_PARTITION_REPORT ?= build/signoff/beam_channel/power/instances.tsv
+POWER_TOP_REPORT ?= build/signoff/algenib/power/instances.tsv
+POWER_CONFIGS = --config beam_channel:signoff/beam_channel.toml=$(POWER_PARTITION_REPORT) \
+	--config algenib:signoff/algenib.toml=$(POWER_TOP_REPORT)
+
+$(POWER_BUILD)/workload/run.log: flow/power/workload_window.py flow/power/workload_probe.sv designs/algenib.json \
+		$(shell tclsh flow/rtl_files.tcl algenib designs/algenib.json) tb/algenib_tb.sv tests/cases/workload.txt
+	$(POWER_PYTHON) measure --out $(POWER_BUILD)/workload > $(POWER_BUILD)/measure.log 2>&1 || { cat $(POWER_BUILD)/measure.log; exit 1; }
+	@grep -E "^(lane|all four|window)" $(POWER_BUILD)/measure.log
+
+# writes the window and each level's macro_mw from that level's signoff power run
+power-settings: $(POWER_BUILD)/workload/run.log
+	$(POWER_PYTHON) write --trace $< --out signoff \
+		--level beam_channel=$(POWER_PARTITION_REPORT) --level algenib=$(POWER_TOP_REPORT)
+
+# simulates the workload again and holds both levels' windows to its traffic
+check-power-window:
+	$(POWER_PYTHON) check --out $(POWER_BUILD)/check_window \
+		--config beam_channel:signoff/beam_channel.toml --config algenib:signoff/algenib.toml
+
+# the check must fail on a window that ends after the traffic
+check-power-window-wrong: $(POWER_BUILD)/workload/run.log
+	@mkdir -p $(POWER_WRONG)
+	awk '/^to_ns/ { printf "to_ns = %.3f\n", $$3 + 10000; next } 1' signoff/power_algenib.toml > $(POWER_WRONG)/window_late.toml
+	@if $(POWER_PYTHON) check --trace $< --config algenib:$(POWER_WRONG)/window_late.toml > $(POWER_WRONG)/window.log 2>&1; then \
+		echo "check-power-window passed a window past the traffic"; exit 1; \
+	fi
+	@grep -q "ends its records at .* before to_ns" $(POWER_WRONG)/window.log || { cat $(POWER_WRONG)/window.log; echo "check-power-window missed the late window"; exit 1; }
+	@grep "^FAIL" $(POWER_WRONG)/window.log
+	@echo "check-power-window rejected the late window"
+
+check-power-settings: $(POWER_BUILD)/workload/run.log
+	$(POWER_PYTHON) check --settings --trace $< $(POWER_CONFIGS)
+
+# the check must fail on a changed macro_mw
+check-power-settings-wrong: $(POWER_BUILD)/workload/run.log
+	@mkdir -p $(POWER_WRONG)
+	awk '/^macro_mw/ && !done { printf "%s = %.5f\n", $$1, $$3 + 0.01; done = 1; next } 1' signoff/power_beam_channel.toml \
+		> $(POWER_WRONG)/settings_changed.toml
+	@if $(POWER_PYTHON) check --settings --trace $< \
+		--config beam_channel:$(POWER_WRONG)/settings_changed.toml=$(POWER_PARTITION_REPORT) > $(POWER_WRONG)/settings.log 2>&1; then \
+		echo "check-power-settings passed a changed macro_mw"; exit 1; \
+	fi
+	@grep -q "differs from the generator's" $(POWER_WRONG)/settings.log || { cat $(POWER_WRONG)/settings.log; echo "check-power-settings missed the changed macro_mw"; exit 1; }
+	@grep "^FAIL" $(POWER_WRONG)/settings.log
+	@echo "check-power-settings rejected the changed macro_mw"
