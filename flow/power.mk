@@ -7,7 +7,8 @@ POWER_BUILD := build/power
 POWER_WRONG := build/power/wrong
 POWER_PARTITION_REPORT ?= build/signoff/beam_channel/power/instances.tsv
 POWER_TOP_REPORT ?= build/signoff/algenib/power/instances.tsv
-POWER_CONFIGS = --config beam_channel:signoff/beam_channel.toml=$(POWER_PARTITION_REPORT) \
+POWER_PARTITION_RUN ?= build/signoff/beam_channel/report.json
+POWER_CONFIGS = --partition-report $(POWER_PARTITION_RUN) --config beam_channel:signoff/beam_channel.toml=$(POWER_PARTITION_REPORT) \
 	--config algenib:signoff/algenib.toml=$(POWER_TOP_REPORT)
 
 $(POWER_BUILD)/workload/run.log: flow/power/workload_window.py flow/power/workload_probe.sv designs/algenib.json \
@@ -15,9 +16,10 @@ $(POWER_BUILD)/workload/run.log: flow/power/workload_window.py flow/power/worklo
 	$(POWER_PYTHON) measure --out $(POWER_BUILD)/workload > $(POWER_BUILD)/measure.log 2>&1 || { cat $(POWER_BUILD)/measure.log; exit 1; }
 	@grep -E "^(lane|all four|window)" $(POWER_BUILD)/measure.log
 
-# writes the window and each level's macro_mw from that level's signoff power run
+# writes the window and each level's macro_mw from that level's signoff power run, and the top's
+# macro_mw for the partition from the partition's run
 power-settings: $(POWER_BUILD)/workload/run.log
-	$(POWER_PYTHON) write --trace $< --out signoff \
+	$(POWER_PYTHON) write --trace $< --out signoff --partition-report $(POWER_PARTITION_RUN) \
 		--level beam_channel=$(POWER_PARTITION_REPORT) --level algenib=$(POWER_TOP_REPORT)
 
 # simulates the workload again and holds both levels' windows to its traffic
