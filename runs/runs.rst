@@ -424,3 +424,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `power_baseline_1 <power_baseline_1.rst>`_
+     - both, release 1.2
+     - power and ir of release 1.2's build in the traffic window (1393643.295 to 1448995.665 ns), SRAM energy counted by access: 28.515 mW a partition, 180.994 mW chip, core 138.155 mW; IR drop VDD 2.43% at the top, over its 2.0% share
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
