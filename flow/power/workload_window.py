@@ -141,8 +141,8 @@ def window_of(lanes, period):
 
 def clock_energies(macro):
     path = kit_file("sg13g2_sram", "lib", f"{macro}_{CORNER}.lib")
-    lines = open(path).read().split("\n")
-    text = "\n".join(lines)
+    text = open(path).read()
+    lines = text.split("\n")
     if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text) or not re.search(r'voltage_unit\s*:\s*"1V"', text):
         raise CheckFailure(f"{path}: energy unit is not 1 pF x 1 V^2 = 1 pJ")
     ports = {}
@@ -201,7 +201,6 @@ def count_accesses(edges, start, end):
     return counts
 
 
-
 def counted_power(counts, energies, start, end):
     energy = 0.0
     for port, states in counts.items():
@@ -210,7 +209,6 @@ def counted_power(counts, energies, start, end):
                 raise CheckFailure("a port was clocked with its BIST inputs selected")
             energy += count * energies[port][state]["pj"]
     return energy / (end - start)
-
 
 
 def read_instances(path):
@@ -231,7 +229,6 @@ def read_instances(path):
     return table
 
 
-
 def level_settings(name, trace, instances_path, start, end, partition_report=None):
     design = json.load(open(f"designs/{name}.json"))
     prefix = f"{design['bench']['top']}.{design['bench'].get('instance', 'dut')}."
@@ -239,7 +236,7 @@ def level_settings(name, trace, instances_path, start, end, partition_report=Non
     macro_mw = {}
     rows = []
     for path, (cell, total_w) in sorted(read_instances(instances_path).items()):
-        library, energies = clock_energies(cell)
+        _, energies = clock_energies(cell)
         own = counts.get(prefix + path)
         if own is None:
             raise CheckFailure(f"{prefix + path} made no access in the window")
