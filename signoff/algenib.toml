@@ -28,8 +28,7 @@ name = "beam_channel"
 lef = "build/algenib/views/beam_channel.lef"
 gds = "build/beam_channel/final.gds"
 lib = { slow = "build/algenib/views/beam_channel_slow.lib", typical = "build/algenib/views/beam_channel_typ.lib", fast = "build/algenib/views/beam_channel_fast.lib" }
-# the partition's run for the levels check; power counts each partition by macro_mw in
-# signoff/power_algenib.toml, since it takes a report only from a run that read the partition's GDS
+# the partition's complete run: the levels check reads it, and power counts each partition with its windowed figure
 report = "build/signoff/beam_channel/report.json"
 
 [[corner]]

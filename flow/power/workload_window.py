@@ -246,15 +246,15 @@ def level_settings(name, trace, instances_path, start, end, partition_report=Non
             raise CheckFailure(f"two instances of {cell} at {name} differ: {macro_mw[cell]} and {difference} mW")
         macro_mw[cell] = difference
         rows.append((prefix + path, cell, own, counted, total_w * 1e3, difference))
-    if PARTITION in design["macros"]:
+    if PARTITION in design["macros"] and partition_report:
         macro_mw[PARTITION] = partition_power(partition_report, start, end)
         rows.append((PARTITION, PARTITION, {}, macro_mw[PARTITION], 0.0, macro_mw[PARTITION]))
     return macro_mw, rows
 
 
 # The top matches a partition report only if that run read the partition's GDS, which a run of the power
-# and ir checks alone does not, and then counts the partition by its Liberty without power. So the top
-# takes the partition's windowed figure as macro_mw.
+# and ir checks alone does not, and then counts the partition by its Liberty without power. Such a run of
+# the top takes the partition's windowed figure as macro_mw; a complete run takes the partition's report.
 def partition_power(path, start, end):
     if not path or not os.path.isfile(path):
         raise CheckFailure(f"missing partition report {path}")
@@ -364,10 +364,27 @@ def check_settings(trace, power, name, instances_path, partition_report, label):
         if cell not in given:
             failed.append(f"{label}: macro_mw.{cell} is missing, the generator gives {expected[cell]:.5f}")
         elif cell not in expected:
-            failed.append(f"{label}: macro_mw.{cell} = {given[cell]} names no SRAM of {instances_path}")
+            failed.append(f"{label}: macro_mw.{cell} = {given[cell]} is set, and the generator gives none")
         elif round(float(given[cell]), 5) != expected[cell]:
             failed.append(f"{label}: macro_mw.{cell} = {given[cell]} differs from the generator's {expected[cell]:.5f}")
     return failed
+
+
+# A complete run of the top counts each partition with the power of the partition's own run, and says so in a
+# note; that figure must be the partition's windowed one.
+def check_partition_note(top_run, partition_run, start, end):
+    expected = partition_power(partition_run, start, end)
+    if not os.path.isfile(top_run):
+        return [f"missing top report {top_run}"]
+    notes = json.load(open(top_run)).get("checks", {}).get("power", {}).get("notes", [])
+    counted = [re.match(rf"each {PARTITION} counts with the ([0-9.]+) mW of its own run", note) for note in notes]
+    counted = [float(match.group(1)) for match in counted if match]
+    if not counted:
+        return [f"{top_run}: no note says what each {PARTITION} counts with"]
+    print(f"the top counts each {PARTITION} with {counted[0]} mW, its windowed run gives {expected:.5f} mW")
+    if abs(counted[0] - expected) > 0.005:
+        return [f"{top_run}: each {PARTITION} counts {counted[0]} mW, its windowed run gives {expected:.5f} mW"]
+    return []
 
 
 def core_period():
@@ -386,7 +403,10 @@ def main():
     parser.add_argument("--config", action="append", default=[],
                         help="NAME:FILE[=INSTANCES_TSV]: a configuration or include file to check for level NAME")
     parser.add_argument("--settings", action="store_true", help="check macro_mw too")
-    parser.add_argument("--partition-report", help="report.json of the partition's windowed power run, for the top")
+    parser.add_argument("--partition-report", help="report.json of the partition's windowed power run, written as the top's macro_mw")
+    parser.add_argument("--top-run", help="report.json of the top's complete run, whose note on each partition is checked")
+    parser.add_argument("--partition-run", default="build/signoff/beam_channel/report.json",
+                        help="report.json of the partition's complete run, for --top-run")
     args = parser.parse_args()
 
     def body():
@@ -430,6 +450,8 @@ def main():
             failed += check_window(trace, power, path)
             if args.settings:
                 failed += check_settings(trace, power, name, instances_path, args.partition_report, path)
+        if args.top_run:
+            failed += check_partition_note(args.top_run, args.partition_run, start, end)
         for line in failed:
             print(f"FAIL {line}")
         return failed
