@@ -99,6 +99,7 @@ endef
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/power.mk
+-include flow/power_analysis.mk
 
 LEVELS ?= beam_channel $(TOP_LEVELS)
 $(foreach level,$(sort $(LEVELS)),$(eval $(call level_rules,$(level))))

@@ -435,3 +435,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `power_1 <power_1.rst>`_
+     - both, revision 1 RTL
+     - workload RTL simulation over the power window and release 1.2's windowed power reports, analysed: register banks, SRAM accesses per record, power by unit and clock, expected savings; no RTL change
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
