@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
 .PHONY: all picture ci ci-function ci-flow ci-early ci-checks ci-function-algenib ci-function-beam_channel \
-	ci-early-beam_channel ci-early-algenib ci-top-place ci-pad-order ci-scan-shift synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
+	ci-early-beam_channel ci-early-algenib ci-gate-equiv ci-power-window ci-top-place ci-pad-order ci-scan-shift synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
 
 all: place
 
@@ -177,13 +177,21 @@ ci-early-algenib: ci-top-place
 	$(SIGNOFF) signoff/algenib.toml --early build/algenib/3_place.odb --out build/ci/algenib_early
 
 # the own checks that need no routed layout, each with its negative case; scan shift on the placed databases
-ci-checks: check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong ci-pad-order ci-scan-shift
+ci-checks: check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong ci-pad-order ci-scan-shift \
+	ci-gate-equiv ci-power-window
 
 ci-pad-order: ci-top-place
 	$(MAKE) check-pad-order check-pad-order-wrong
 
 ci-scan-shift: ci-top-place
 	$(MAKE) check-scan-shift check-scan-shift-wrong SCAN_PARTITION_DB=build/beam_channel/6_place.odb SCAN_TOP_DB=build/algenib/3_place.odb
+
+# formal checks of the gated units, and the power window against the workload's traffic
+ci-gate-equiv:
+	$(MAKE) check-gate-equiv check-gate-equiv-wrong GATE_EQUIV_CPUS=$(CI_CPUS)
+
+ci-power-window:
+	$(MAKE) check-power-window check-power-window-wrong
 
 clean-level:
 	rm -rf build/$(LEVEL)

@@ -33,7 +33,7 @@ signoff-top:
 
 # each check and its negative case; a check that cannot run counts as failed
 OWN_CHECKS := check-scan-shift check-reset-x check-flat-timing check-lane-spread check-output-skew \
-	check-clock-insertion check-channels check-utilization
+	check-clock-insertion check-channels check-utilization check-gate-equiv check-power-window check-power-settings
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_STATUS)/checks build/signoff/checks

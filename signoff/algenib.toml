@@ -157,3 +157,10 @@ scheme = "other"
 from = ["u_ring_head.read_data"]
 to = ["u_ring_head.read_shift"]
 reason = "read data, held by the core side from its acknowledge until the next request; the ring side loads it at a fixed place in every reply frame and marks it valid only once the synchronized acknowledge toggle shows the request done (bench runs ringload and reset_ring check the values read)"
+
+# Core power in the power window, without the pads' drive of the board's 10 pF: at most 85% of release 1.2's
+# 138.155 mW, counted the same way (runs/power_baseline_1).
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 117.43

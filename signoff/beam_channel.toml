@@ -131,3 +131,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The partition carries its share of the chip's power goal: 85% of its 28.515 mW in release 1.2's window
+# (runs/power_baseline_1), since four partitions are 83% of that core power and the analysis finds their
+# held banks worth more than the share (runs/power_1).
+[[goal]]
+figure = "power_mw"
+max = 24.24
