@@ -73,7 +73,8 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer
+    -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_leaf_buffer
 report_cts
 
 # The tree builder leaves a few nets past the fanout limit: the root of a register subtree, and clock gates
@@ -112,13 +113,16 @@ proc split_clock_fanout {limit buffer} {
             set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]] \
                 [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]]
             insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins -location $location \
-                -buffer_name clock_split -net_name clock_split
+                -buffer_name clock_split -net_name clock_split_net
         }
         incr split
     }
     puts "clock nets split for fanout: $split"
 }
-split_clock_fanout $cts_cluster_size $cts_root_buffer
+
+# branch sinks onto leaves, then the fanout split
+buffer_branch_sinks $cts_leaf_buffer
+split_clock_fanout $cts_cluster_size $cts_leaf_buffer
 detailed_placement
 
 # port budgets now follow the tree

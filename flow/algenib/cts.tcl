@@ -221,14 +221,16 @@ detailed_placement
 # trees below the taps
 #
 # The kit's fanout limit of 8 binds the trees too, so leaves take at most 8 sinks. Non-default rules stay
-# off, since repair after the tree stopped on them (ODB-0445), and so do dummy loads.
+# off, since repair after the tree stopped on them (ODB-0445), and so do dummy loads. Leaves are
+# sg13g2_buf_4, which drives a full leaf with half the internal power of sg13g2_buf_8 (runs/clock_tree_1).
 set ring_net [pad_net [get_full_name [get_property [get_clocks ring_clk] sources]]]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list [$top_net getName] [$tx_net getName] [$ring_net getName]] \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 report_cts -out_file $reports/7_cts.tree.txt
+buffer_branch_sinks sg13g2_buf_4
 
 # detached pins onto the nearest leaf with room; the output subtree's root back onto tx_clk
 proc leaf_nets {root} {

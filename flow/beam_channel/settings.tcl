@@ -74,10 +74,19 @@ set lane_clock rx_clk
 set lane_clock_buffer sg13g2_buf_16
 set port_buffer sg13g2_buf_4
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+# Clusters of 100 um fill a leaf with 7.6 sinks on average, where 60 um gave 6.9, for 48 fewer leaves and
+# about 42 fF on each (runs/clock_tree_1).
+set cts_cluster_diameter 100
 set cts_buffer_distance 200
+set cts_root_buffer sg13g2_buf_8
+set cts_tree_buffer sg13g2_buf_8
+# A full leaf is driven by sg13g2_buf_4 at 110 ps of slew at typical, with half the internal power and input
+# capacitance of sg13g2_buf_8. The tree builder gives the root's master to its last branch level, which also
+# drives the sinks of the gated nets that it does not cluster, and to its delay cells: with sg13g2_buf_4 there
+# the clock slew broke 150 ps at typical, and a lighter middle level alone spread the gated subtrees 0.13 ns
+# further apart (runs/clock_tree_1).
+set cts_leaf_buffer sg13g2_buf_4
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 
