@@ -2,7 +2,7 @@ ROUTE_LEVELS ?= beam_channel
 ROUTE_CPUS ?=
 ROUTE_OPENROAD = $(if $(ROUTE_CPUS),taskset -c $(ROUTE_CPUS) )$(OPENROAD)
 
-.PHONY: cts grt route eco route-picture
+.PHONY: cts grt route eco route-picture clock-power
 
 # clock tree, global and detailed routing, each stage rerun when the content of its inputs changes
 # $(call route_rules,LEVEL)
@@ -56,3 +56,13 @@ route-picture: build/beam_channel/reports/routed.png
 build/beam_channel/reports/routed.png: build/beam_channel/9_route.odb flow/picture.py flow/write_def.tcl
 	DB=$< DEF=build/beam_channel/9_route.def $(OPENROAD) flow/write_def.tcl > build/beam_channel/logs/write_route_def.log 2>&1
 	$(PYTHON_EXE) flow/picture.py build/beam_channel/9_route.def $@ 1200
+
+# clock power of the partition's tree stage at typical, on the activity of a workload that signoff simulated
+CLOCK_POWER_ACTIVITY ?= build/signoff/beam_channel/activity/activity.tcl
+CLOCK_POWER_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+clock-power: build/beam_channel/7_cts.odb flow/clock_power.tcl
+	DB=$< SDC=$(beam_channel_SDC) LIBS="$(CLOCK_POWER_LIBS)" ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+	OUT=build/beam_channel/reports/7_cts.power.txt $(ROUTE_OPENROAD) flow/clock_power.tcl > build/beam_channel/logs/7_cts_power.log
+	@cat build/beam_channel/reports/7_cts.power.txt
