@@ -446,3 +446,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `clock_tree_1 <clock_tree_1.rst>`_
+     - both
+     - clock tree from release 1.2's placement: leaves sg13g2_buf_4, sinks on branch nets moved to leaves, partition clusters of 100 um; clock power 6.56 to 5.27 mW (partition) and 8.47 to 6.62 mW (top) at typical on the workload, flat skew at the clock tree stage 0.46 to 0.35 ns
+     - +0.306 (partition), +0.392 (top)
+     - 0
+     - +0.021, +0.048
+     -
+     -
+     - 24,198 (partition), 19,434 (top)
+     - 479,437 (partition), 359,815 (top)
+     - 66.9%, 80.9% (partitions as macros)
