@@ -19,7 +19,7 @@ algenib-route: $(ALGENIB_ROUTE_BUILD)/9_route.odb
 
 # each stage reruns when the content of its inputs changes
 $(ALGENIB_ROUTE_BUILD)/hash/7_cts.md5: $(ALGENIB_ROUTE_BUILD)/3_place.odb FORCE
-	$(call update_hash,$< flow/algenib/cts.tcl flow/spare_cells.tcl $(ALGENIB_ROUTE_INPUTS))
+	$(call update_hash,$< flow/algenib/cts.tcl flow/clock_leaves.tcl flow/spare_cells.tcl $(ALGENIB_ROUTE_INPUTS))
 
 $(ALGENIB_ROUTE_BUILD)/7_cts.odb: $(ALGENIB_ROUTE_BUILD)/hash/7_cts.md5
 	@mkdir -p $(@D)/logs

@@ -128,48 +128,6 @@ proc remove_rebuffer_chains {} {
     return [llength $chained]
 }
 
-# The tree builder hangs a few sinks straight on a branch buffer beside the next level's buffers, and those
-# sinks then see one buffer fewer: in the partition of release 1.2 they were the earliest, 0.13 ns ahead of
-# the next (runs/clock_tree_1). Each such group gets a leaf buffer of its own.
-proc buffer_branch_sinks {leaf_buffer} {
-    set branch_sinks {}
-    foreach net [[ord::get_db_block] getNets] {
-        set driver ""
-        set sinks {}
-        set branches 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[$iterm isInputSignal]} {
-                if {[regexp {^(clkbuf|delaybuf|clock_split)} [[$iterm getInst] getName]]} {
-                    incr branches
-                } else {
-                    lappend sinks $iterm
-                }
-            }
-        }
-        if {$driver ne "" && [string match clkbuf* [$driver getName]] && $branches && [llength $sinks]} {
-            lappend branch_sinks [list $net $sinks]
-        }
-    }
-    foreach pair $branch_sinks {
-        lassign $pair net sinks
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $sinks {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]] \
-            [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]]
-        insert_buffer -buffer_cell $leaf_buffer -net [$net getName] \
-            -load_pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-            -location $location -buffer_name clock_leaf -net_name clock_leaf_net
-    }
-    puts "leaf buffers added for sinks on branch nets: [llength $branch_sinks]"
-}
-
 # global route; overflow stops the stage once the congestion report is written
 proc route_global {adjustments congestion_report} {
     foreach {layer adjustment} $adjustments {

@@ -8,7 +8,7 @@ ROUTE_OPENROAD = $(if $(ROUTE_CPUS),taskset -c $(ROUTE_CPUS) )$(OPENROAD)
 # $(call route_rules,LEVEL)
 define route_rules
 build/$(1)/hash/7_cts.md5: build/$(1)/6_place.odb FORCE
-	$$(call update_hash,$$< $$($(1)_COMMON) flow/cts.tcl flow/capture_band.tcl flow/spare_cells.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
+	$$(call update_hash,$$< $$($(1)_COMMON) flow/cts.tcl flow/clock_leaves.tcl flow/capture_band.tcl flow/spare_cells.tcl flow/corners.tcl flow/stage_summary.tcl $$($(1)_SDC))
 
 build/$(1)/7_cts.odb: build/$(1)/hash/7_cts.md5
 	@mkdir -p build/$(1)/logs

@@ -18,7 +18,7 @@ Every buffer that the tree builder placed in release 1.2's partition is sg13g2_b
 
 The partition's earliest sinks were not on a leaf. The tree builder had hung them on a branch buffer beside the next level's buffers, on 9 nets, so they saw one buffer fewer than their neighbours: 1.518 ns against 1.643 ns for the next, with the 5% derate. With sg13g2_buf_4 leaves that step grew, and the spread rose from 0.430 to 0.575 ns. Each such group now gets a leaf buffer of its own after the tree is built (7 groups in the partition with the chosen settings, 4 in the top), and the spread fell to 0.286 ns.
 
-The tree builder gives the root buffer's master to each net's root, to its last branch level (the clkbuf_*__f_* cells) and to its delay cells, whatever -buf_list and -tree_buf say. That level also drives the sinks of the smaller gated nets and of ring_clk directly, since the builder clustered only the nets of 256 sinks and more here, with 4.6 sinks and 20 fF of wire a leaf. With sg13g2_buf_4 there, the clock slew at typical reached 168 ps on ring_clk. With sg13g2_buf_4 on the middle levels alone, the spread grew by 0.13 ns, between gated subtrees (the store's read data registers at 2.39 to 2.42 ns, the correlator lanes from 1.98 ns, with the derate).
+The kit has no clock buffer cells, only sg13g2_buf_1 to sg13g2_buf_16, so every choice below is among those. The tree builder gives the root buffer's master to each net's root, to its last branch level (the clkbuf_*__f_* cells) and to its delay cells, whatever -buf_list and -tree_buf say. That level also drives the sinks of the smaller gated nets and of ring_clk directly, since the builder clustered only the nets of 256 sinks and more here, with 4.6 sinks and 20 fF of wire a leaf. With sg13g2_buf_4 there, the clock slew at typical reached 168 ps on ring_clk. With sg13g2_buf_4 on the middle levels alone, the spread grew by 0.13 ns, between gated subtrees (the store's read data registers at 2.39 to 2.42 ns, the correlator lanes from 1.98 ns, with the derate).
 
 Runs
 ----

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 
 # Corners are timed one at a time: slow first, as common.tcl read it, then fast. With both loaded in one
 # session, tx_clk and out_clk take the slow corner's latency up to the divider at the fast one too, and
