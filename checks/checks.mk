@@ -1,6 +1,7 @@
 # the project's own checks of what signoff does not measure
 
-.PHONY: checks checks-wrong check-scan-shift check-scan-shift-wrong check-reset-x check-reset-x-wrong
+.PHONY: checks checks-wrong check-scan-shift check-scan-shift-wrong check-reset-x check-reset-x-wrong \
+	check-gate-equiv check-gate-equiv-wrong
 
 # scan shift through every chain, the partition alone and the whole chip
 SCAN_PARTITION_DB ?= build/beam_channel/final.odb
@@ -116,3 +117,15 @@ check-utilization: build/beam_channel/1_synth.v build/algenib/1_synth.v
 # the check must fail on the core of the first synthesis, which the netlist has outgrown
 check-utilization-wrong: build/beam_channel/1_synth.v build/algenib/1_synth.v
 	$(call expect_fail,$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) 926.1,utilization)
+
+# sequential equivalence of every gated unit with its revision 1 RTL, reset free and test_mode at 0
+GATE_EQUIV_UNITS ?= template_store template_correlator
+GATE_EQUIV_REFERENCE ?= c8c70a3
+GATE_EQUIV_TIME ?= 600
+GATE_EQUIV_CPUS ?= 8
+GATE_EQUIV = TMPDIR=/tmp taskset -c $(GATE_EQUIV_CPUS) $(PYTHON_EXE) checks/formal/gate_equiv.py \
+	--reference $(GATE_EQUIV_REFERENCE) --time $(GATE_EQUIV_TIME)
+GATE_EQUIV_WRONG := build/gate_equiv_wrong
+
+check-gate-equiv:
+	$(GATE_EQUIV) --out build/gate_equiv $(GATE_EQUIV_UNITS)
