@@ -119,7 +119,7 @@ check-utilization-wrong: build/beam_channel/1_synth.v build/algenib/1_synth.v
 	$(call expect_fail,$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) 926.1,utilization)
 
 # sequential equivalence of every gated unit with its revision 1 RTL, reset free and test_mode at 0
-GATE_EQUIV_UNITS ?= template_store template_correlator
+GATE_EQUIV_UNITS ?= top_registers
 GATE_EQUIV_REFERENCE ?= c8c70a3
 GATE_EQUIV_TIME ?= 600
 GATE_EQUIV_CPUS ?= 8
@@ -129,3 +129,20 @@ GATE_EQUIV_WRONG := build/gate_equiv_wrong
 
 check-gate-equiv:
 	$(GATE_EQUIV) --out build/gate_equiv $(GATE_EQUIV_UNITS)
+
+# the check must fail on top_registers whose configuration gate leaves out the reset, the case of
+# the review's finding 23 (WINDOW keeps a written value through a core reset)
+check-gate-equiv-wrong:
+	@mkdir -p $(GATE_EQUIV_WRONG)
+	sed 's/(write | !rst_n)/(write)/' rtl/top_registers.v > $(GATE_EQUIV_WRONG)/top_registers.v
+	@if cmp -s rtl/top_registers.v $(GATE_EQUIV_WRONG)/top_registers.v; then \
+		echo "check-gate-equiv-wrong: the configuration gate's enable was not found"; exit 1; \
+	fi
+	@if $(GATE_EQUIV) --out $(GATE_EQUIV_WRONG) --replace rtl/top_registers.v=$(GATE_EQUIV_WRONG)/top_registers.v \
+		top_registers > $(GATE_EQUIV_WRONG)/check.log 2>&1; then \
+		echo "gate_equiv passed a gate that leaves out the reset"; exit 1; \
+	fi
+	@grep -q "^top_registers: failed (.* found a counterexample" $(GATE_EQUIV_WRONG)/check.log || \
+		{ echo "gate_equiv found no counterexample for the gate without reset"; cat $(GATE_EQUIV_WRONG)/check.log; exit 1; }
+	@grep "^FAIL\|^top_registers" $(GATE_EQUIV_WRONG)/check.log
+	@echo "gate_equiv rejected the gate without reset"

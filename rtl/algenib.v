@@ -651,6 +651,7 @@ module algenib (
   top_registers u_top_registers (
     .clk               (core_clock),
     .rst_n             (core_rst_n_top),
+    .test_mode         (test_mode_core),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

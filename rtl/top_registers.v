@@ -1,6 +1,7 @@
 module top_registers (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   input  wire        reg_req,
   input  wire        reg_write,
@@ -45,7 +46,17 @@ module top_registers (
   wire       write = reg_req & reg_write;
   wire [9:0] written_offset = (|reg_wdata[31:10] || reg_wdata[9:0] > OFFSET_LIMIT) ? OFFSET_LIMIT : reg_wdata[9:0];
 
-  always @(posedge clk) begin
+  // every gate below also opens in reset, so that a gated bank takes its reset value
+  wire config_clk;
+
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (write | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  always @(posedge config_clk) begin
     if (!rst_n) begin
       merge_wait_q <= 16'd1024;
       window_q     <= 16'd16;
@@ -72,7 +83,16 @@ module top_registers (
   reg [31:0] late;
   reg [31:0] abort_drops;
 
-  always @(posedge clk) begin
+  wire counter_clk;
+
+  clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    (count_event | count_abort | count_late | (|count_abort_drops) | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (counter_clk)
+  );
+
+  always @(posedge counter_clk) begin
     if (!rst_n) begin
       events      <= 32'd0;
       aborts      <= 32'd0;
@@ -95,29 +115,40 @@ module top_registers (
   // read data, acknowledged one cycle after the request
   reg        ack_q;
   reg [31:0] rdata_q;
+  wire       rdata_clk;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      ack_q   <= 1'b0;
-      rdata_q <= 32'd0;
-    end else begin
+    if (!rst_n)
+      ack_q <= 1'b0;
+    else
       ack_q <= reg_req;
-      if (reg_req) begin
-        case (reg_addr)
-          ADDRESS_MERGE_WAIT:  rdata_q <= {16'd0, merge_wait_q};
-          ADDRESS_WINDOW:      rdata_q <= {16'd0, window_q};
-          ADDRESS_OFFSET0:     rdata_q <= {22'd0, offset0};
-          ADDRESS_OFFSET1:     rdata_q <= {22'd0, offset1};
-          ADDRESS_OFFSET2:     rdata_q <= {22'd0, offset2};
-          ADDRESS_OFFSET3:     rdata_q <= {22'd0, offset3};
-          ADDRESS_EVENTS:      rdata_q <= events;
-          ADDRESS_ABORTS:      rdata_q <= aborts;
-          ADDRESS_LATE:        rdata_q <= late;
-          ADDRESS_ABORT_DROPS: rdata_q <= abort_drops;
-          ADDRESS_REVISION:    rdata_q <= 32'd1;
-          default:             rdata_q <= 32'd0;
-        endcase
-      end
+  end
+
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (reg_req | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (rdata_clk)
+  );
+
+  always @(posedge rdata_clk) begin
+    if (!rst_n) begin
+      rdata_q <= 32'd0;
+    end else if (reg_req) begin
+      case (reg_addr)
+        ADDRESS_MERGE_WAIT:  rdata_q <= {16'd0, merge_wait_q};
+        ADDRESS_WINDOW:      rdata_q <= {16'd0, window_q};
+        ADDRESS_OFFSET0:     rdata_q <= {22'd0, offset0};
+        ADDRESS_OFFSET1:     rdata_q <= {22'd0, offset1};
+        ADDRESS_OFFSET2:     rdata_q <= {22'd0, offset2};
+        ADDRESS_OFFSET3:     rdata_q <= {22'd0, offset3};
+        ADDRESS_EVENTS:      rdata_q <= events;
+        ADDRESS_ABORTS:      rdata_q <= aborts;
+        ADDRESS_LATE:        rdata_q <= late;
+        ADDRESS_ABORT_DROPS: rdata_q <= abort_drops;
+        ADDRESS_REVISION:    rdata_q <= 32'd1;
+        default:             rdata_q <= 32'd0;
+      endcase
     end
   end
 

@@ -198,9 +198,9 @@ def pair_registers(text):
     return text, [key for key, gold_wire, gate_wire in paired], unpaired
 
 
-def run(command, log, limit=None):
+def run(command, log, limit=None, folder=ROOT):
     with open(log, "w") as handle:
-        return subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=limit).returncode
+        return subprocess.run(command, cwd=folder, stdout=handle, stderr=subprocess.STDOUT, timeout=limit).returncode
 
 
 def yosys(script, values, log):
@@ -226,14 +226,13 @@ def prove(aiger, out, limit):
             break
         log = os.path.join(out, f"abc_{engine}.log")
         try:
-            run(["yosys-abc", "-c", commands], log, remaining)
+            run(["yosys-abc", "-c", commands], log, remaining, out)
         except subprocess.TimeoutExpired:
             return "undecided", f"{engine} stopped at the time limit", time.time() - started
         text = open(log).read()
-        if re.search(r"(?i)networks are equivalent|Property proved|^Property \d+ \(.*\) proved", text, re.M):
+        if re.search(r"^Networks are equivalent\.|^Property proved\.", text, re.M):
             return "proved", engine, time.time() - started
-        if re.search(r"(?i)networks are not equivalent|[Oo]utput \d+ .*(asserted|was asserted)|Counter-example|"
-                     r"CEX|is asserted in frame", text):
+        if re.search(r"^Networks are not equivalent\.|^Output \d+ of miter .* was asserted in frame \d+", text, re.M):
             return "failed", f"{engine} found a counterexample", time.time() - started
     return "undecided", "no engine decided", time.time() - started
 
@@ -250,7 +249,14 @@ def check_unit(unit, arguments, replace, reference_replace):
     values = {"OUT": out, "SRAM_LIBS": sram_libs, "REFERENCE_FILES": " ".join(gold_files),
               "GATED_FILES": " ".join(gate_files)}
     yosys("gate_equiv.ys", values, os.path.join(out, "miter.log"))
-    text, paired, unpaired = pair_registers(open(os.path.join(out, "miter.il")).read())
+    text = open(os.path.join(out, "miter.il")).read()
+    paired = []
+    unpaired = []
+    values["INITIAL_STATE"] = ""
+    if unit in arguments.zero_init:
+        values["INITIAL_STATE"] = "setundef -zero -init"
+    else:
+        text, paired, unpaired = pair_registers(text)
     with open(os.path.join(out, "miter_paired.il"), "w") as handle:
         handle.write(text)
     with open(os.path.join(out, "registers.txt"), "w") as handle:
@@ -258,7 +264,8 @@ def check_unit(unit, arguments, replace, reference_replace):
         handle.writelines(f"free {key}\n" for key in unpaired)
     yosys("gate_equiv_aiger.ys", values, os.path.join(out, "aiger.log"))
     verdict, detail, seconds = prove(os.path.join(out, "miter.aig"), out, arguments.time)
-    return verdict, detail, seconds, len(paired), len(unpaired)
+    initial = "zero" if unit in arguments.zero_init else f"equal, {len(paired)} registers paired, {len(unpaired)} free"
+    return verdict, detail, seconds, initial
 
 
 def main():
@@ -270,6 +277,8 @@ def main():
     parser.add_argument("--replace", action="append", default=[], help="rtl/UNIT.v=FILE, checked in its place")
     parser.add_argument("--reference-replace", action="append", default=[],
                         help="rtl/UNIT.v=FILE, taken as the reference in its place")
+    parser.add_argument("--zero-init", nargs="*", default=[],
+                        help="units whose registers all start at 0 on both sides, in place of equal free values")
     parser.add_argument("--macros", nargs="*", default=["RM_IHPSG13_1P_256x64_c2_bm_bist",
                                                          "RM_IHPSG13_2P_512x16_c2_bm_bist",
                                                          "RM_IHPSG13_2P_512x32_c2_bm_bist"])
@@ -280,8 +289,8 @@ def main():
     results = []
     for unit in arguments.units:
         try:
-            verdict, detail, seconds, paired, unpaired = check_unit(unit, arguments, replace, reference_replace)
-            line = f"{unit}: {verdict} ({detail}, {seconds:.1f} s, {paired} registers paired, {unpaired} free)"
+            verdict, detail, seconds, initial = check_unit(unit, arguments, replace, reference_replace)
+            line = f"{unit}: {verdict} ({detail}, {seconds:.1f} s, initial state {initial})"
         except (CheckFailure, subprocess.TimeoutExpired) as error:
             verdict = "error"
             line = f"{unit}: error ({error})"

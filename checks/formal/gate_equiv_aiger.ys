@@ -1,5 +1,6 @@
 read_rtlil $OUT/miter_paired.il
 hierarchy -top miter
+$INITIAL_STATE
 opt_clean
 techmap
 opt -fast
