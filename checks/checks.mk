@@ -119,12 +119,15 @@ check-utilization-wrong: build/beam_channel/1_synth.v build/algenib/1_synth.v
 	$(call expect_fail,$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) 926.1,utilization)
 
 # sequential equivalence of every gated unit with its revision 1 RTL, reset free and test_mode at 0
-GATE_EQUIV_UNITS ?= top_registers
+GATE_EQUIV_UNITS ?= top_registers coincidence_resolver record_emitter link_receiver
+# units whose proof needs the reset at the first clock edge, since a gate of theirs holds a value that
+# only the reset makes consistent
+GATE_EQUIV_RESET_FIRST ?= link_receiver
 GATE_EQUIV_REFERENCE ?= c8c70a3
 GATE_EQUIV_TIME ?= 600
 GATE_EQUIV_CPUS ?= 8
 GATE_EQUIV = TMPDIR=/tmp taskset -c $(GATE_EQUIV_CPUS) $(PYTHON_EXE) checks/formal/gate_equiv.py \
-	--reference $(GATE_EQUIV_REFERENCE) --time $(GATE_EQUIV_TIME)
+	--reference $(GATE_EQUIV_REFERENCE) --time $(GATE_EQUIV_TIME) $(addprefix --reset-first ,$(GATE_EQUIV_RESET_FIRST))
 GATE_EQUIV_WRONG := build/gate_equiv_wrong
 
 check-gate-equiv:

@@ -823,6 +823,7 @@ module algenib (
       link_receiver u_link_receiver (
         .clk             (core_clock),
         .rst_n           (core_rst_n_top),
+        .test_mode       (test_mode_core),
         .link_valid      (link_valid[k]),
         .link_ready      (link_ready[k]),
         .link_data       (link_data[16 * k +: 16]),
@@ -907,6 +908,7 @@ module algenib (
   coincidence_resolver u_coincidence_resolver (
     .clk                (core_clock),
     .rst_n              (core_rst_n_top),
+    .test_mode          (test_mode_core),
     .merge_wait         (merge_wait),
     .in_flight          (in_flight),
     .pulse_valid        (pulse_valid),
@@ -943,6 +945,7 @@ module algenib (
   record_emitter u_record_emitter (
     .clk                (core_clock),
     .rst_n              (core_rst_n_top),
+    .test_mode          (test_mode_core),
     .command_valid      (command_valid),
     .command_commit     (command_commit),
     .command_rewind     (command_rewind),

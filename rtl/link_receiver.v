@@ -1,6 +1,7 @@
 module link_receiver (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   input  wire        link_valid,
   output wire        link_ready,
@@ -80,7 +81,16 @@ module link_receiver (
   end
 
   // header beats; the offset is applied in place with beat 4
-  always @(posedge clk) begin
+  wire header_clk;
+
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    ((transfer & header_beat) | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  always @(posedge header_clk) begin
     if (!rst_n) begin
       unresolved_q <= 1'b0;
       doublet_q    <= 1'b0;
@@ -103,7 +113,7 @@ module link_receiver (
   end
 
   // window end from the raw time: time + WINDOW - offset
-  always @(posedge clk) begin
+  always @(posedge header_clk) begin
     if (!rst_n)
       end_q <= 40'd0;
     else if (head_taken)
@@ -150,8 +160,17 @@ module link_receiver (
 
   assign word_space = (next_words != 3'd6);
 
-  always @(posedge clk) begin
-    if (area_beat & position[0])
+  wire queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (area_beat),
+    .test_mode (test_mode),
+    .gated_clk (queue_clk)
+  );
+
+  always @(posedge queue_clk) begin
+    if (position[0])
       low_half <= link_data;
     if (word_beat)
       area_word[fill_index] <= {link_data, low_half};
@@ -192,13 +211,28 @@ module link_receiver (
   always @(posedge clk) begin
     if (!rst_n) begin
       area_valid_q <= 1'b0;
-      area_data_q  <= 32'd0;
       area_last_q  <= 1'b0;
     end else begin
       area_valid_q <= drain;
-      area_data_q  <= drain ? area_word[drain_index] : 32'd0;
       area_last_q  <= drain & (drained == 3'd7);
     end
+  end
+
+  // the data register is clocked for each word and once after it, to return to zero
+  wire data_clk;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (drain | area_valid_q | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    if (!rst_n)
+      area_data_q <= 32'd0;
+    else
+      area_data_q <= drain ? area_word[drain_index] : 32'd0;
   end
 
   assign link_ready      = ready_q;

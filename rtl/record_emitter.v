@@ -1,6 +1,7 @@
 module record_emitter (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   input  wire        command_valid,
   input  wire        command_commit,
@@ -52,7 +53,17 @@ module record_emitter (
   wire join_event  = command_valid & (command_action == ACTION_JOIN);
   wire [1:0] block = pulses[1:0];
 
-  always @(posedge clk) begin
+  // the header and event base load only on a command; every gate also opens in reset
+  wire header_clk;
+
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (command_valid | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  always @(posedge header_clk) begin
     if (!rst_n) begin
       pulses           <= 3'd0;
       block_beams      <= 8'd0;
@@ -105,18 +116,31 @@ module record_emitter (
 
   wire write_area   = word_valid & keep;
   wire write_header = commit_pending & ~write_area;
+  wire commit_clk;
 
   always @(posedge clk) begin
+    if (!rst_n)
+      commit_finish <= 1'b0;
+    else
+      commit_finish <= write_header & (commit_index == 2'd3);
+  end
+
+  clock_gate u_commit_gate (
+    .clk       (clk),
+    .enable    ((command_valid & command_commit) | write_header | commit_finish | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (commit_clk)
+  );
+
+  always @(posedge commit_clk) begin
     if (!rst_n) begin
       commit_pending   <= 1'b0;
       commit_index     <= 2'd0;
       commit_base      <= 10'd0;
       commit_end       <= 10'd0;
       commit_words     <= 128'd0;
-      commit_finish    <= 1'b0;
       commit_pointer_q <= 10'd0;
     end else begin
-      commit_finish <= write_header & (commit_index == 2'd3);
       if (commit_finish)
         commit_pointer_q <= commit_end;
       if (command_valid & command_commit) begin
@@ -137,10 +161,16 @@ module record_emitter (
   // write pointer and area words
   reg        pulse_done_q;
 
+  always @(posedge header_clk) begin
+    if (!rst_n)
+      event_base <= 10'd0;
+    else if (open_event & ~command_rewind)
+      event_base <= write_pointer;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 10'd0;
-      event_base    <= 10'd0;
       keep          <= 1'b0;
       pulse_done_q  <= 1'b0;
     end else begin
@@ -150,7 +180,6 @@ module record_emitter (
           write_pointer <= event_base;
           keep          <= 1'b0;
         end else if (open_event) begin
-          event_base    <= write_pointer;
           write_pointer <= write_pointer + 10'd4;
           keep          <= 1'b1;
         end else if (join_event) begin
@@ -168,21 +197,32 @@ module record_emitter (
   reg        write_enable_q;
   reg [8:0]  write_address_q;
   reg [31:0] write_data_q;
+  wire       write_clk;
 
   always @(posedge clk) begin
+    if (!rst_n)
+      write_enable_q <= 1'b0;
+    else
+      write_enable_q <= write_area | write_header;
+  end
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_area | write_header | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always @(posedge write_clk) begin
     if (!rst_n) begin
-      write_enable_q  <= 1'b0;
       write_address_q <= 9'd0;
       write_data_q    <= 32'd0;
-    end else begin
-      write_enable_q <= write_area | write_header;
-      if (write_area) begin
-        write_address_q <= write_pointer[8:0];
-        write_data_q    <= word_data;
-      end else if (write_header) begin
-        write_address_q <= commit_base[8:0] + {7'd0, commit_index};
-        write_data_q    <= commit_words[31:0];
-      end
+    end else if (write_area) begin
+      write_address_q <= write_pointer[8:0];
+      write_data_q    <= word_data;
+    end else if (write_header) begin
+      write_address_q <= commit_base[8:0] + {7'd0, commit_index};
+      write_data_q    <= commit_words[31:0];
     end
   end
 

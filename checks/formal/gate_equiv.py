@@ -95,7 +95,7 @@ def unit_parameters(text, unit):
     return re.findall(r"\bparameter\s+(?:\[[^\]]+\]\s*)?(\w+)\s*=\s*([^,\n]+)", header.group(1))
 
 
-def wrapper(name, unit, ports, parameters):
+def wrapper(name, unit, ports, parameters, reset_first=False):
     # test_mode is held at 0, so the gates follow their enables; the unit keeps its default parameters,
     # which the wrapper repeats for its port widths
     lines = [f"module {name} ("]
@@ -116,12 +116,28 @@ def wrapper(name, unit, ports, parameters):
         signal = "1'b0" if port == "test_mode" else port
         lines.append(f"    .{port} ({signal}){comma}")
     lines.append("  );")
+    if reset_first:
+        # the reset is asserted up to the first rising edge of clk and free after it
+        lines += ["",
+                  "  reg clock_seen = 1'b0;",
+                  "  reg clock_past = 1'b1;",
+                  "  wire clock_rise = clk & !clock_past;",
+                  "",
+                  "  always @($global_clock) begin",
+                  "    clock_past <= clk;",
+                  "    clock_seen <= clock_seen | clock_rise;",
+                  "  end",
+                  "",
+                  "  always @(*) begin",
+                  "    if (!clock_seen && !clock_rise)",
+                  "      assume (!rst_n);",
+                  "  end"]
     lines.append("")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
 
-def write_side(out, side, sources, unit):
+def write_side(out, side, sources, unit, reset_first=False):
     folder = os.path.join(out, side)
     os.makedirs(folder, exist_ok=True)
     files = []
@@ -134,7 +150,7 @@ def write_side(out, side, sources, unit):
     ports = unit_ports(unit_text, unit)
     top = os.path.join(folder, f"{side}.v")
     with open(top, "w") as handle:
-        handle.write(wrapper(side, unit, ports, unit_parameters(unit_text, unit)))
+        handle.write(wrapper(side, unit, ports, unit_parameters(unit_text, unit), reset_first))
     files += [MODEL, top]
     return files, {port[2] for port in ports if port[2] != "test_mode"}
 
@@ -218,8 +234,8 @@ def prove(aiger, out, limit):
     # dprove finds the registers that stay equal and proves the miter by induction over them;
     # pdr follows on a miter that dprove leaves undecided
     started = time.time()
-    attempts = [("dprove", f"read_aiger {aiger}; strash; dprove -v"),
-                ("pdr", f"read_aiger {aiger}; strash; pdr")]
+    attempts = [("dprove", f"read_aiger {aiger}; fold; strash; dprove -v"),
+                ("pdr", f"read_aiger {aiger}; fold; strash; pdr")]
     for engine, commands in attempts:
         remaining = limit - (time.time() - started)
         if remaining <= 1:
@@ -240,7 +256,9 @@ def prove(aiger, out, limit):
 def check_unit(unit, arguments, replace, reference_replace):
     out = os.path.abspath(os.path.join(arguments.out, unit))
     os.makedirs(out, exist_ok=True)
-    gold_files, gold_ports = write_side(out, "gold", reference_sources(arguments.reference, reference_replace), unit)
+    reset_first = unit in arguments.reset_first
+    gold_files, gold_ports = write_side(out, "gold", reference_sources(arguments.reference, reference_replace), unit,
+                                        reset_first)
     gate_files, gate_ports = write_side(out, "gate", current_sources(replace), unit)
     if gold_ports != gate_ports:
         raise CheckFailure(f"ports differ besides test_mode: {sorted(gold_ports ^ gate_ports)}")
@@ -265,6 +283,8 @@ def check_unit(unit, arguments, replace, reference_replace):
     yosys("gate_equiv_aiger.ys", values, os.path.join(out, "aiger.log"))
     verdict, detail, seconds = prove(os.path.join(out, "miter.aig"), out, arguments.time)
     initial = "zero" if unit in arguments.zero_init else f"equal, {len(paired)} registers paired, {len(unpaired)} free"
+    if reset_first:
+        initial += ", reset at the first clock edge"
     return verdict, detail, seconds, initial
 
 
@@ -277,8 +297,10 @@ def main():
     parser.add_argument("--replace", action="append", default=[], help="rtl/UNIT.v=FILE, checked in its place")
     parser.add_argument("--reference-replace", action="append", default=[],
                         help="rtl/UNIT.v=FILE, taken as the reference in its place")
-    parser.add_argument("--zero-init", nargs="*", default=[],
+    parser.add_argument("--zero-init", action="append", default=[],
                         help="units whose registers all start at 0 on both sides, in place of equal free values")
+    parser.add_argument("--reset-first", action="append", default=[],
+                        help="units whose rst_n is asserted up to the first rising edge of clk")
     parser.add_argument("--macros", nargs="*", default=["RM_IHPSG13_1P_256x64_c2_bm_bist",
                                                          "RM_IHPSG13_2P_512x16_c2_bm_bist",
                                                          "RM_IHPSG13_2P_512x32_c2_bm_bist"])

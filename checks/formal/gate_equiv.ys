@@ -1,6 +1,6 @@
 # reference unit
 read_liberty -lib $SRAM_LIBS
-read_verilog -sv $REFERENCE_FILES
+read_verilog -sv -formal $REFERENCE_FILES
 hierarchy -check -top gold
 proc
 flatten
