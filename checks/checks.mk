@@ -65,8 +65,8 @@ export $(CHECK_INPUTS)
 STA_CHECKS := check-flat-timing check-lane-spread check-output-skew check-clock-insertion check-channels check-utilization
 .PHONY: $(STA_CHECKS) $(addsuffix -wrong,$(STA_CHECKS))
 
-checks: check-scan-shift check-reset-x $(STA_CHECKS)
-checks-wrong: check-scan-shift-wrong check-reset-x-wrong $(addsuffix -wrong,$(STA_CHECKS))
+checks: check-scan-shift check-reset-x check-gate-equiv $(STA_CHECKS)
+checks-wrong: check-scan-shift-wrong check-reset-x-wrong check-gate-equiv-wrong $(addsuffix -wrong,$(STA_CHECKS))
 
 check-flat-timing:
 	$(CHECK_STA) checks/sta/flat_timing.tcl

@@ -722,6 +722,39 @@ The GDS is streamed from the ECO's DEF with the top's recipe. Only the metal lay
 
 Run revision1_eco_1 built the revision on the routed top of run signoff_full_5. It used 12 spares in four clusters and routed 48 nets again, 19,501 other wires unchanged. The revision's masks are Metal1 to Metal5 and Via1 to Via4, with every base layer and the partition cell equal to release 1.1's. signoff/algenib_rev1.toml, with the top's limits, freezes TopMetal1, TopMetal2, TopVia1 and TopVia2 against the release's database and bounds the cells added, removed, moved and resized to 0 and the nets rerouted to 48. It gave SIGNOFF PASS with setup +0.646 ns at slow and hold +0.035 ns at fast, against +0.646 ns and +0.036 ns in release 1.1. Run signoff_full_6 then rebuilt release 1.1 from a fresh clone to its checksums, applied the ECO again with the same result to the byte, and gave SIGNOFF PASS for beam_channel, algenib and algenib_rev1, which make release 1.2.
 
+Clock gates of the top
+----------------------
+
+The top clocks every register bank that holds its value on most cycles of traffic through clock_gate, the wrapper of sg13g2_slgcp_1, from core_clk. A gate's enable is the bank's load condition or the bank's own synchronous reset, so that the bank takes its reset value in every reset cycle. A gate enabled by the load alone would keep a written WINDOW, or the count behind the event sequence number, through a core reset. test_mode holds every gate open while shifting. Inside each gated block the registers keep their own load conditions, so a gate that opens more often than its bank loads changes nothing.
+
+==================== ============== ========================================================= ===== ====================================================================
+unit                 gate           bank                                                      flops enable
+==================== ============== ========================================================= ===== ====================================================================
+top_registers        u_config_gate  MERGE_WAIT, WINDOW, OFFSET0 to OFFSET3                    72    write, or reset
+top_registers        u_counter_gate EVENTS, ABORTS, LATE, ABORT_DROPS                         128   count_event, count_abort, count_late or a drop count, or reset
+top_registers        u_rdata_gate   read data                                                 32    reg_req, or reset
+coincidence_resolver u_window_gate  event start, end, beams and pulse count                   87    start_event, join_event or extend_end, or reset
+record_emitter       u_header_gate  header fields of the open event, event base               133   command_valid, or reset
+record_emitter       u_commit_gate  committed header, its index, base and end, commit pointer 161   a commit, write_header or commit_finish, or reset
+record_emitter       u_write_gate   FIFO write address and data                               41    write_area or write_header, or reset
+link_receiver (x4)   u_header_gate  head flags, time, amplitude and window end                98    a header beat, or reset
+link_receiver (x4)   u_queue_gate   area queue of six words and the low half                  208   an area beat (the queue has no reset)
+link_receiver (x4)   u_data_gate    area data register                                        32    drain, or area_valid_q (one cycle more, to return to zero), or reset
+==================== ============== ========================================================= ===== ====================================================================
+
+These 19 gates clock 2,006 of the top's flip-flops. Banks that load on most cycles of traffic, or that follow another unit's output in every cycle, stay on core_clk: the time-order merge's copy of the chosen head, which loads whenever no pulse is in flight (about half of the cycles), the resolver's command registers, which follow the merge's pulse registers even between pulses, the counters that count every cycle (the cycle counter and each link's age), and the output port's registers on tx_clk, of which only the 10-bit commit pointer copy holds on most cycles. The derived stages of top_registers (202 flops: the smallest offset, the spreads, the window end offsets and the timeouts) would hold between writes behind a gate open for four cycles after each write, but the equivalence check below does not decide that gate, so it is not built.
+
+The gate equivalence check (make check-gate-equiv, checks/formal/gate_equiv.py) proves each unit with a gate sequentially equivalent to its revision 1 RTL at commit c8c70a3. Yosys reads both versions with their submodules, replaces clock_gate by the kit cell's function (a latch open while clk is low, holding enable or test_mode, and an and with clk) and cuts each SRAM, so that its inputs are compared and its outputs are one free input of both sides. clk2fflogic puts every clock, gated or free, on one global clock, and yosys-abc proves the miter with dprove, or pdr where dprove stops. test_mode is held at 0, since scan muxing is outside the check. The reset is a free input. Both sides start from equal but free register values, and a latch of a gate model from a free value. link_receiver also has its reset asserted up to the first rising edge of clk, because its data gate holds the zero that the reset writes and would hold any other start value. A proof that does not finish within GATE_EQUIV_TIME (600 s) fails. make check-gate-equiv-wrong must fail on a copy of top_registers whose configuration gate leaves out the reset.
+
+==================== ========= ======== =================================================
+unit                 result    time (s) start state
+==================== ========= ======== =================================================
+top_registers        proved    1.6      equal, free
+coincidence_resolver proved    0.2      equal, free
+record_emitter       proved    0.4      equal, free
+link_receiver        proved    3.9      equal, free, reset up to the first clock edge
+==================== ========= ======== =================================================
+
 Sign-off
 --------
 
@@ -743,6 +776,7 @@ keep-outs, pin sides, macro orientation, routing layers, chains                 
 south pad order                                                                              pad order check
 shift through every chain                                                                    scan shift simulation
 no unknown control output after reset                                                        four-state simulation
+every unit with a clock gate equivalent to its revision 1 RTL                                gate equivalence check
 spare cells tied, protected and within reach of the logic                                    spare lists of make handoff
 every routed driver annotated in the hand-off parasitics                                     parasitics read-back
 no SRAM input above 90% of the ratio under the stricter antenna reading                      make antenna-strict
