@@ -164,6 +164,7 @@ module beam_channel #(
     .ring_rst_n     (ring_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
@@ -181,6 +182,7 @@ module beam_channel #(
   channel_registers u_channel_registers (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

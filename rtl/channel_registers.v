@@ -1,6 +1,7 @@
 module channel_registers (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
   input  wire        reg_req,
   input  wire        reg_write,
   input  wire [15:0] reg_addr,
@@ -36,7 +37,17 @@ module channel_registers (
   reg [31:0] pulses;
   reg [31:0] unresolved;
 
-  always @(posedge clk) begin
+  wire counter_clk;
+  wire counter_step = (records_added != 4'd0) || (crc_drops_added != 4'd0) || (full_drops_added != 4'd0) || count_pulse || count_unresolved;
+
+  clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    (counter_step || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (counter_clk)
+  );
+
+  always @(posedge counter_clk) begin
     if (!rst_n) begin
       crc_errors <= 32'd0;
       full_drops <= 32'd0;
@@ -71,10 +82,22 @@ module channel_registers (
     endcase
   end
 
-  // template staging of the low half
+  // access registers: staging, store request and reply data
   reg [31:0] template_low;
+  reg        store_wait;
+  reg        store_half;
 
-  always @(posedge clk) begin
+  wire access_clk;
+
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (reg_req || store_wait || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
+  // template staging of the low half
+  always @(posedge access_clk) begin
     if (!rst_n) begin
       template_low <= 32'd0;
     end else if (reg_req && low_half_write) begin
@@ -83,9 +106,6 @@ module channel_registers (
   end
 
   // store access
-  reg store_wait;
-  reg store_half;
-
   always @(posedge clk) begin
     if (!rst_n) begin
       store_req  <= 1'b0;
@@ -96,7 +116,7 @@ module channel_registers (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (store_access) begin
       store_write <= reg_write;
       store_addr  <= reg_addr[8:1];
@@ -114,7 +134,7 @@ module channel_registers (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (store_wait) begin
       reg_rdata <= store_half ? store_rdata[63:32] : store_rdata[31:0];
     end else if (reg_req) begin

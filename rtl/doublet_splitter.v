@@ -169,9 +169,13 @@ module doublet_splitter #(
   reg               coarse_negative;
 
   wire params_clk;
+  wire peak_clk;
   wire hand_clk;
+  wire fit_clk;
   wire coefficient_clk;
   wire area_clk;
+  wire sum_clk;
+  wire result_clk;
 
   wire divider_done;
   wire [16:0] quotient;
@@ -198,7 +202,14 @@ module doublet_splitter #(
   wire found = decide && current_above && current_rises && (final_pending || !rises);
   wire copy = copy_waiting && !hand_valid;
 
-  always @(posedge clk) begin
+  clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (stream_valid || final_pending),
+    .test_mode (test_mode),
+    .gated_clk (peak_clk)
+  );
+
+  always @(posedge peak_clk) begin
     if (stream_valid) begin
       current_value <= stream_value;
       current_shift <= stream_shift;
@@ -353,7 +364,18 @@ module doublet_splitter #(
     end
   end
 
-  always @(posedge clk) begin
+  // fit registers
+  wire fit_load = (state == CLASSIFY) || (state == TIME) || (state == CAPTURE) || (state == PRODUCTS)
+                  || (state == CHECK) || ((state == DIVIDE) && divider_done);
+
+  clock_gate u_fit_gate (
+    .clk       (clk),
+    .enable    (fit_load),
+    .test_mode (test_mode),
+    .gated_clk (fit_clk)
+  );
+
+  always @(posedge fit_clk) begin
     case (state)
       CLASSIFY: begin
         separation <= hand_separation;
@@ -415,6 +437,7 @@ module doublet_splitter #(
   serial_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .clear       (clear),
     .start       (divider_start),
     .numerator   (amplitude1),
@@ -577,7 +600,14 @@ module doublet_splitter #(
   // column sums: carries move up sixteen bits per column
   wire signed [35:0] product_wide = {{2{product[33]}}, product};
 
-  always @(posedge clk) begin
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (product_fit),
+    .test_mode (test_mode),
+    .gated_clk (sum_clk)
+  );
+
+  always @(posedge sum_clk) begin
     if (product_fit) begin
       if (!product_term) begin
         accumulator <= ((product_column == 2'd0) ? 36'sd0 : (accumulator >>> 16)) + product_wide;
@@ -591,6 +621,9 @@ module doublet_splitter #(
         sum_word1 <= accumulator[15:0];
       end
     end
+  end
+
+  always @(posedge clk) begin
     sum_index <= product_sum;
   end
 
@@ -601,7 +634,14 @@ module doublet_splitter #(
   wire        fine_zero = fine == 56'd0;
   wire [15:0] fine_amplitude = fine_high ? 16'hffff : fine[15:0];
 
-  always @(posedge clk) begin
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (sum_ready || coarse_valid),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
+  always @(posedge result_clk) begin
     if (sum_ready) begin
       coarse <= full_sum >> {fit_shift[5:3], 3'b000};
       coarse_negative <= accumulator[35];

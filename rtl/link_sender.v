@@ -1,6 +1,7 @@
 module link_sender (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
   input  wire        flush_req,
   input  wire        clear,
   input  wire [3:0]  commit_ptr,
@@ -45,9 +46,41 @@ module link_sender (
   assign beat_taken = head_discard || head_present;
   assign idle = queue_empty && !link_valid && !discarding;
 
-  always @(posedge clk) begin
+  wire queue_clk;
+  wire output_clk;
+
+  clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .test_mode (test_mode),
+    .gated_clk (queue_clk)
+  );
+
+  always @(posedge queue_clk) begin
     if (beat_valid) begin
       queue[write_ptr[1:0]] <= {beat_record_end, beat_first, beat_last, beat_data};
+    end
+  end
+
+  // output register
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (head_present || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always @(posedge output_clk) begin
+    if (!rst_n) begin
+      link_first <= 1'b0;
+      link_last <= 1'b0;
+      link_data <= 16'd0;
+      link_record_end <= 1'b0;
+    end else if (head_present) begin
+      link_first <= head_first;
+      link_last <= head_last;
+      link_data <= head[15:0];
+      link_record_end <= head_record_end;
     end
   end
 
@@ -56,10 +89,6 @@ module link_sender (
       write_ptr <= 3'd0;
       read_ptr <= 3'd0;
       link_valid <= 1'b0;
-      link_first <= 1'b0;
-      link_last <= 1'b0;
-      link_data <= 16'd0;
-      link_record_end <= 1'b0;
       discarding <= 1'b0;
       sent_ptr <= 4'd0;
       link_pending <= 1'b0;
@@ -75,10 +104,6 @@ module link_sender (
 
       if (head_present) begin
         link_valid <= 1'b1;
-        link_first <= head_first;
-        link_last <= head_last;
-        link_data <= head[15:0];
-        link_record_end <= head_record_end;
       end else if (transfer) begin
         link_valid <= 1'b0;
       end

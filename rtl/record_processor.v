@@ -86,13 +86,22 @@ module record_processor #(
     end
   end
 
+  wire stamp_clk;
+
+  clock_gate u_stamp_gate (
+    .clk       (clk),
+    .enable    (commit_new != 4'd0),
+    .test_mode (test_mode),
+    .gated_clk (stamp_clk)
+  );
+
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : stamp
       localparam [2:0] SLOT = i;
       wire       [2:0] offset = SLOT - seen_ptr[2:0];
 
-      always @(posedge clk) begin
+      always @(posedge stamp_clk) begin
         if ({1'b0, offset} < commit_new) begin
           commit_stamp[16*i +: 16] <= cycle_count;
         end
@@ -228,6 +237,7 @@ module record_processor #(
   link_sender u_sender (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .flush_req        (flush_req),
     .clear            (flush_clear),
     .commit_ptr       (commit_ptr),

@@ -3,6 +3,7 @@ module ring_node (
   input  wire        ring_rst_n,
   input  wire        core_clk,
   input  wire        core_rst_n,
+  input  wire        test_mode,
   input  wire        ring_in_data,
   input  wire        ring_in_frame,
   output wire        ring_out_data,
@@ -109,12 +110,6 @@ module ring_node (
   end
 
   always @(posedge ring_clk) begin
-    if (ring_in_frame && in_count < 6'd53) begin
-      in_shift <= {in_shift[51:0], ring_in_data};
-    end
-  end
-
-  always @(posedge ring_clk) begin
     if (in_count == 6'd4) begin
       frame_hop <= in_shift[3:0];
     end
@@ -129,6 +124,23 @@ module ring_node (
   wire write_launch = (in_count == 6'd53) & (in_shift[52:49] == 4'd0) & in_shift[48] & out_frame & ring_ready & ~busy;
   wire launch = read_launch | write_launch;
 
+  // frame shift register and held request
+  wire shift_in = ring_in_frame && in_count < 6'd53;
+  wire frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk       (ring_clk),
+    .enable    (shift_in || launch),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always @(posedge frame_clk) begin
+    if (shift_in) begin
+      in_shift <= {in_shift[51:0], ring_in_data};
+    end
+  end
+
   // the toggle is cleared only once the core side has taken part in a reset handshake
   always @(posedge ring_clk) begin
     if (ring_ack || core_ack_sync) begin
@@ -138,7 +150,7 @@ module ring_node (
     end
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge frame_clk) begin
     if (read_launch) begin
       held_write <= 1'b0;
       held_addr  <= in_shift[15:0];
@@ -319,8 +331,19 @@ module ring_node (
     end
   end
 
+  // request and reply registers
+  wire reply = core_rst_n & in_progress & reg_ack;
+  wire access_clk;
+
+  clock_gate u_access_gate (
+    .clk       (core_clk),
+    .enable    (take || reply),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
   // held ring data, stable from launch until the acknowledge returns
-  always @(posedge core_clk) begin
+  always @(posedge access_clk) begin
     if (take) begin
       request_write <= held_write;
       request_addr  <= held_addr;
@@ -328,8 +351,8 @@ module ring_node (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (core_rst_n && in_progress && reg_ack) begin
+  always @(posedge access_clk) begin
+    if (reply) begin
       read_data <= reg_rdata;
     end
   end

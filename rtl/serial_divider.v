@@ -1,6 +1,7 @@
 module serial_divider (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
   input  wire        clear,
   input  wire        start,
   input  wire [15:0] numerator,
@@ -35,7 +36,16 @@ module serial_divider (
     end
   end
 
-  always @(posedge clk) begin
+  wire step_clk;
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (start || running),
+    .test_mode (test_mode),
+    .gated_clk (step_clk)
+  );
+
+  always @(posedge step_clk) begin
     if (start) begin
       remainder <= {2'b00, numerator[15:1]};
       next_bit <= numerator[0];

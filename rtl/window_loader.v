@@ -154,10 +154,19 @@ module window_loader #(
   end
 
   // descriptors
+  wire descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk       (clk),
+    .enable    (start_load || (data_window && (data_word[5:2] == 4'd0))),
+    .test_mode (test_mode),
+    .gated_clk (descriptor_clk)
+  );
+
   // each bank's fields are written through fixed part-selects. Yosys turns a part-select
   // target with a variable base into a shift by a negative amount, and Verilator
   // evaluates that shift wrongly in the Verilog that Yosys writes.
-  always @(posedge clk) begin
+  always @(posedge descriptor_clk) begin
     if (start_load && !next_bank) begin
       bank_slot[2:0] <= load_ptr[2:0];
       bank_commit_count[15:0] <= load_commit_count;
