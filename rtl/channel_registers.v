@@ -82,22 +82,10 @@ module channel_registers (
     endcase
   end
 
-  // access registers: staging, store request and reply data
-  reg [31:0] template_low;
-  reg        store_wait;
-  reg        store_half;
-
-  wire access_clk;
-
-  clock_gate u_access_gate (
-    .clk       (clk),
-    .enable    (reg_req || store_wait || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (access_clk)
-  );
-
   // template staging of the low half
-  always @(posedge access_clk) begin
+  reg [31:0] template_low;
+
+  always @(posedge clk) begin
     if (!rst_n) begin
       template_low <= 32'd0;
     end else if (reg_req && low_half_write) begin
@@ -106,6 +94,18 @@ module channel_registers (
   end
 
   // store access
+  reg store_wait;
+  reg store_half;
+
+  wire access_clk;
+
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (reg_req || store_wait),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       store_req  <= 1'b0;

@@ -169,6 +169,7 @@ module doublet_splitter #(
   reg               coarse_negative;
 
   wire params_clk;
+  wire stream_clk;
   wire peak_clk;
   wire hand_clk;
   wire fit_clk;
@@ -202,14 +203,14 @@ module doublet_splitter #(
   wire found = decide && current_above && current_rises && (final_pending || !rises);
   wire copy = copy_waiting && !hand_valid;
 
-  clock_gate u_peak_gate (
+  clock_gate u_stream_gate (
     .clk       (clk),
-    .enable    (stream_valid || final_pending),
+    .enable    (stream_valid),
     .test_mode (test_mode),
-    .gated_clk (peak_clk)
+    .gated_clk (stream_clk)
   );
 
-  always @(posedge peak_clk) begin
+  always @(posedge stream_clk) begin
     if (stream_valid) begin
       current_value <= stream_value;
       current_shift <= stream_shift;
@@ -217,6 +218,16 @@ module doublet_splitter #(
       current_above <= above;
       record_bank <= stream_bank;
     end
+  end
+
+  clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (found),
+    .test_mode (test_mode),
+    .gated_clk (peak_clk)
+  );
+
+  always @(posedge peak_clk) begin
     if (found && (peak_count == 2'd0)) begin
       peak1_shift <= current_shift;
       peak1_value <= current_value;
@@ -366,7 +377,7 @@ module doublet_splitter #(
 
   // fit registers
   wire fit_load = (state == CLASSIFY) || (state == TIME) || (state == CAPTURE) || (state == PRODUCTS)
-                  || (state == CHECK) || ((state == DIVIDE) && divider_done);
+                  || (state == CHECK) || (state == DIVIDE);
 
   clock_gate u_fit_gate (
     .clk       (clk),

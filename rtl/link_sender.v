@@ -47,7 +47,6 @@ module link_sender (
   assign idle = queue_empty && !link_valid && !discarding;
 
   wire queue_clk;
-  wire output_clk;
 
   clock_gate u_queue_gate (
     .clk       (clk),
@@ -62,33 +61,15 @@ module link_sender (
     end
   end
 
-  // output register
-  clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (head_present || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (output_clk)
-  );
-
-  always @(posedge output_clk) begin
-    if (!rst_n) begin
-      link_first <= 1'b0;
-      link_last <= 1'b0;
-      link_data <= 16'd0;
-      link_record_end <= 1'b0;
-    end else if (head_present) begin
-      link_first <= head_first;
-      link_last <= head_last;
-      link_data <= head[15:0];
-      link_record_end <= head_record_end;
-    end
-  end
-
   always @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 3'd0;
       read_ptr <= 3'd0;
       link_valid <= 1'b0;
+      link_first <= 1'b0;
+      link_last <= 1'b0;
+      link_data <= 16'd0;
+      link_record_end <= 1'b0;
       discarding <= 1'b0;
       sent_ptr <= 4'd0;
       link_pending <= 1'b0;
@@ -104,6 +85,10 @@ module link_sender (
 
       if (head_present) begin
         link_valid <= 1'b1;
+        link_first <= head_first;
+        link_last <= head_last;
+        link_data <= head[15:0];
+        link_record_end <= head_record_end;
       end else if (transfer) begin
         link_valid <= 1'b0;
       end
