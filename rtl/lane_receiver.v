@@ -131,6 +131,9 @@ module lane_receiver (
   wire        crc_drop = (record_end & keep & ~crc_pass) | (framing_error & keep);
   wire        full_drop = record_start & ~slot_free;
 
+  // the reserved words and the crc are not written, since the core side never reads them
+  wire        stored_word = word_index < 6'd52;
+
   always @(posedge lane_clk) begin
     if (!ready) begin
       idle_seen <= 1'b0;
@@ -170,7 +173,7 @@ module lane_receiver (
     if (!ready) begin
       pb_write <= 1'b0;
     end else begin
-      pb_write <= (record_start & slot_free) | (record_word & keep);
+      pb_write <= (record_start & slot_free) | (record_word & keep & stored_word);
     end
   end
 
