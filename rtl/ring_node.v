@@ -332,12 +332,14 @@ module ring_node (
   end
 
   // request and reply registers
+  // the gate opens on a pending toggle or a request in progress, which covers take and reply,
+  // so that core_rst_n, late at the pin, stays out of the enable
   wire reply = core_rst_n & in_progress & reg_ack;
   wire access_clk;
 
   clock_gate u_access_gate (
     .clk       (core_clk),
-    .enable    (take || reply),
+    .enable    (in_progress || (request_toggle_sync != request_seen)),
     .test_mode (test_mode),
     .gated_clk (access_clk)
   );
