@@ -424,6 +424,17 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      -
      -
      -
+   * - `beam_channel_power_1 <beam_channel_power_1.rst>`_
+     - beam_channel
+     - RTL for release 1.3: 13 clock gates and port A writes of words 0 to 51 only; bench, mutants, the top's bench and coverage, formal equivalence of each gated unit with revision 1, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `power_baseline_1 <power_baseline_1.rst>`_
      - both, release 1.2
      - power and ir of release 1.2's build in the traffic window (1393643.295 to 1448995.665 ns), SRAM energy counted by access: 28.515 mW a partition, 180.994 mW chip, core 138.155 mW; IR drop VDD 2.43% at the top, over its 2.0% share
@@ -457,3 +468,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 24,198 (partition), 19,434 (top)
      - 479,437 (partition), 359,815 (top)
      - 66.9%, 80.9% (partitions as macros)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19,463
+     - 365,872
+     -
