@@ -626,6 +626,7 @@ module algenib (
     .ring_rst_n     (ring_head_rst_n),
     .core_clk       (core_clock),
     .core_rst_n     (core_rst_n_top),
+    .test_mode      (test_mode_core),
     .ring_in_data   (ring_in_data_core),
     .ring_in_frame  (ring_in_frame_core),
     .ring_out_data  (ring_head_data),

@@ -138,7 +138,6 @@ module record_emitter (
       commit_index     <= 2'd0;
       commit_base      <= 10'd0;
       commit_end       <= 10'd0;
-      commit_words     <= 128'd0;
       commit_pointer_q <= 10'd0;
     end else begin
       if (commit_finish)
@@ -148,14 +147,32 @@ module record_emitter (
         commit_index   <= 2'd0;
         commit_base    <= event_base;
         commit_end     <= write_pointer;
-        commit_words   <= {header3, header2, header1, header0};
       end else if (write_header) begin
         commit_index <= commit_index + 2'd1;
-        commit_words <= {32'd0, commit_words[127:32]};
         if (commit_index == 2'd3)
           commit_pending <= 1'b0;
       end
     end
+  end
+
+  // committed header words, shifted out one a header write; the gate opens only on a commit or a
+  // header write, so every other edge is a shift
+  wire words_clk;
+
+  clock_gate u_words_gate (
+    .clk       (clk),
+    .enable    ((command_valid & command_commit) | write_header | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (words_clk)
+  );
+
+  always @(posedge words_clk) begin
+    if (!rst_n)
+      commit_words <= 128'd0;
+    else if (command_valid & command_commit)
+      commit_words <= {header3, header2, header1, header0};
+    else
+      commit_words <= {32'd0, commit_words[127:32]};
   end
 
   // write pointer and area words
@@ -213,6 +230,7 @@ module record_emitter (
     .gated_clk (write_clk)
   );
 
+  // out of reset the gate opens only on an area or a header write
   always @(posedge write_clk) begin
     if (!rst_n) begin
       write_address_q <= 9'd0;
@@ -220,7 +238,7 @@ module record_emitter (
     end else if (write_area) begin
       write_address_q <= write_pointer[8:0];
       write_data_q    <= word_data;
-    end else if (write_header) begin
+    end else begin
       write_address_q <= commit_base[8:0] + {7'd0, commit_index};
       write_data_q    <= commit_words[31:0];
     end

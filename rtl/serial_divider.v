@@ -45,13 +45,14 @@ module serial_divider (
     .gated_clk (step_clk)
   );
 
+  // the gate opens only on start or running, so every other edge is a step
   always @(posedge step_clk) begin
     if (start) begin
       remainder <= {2'b00, numerator[15:1]};
       next_bit <= numerator[0];
       divisor <= denominator;
       count <= 5'd16;
-    end else if (running) begin
+    end else begin
       remainder <= fits ? trial[16:0] : shifted[16:0];
       next_bit <= 1'b0;
       quotient <= {quotient[15:0], fits};

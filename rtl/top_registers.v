@@ -131,10 +131,11 @@ module top_registers (
     .gated_clk (rdata_clk)
   );
 
+  // out of reset the gate opens only on a request
   always @(posedge rdata_clk) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
-    end else if (reg_req) begin
+    end else begin
       case (reg_addr)
         ADDRESS_MERGE_WAIT:  rdata_q <= {16'd0, merge_wait_q};
         ADDRESS_WINDOW:      rdata_q <= {16'd0, window_q};
