@@ -18,6 +18,7 @@ POWER_PARTITION_MACRO ?=
 
 $(POWER_BUILD)/workload/run.log: flow/power/workload_window.py flow/power/workload_probe.sv designs/algenib.json \
 		$(shell tclsh flow/rtl_files.tcl algenib designs/algenib.json) tb/algenib_tb.sv tests/cases/workload.txt
+	@mkdir -p $(POWER_BUILD)
 	$(POWER_PYTHON) measure --out $(POWER_BUILD)/workload > $(POWER_BUILD)/measure.log 2>&1 || { cat $(POWER_BUILD)/measure.log; exit 1; }
 	@grep -E "^(lane|all four|window)" $(POWER_BUILD)/measure.log
 

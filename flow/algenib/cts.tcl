@@ -225,8 +225,18 @@ detailed_placement
 # off, since repair after the tree stopped on them (ODB-0445), and so do dummy loads. Leaves are
 # sg13g2_buf_4, which drives a full leaf with half the internal power of sg13g2_buf_8 (runs/clock_tree_1).
 set ring_net [pad_net [get_full_name [get_property [get_clocks ring_clk] sources]]]
+
+# With a list of nets the tree builder builds no tree behind a clock gate that the list leaves out, so every
+# gate's output net is listed too.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "clock gates: [llength $gated_nets]"
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [list [$top_net getName] [$tx_net getName] [$ring_net getName]] \
+clock_tree_synthesis -clk_nets [concat [list [$top_net getName] [$tx_net getName] [$ring_net getName]] $gated_nets] \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4

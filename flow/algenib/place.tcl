@@ -70,11 +70,28 @@ proc stitch {flops from_pin to_iterm scan_enable} {
 
 set ring_clock [[pin_of u_pad_ring_clk.u_cell p2c] getNet]
 set scan_enable [[pin_of u_pad_scan_en.u_cell p2c] getNet]
+
+# the clock net ahead of any clock gates, so that a gated ring_clk bank joins the ring chain
+proc ungated_net {net} {
+    while {1} {
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} {
+            return $net
+        }
+        set net [[$gate findITerm CLK] getNet]
+    }
+}
+
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm CLK] getNet] eq $ring_clock} {
+    if {[ungated_net [[$inst findITerm CLK] getNet]] eq $ring_clock} {
         lappend ring_flops $inst
     } else {
         lappend core_flops $inst
