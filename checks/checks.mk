@@ -119,7 +119,7 @@ check-utilization-wrong: build/beam_channel/1_synth.v build/algenib/1_synth.v
 	$(call expect_fail,$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) 926.1,utilization)
 
 # sequential equivalence of every gated unit with its revision 1 RTL, reset free and test_mode at 0
-GATE_EQUIV_UNITS ?= top_registers coincidence_resolver record_emitter link_receiver ring_node channel_registers \
+GATE_EQUIV_UNITS ?= top_registers record_emitter link_receiver ring_node channel_registers \
 	record_processor window_loader doublet_splitter serial_divider link_sender
 # units whose proof needs the reset at the first clock edge, since a gate of theirs holds a value that
 # only the reset makes consistent

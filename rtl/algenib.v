@@ -909,7 +909,6 @@ module algenib (
   coincidence_resolver u_coincidence_resolver (
     .clk                (core_clock),
     .rst_n              (core_rst_n_top),
-    .test_mode          (test_mode_core),
     .merge_wait         (merge_wait),
     .in_flight          (in_flight),
     .pulse_valid        (pulse_valid),

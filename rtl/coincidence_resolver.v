@@ -1,7 +1,6 @@
 module coincidence_resolver (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        test_mode,
 
   input  wire [15:0] merge_wait,
   input  wire        in_flight,
@@ -122,30 +121,16 @@ module coincidence_resolver (
     end
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      state <= IDLE;
-    else
-      state <= next_state;
-  end
-
   // event window
-  wire window_clk;
-
-  clock_gate u_window_gate (
-    .clk       (clk),
-    .enable    (start_event | join_event | extend_end | !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (window_clk)
-  );
-
-  always @(posedge window_clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
+      state       <= IDLE;
       event_start <= 40'd0;
       event_end   <= 40'd0;
       beams       <= 4'd0;
       pulses      <= 3'd0;
     end else begin
+      state <= next_state;
       if (start_event) begin
         event_start <= pulse_time;
         event_end   <= pulse_end;

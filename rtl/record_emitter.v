@@ -138,6 +138,7 @@ module record_emitter (
       commit_index     <= 2'd0;
       commit_base      <= 10'd0;
       commit_end       <= 10'd0;
+      commit_words     <= 128'd0;
       commit_pointer_q <= 10'd0;
     end else begin
       if (commit_finish)
@@ -147,32 +148,14 @@ module record_emitter (
         commit_index   <= 2'd0;
         commit_base    <= event_base;
         commit_end     <= write_pointer;
+        commit_words   <= {header3, header2, header1, header0};
       end else if (write_header) begin
         commit_index <= commit_index + 2'd1;
+        commit_words <= {32'd0, commit_words[127:32]};
         if (commit_index == 2'd3)
           commit_pending <= 1'b0;
       end
     end
-  end
-
-  // committed header words, shifted out one a header write; the gate opens only on a commit or a
-  // header write, so every other edge is a shift
-  wire words_clk;
-
-  clock_gate u_words_gate (
-    .clk       (clk),
-    .enable    ((command_valid & command_commit) | write_header | !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (words_clk)
-  );
-
-  always @(posedge words_clk) begin
-    if (!rst_n)
-      commit_words <= 128'd0;
-    else if (command_valid & command_commit)
-      commit_words <= {header3, header2, header1, header0};
-    else
-      commit_words <= {32'd0, commit_words[127:32]};
   end
 
   // write pointer and area words
