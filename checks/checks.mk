@@ -124,11 +124,14 @@ GATE_EQUIV_UNITS ?= top_registers record_emitter link_receiver ring_node channel
 # units whose proof needs the reset at the first clock edge, since a gate of theirs holds a value that
 # only the reset makes consistent
 GATE_EQUIV_RESET_FIRST ?= link_receiver
+# gated registers renamed from their reference registers, PATTERN=REPLACEMENT
+GATE_EQUIV_MATCH ?= u_unit\.g_word\[([0-5])\]\.word=u_unit.area_word[\1]
 GATE_EQUIV_REFERENCE ?= c8c70a3
 GATE_EQUIV_TIME ?= 600
 GATE_EQUIV_CPUS ?= 8
 GATE_EQUIV = TMPDIR=/tmp taskset -c $(GATE_EQUIV_CPUS) $(PYTHON_EXE) checks/formal/gate_equiv.py \
-	--reference $(GATE_EQUIV_REFERENCE) --time $(GATE_EQUIV_TIME) $(addprefix --reset-first ,$(GATE_EQUIV_RESET_FIRST))
+	--reference $(GATE_EQUIV_REFERENCE) --time $(GATE_EQUIV_TIME) $(addprefix --reset-first ,$(GATE_EQUIV_RESET_FIRST)) \
+	$(foreach match,$(GATE_EQUIV_MATCH),--match '$(match)')
 GATE_EQUIV_WRONG := build/gate_equiv_wrong
 
 check-gate-equiv:

@@ -142,7 +142,7 @@ module link_receiver (
 
   // area beats, paired into words, in a queue of six
   reg [15:0] low_half;
-  reg [31:0] area_word [0:5];
+  wire [191:0] area_words;
   reg [2:0]  fill_index;
   reg [2:0]  drain_index;
   reg [2:0]  words;
@@ -160,21 +160,41 @@ module link_receiver (
 
   assign word_space = (next_words != 3'd6);
 
-  wire queue_clk;
+  // each word of the queue, and the low half, is clocked only when it loads
+  wire low_clk;
 
-  clock_gate u_queue_gate (
+  clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (area_beat),
+    .enable    (area_beat & position[0]),
     .test_mode (test_mode),
-    .gated_clk (queue_clk)
+    .gated_clk (low_clk)
   );
 
-  always @(posedge queue_clk) begin
-    if (position[0])
-      low_half <= link_data;
-    if (word_beat)
-      area_word[fill_index] <= {link_data, low_half};
+  always @(posedge low_clk) begin
+    low_half <= link_data;
   end
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 6; k = k + 1) begin : g_word
+      reg [31:0] word;
+      wire       word_clk;
+
+      clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (word_beat & (fill_index == k)),
+        .test_mode (test_mode),
+        .gated_clk (word_clk)
+      );
+
+      always @(posedge word_clk) begin
+        word <= {link_data, low_half};
+      end
+
+      assign area_words[32 * k +: 32] = word;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -232,7 +252,7 @@ module link_receiver (
     if (!rst_n)
       area_data_q <= 32'd0;
     else
-      area_data_q <= drain ? area_word[drain_index] : 32'd0;
+      area_data_q <= drain ? area_words[32 * drain_index +: 32] : 32'd0;
   end
 
   assign link_ready      = ready_q;

@@ -155,7 +155,7 @@ def write_side(out, side, sources, unit, reset_first=False):
     return files, {port[2] for port in ports if port[2] != "test_mode"}
 
 
-def pair_registers(text):
+def pair_registers(text, matches):
     # Every register of the gated unit starts from its reference register's value: in the first step
     # its sampled output is replaced by the reference's, so the initial states are free but equal.
     # The latches of the gate models and the samples of clocks and inputs keep free initial values;
@@ -178,6 +178,9 @@ def pair_registers(text):
         if not side or (output.group(1), data) not in holds:
             continue
         key = side.group(2) + (side.group(3) or "")
+        if side.group(1) == "gate":
+            for pattern, replacement in matches:
+                key = re.sub(rf"^{pattern}$", replacement, key)
         samples[side.group(1)].setdefault(key, []).append(output.group(1))
     paired = []
     unpaired = []
@@ -274,7 +277,8 @@ def check_unit(unit, arguments, replace, reference_replace):
     if unit in arguments.zero_init:
         values["INITIAL_STATE"] = "setundef -zero -init"
     else:
-        text, paired, unpaired = pair_registers(text)
+        matches = [item.split("=", 1) for item in arguments.match]
+        text, paired, unpaired = pair_registers(text, matches)
     with open(os.path.join(out, "miter_paired.il"), "w") as handle:
         handle.write(text)
     with open(os.path.join(out, "registers.txt"), "w") as handle:
@@ -301,6 +305,9 @@ def main():
                         help="units whose registers all start at 0 on both sides, in place of equal free values")
     parser.add_argument("--reset-first", action="append", default=[],
                         help="units whose rst_n is asserted up to the first rising edge of clk")
+    parser.add_argument("--match", action="append", default=[],
+                        help="PATTERN=REPLACEMENT: a register of the gated unit whose name matches PATTERN starts from "
+                             "the reference register named REPLACEMENT")
     parser.add_argument("--macros", nargs="*", default=["RM_IHPSG13_1P_256x64_c2_bm_bist",
                                                          "RM_IHPSG13_2P_512x16_c2_bm_bist",
                                                          "RM_IHPSG13_2P_512x32_c2_bm_bist"])
