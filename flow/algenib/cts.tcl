@@ -236,7 +236,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: [llength $gated_nets]"
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat [list [$top_net getName] [$tx_net getName] [$ring_net getName]] $gated_nets] \
+# The names go in as one plain string, since the tool splits it at spaces and a Tcl list would escape the
+# brackets of g_link[k] once more.
+clock_tree_synthesis -clk_nets [join [concat [list [$top_net getName] [$tx_net getName] [$ring_net getName]] $gated_nets]] \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
