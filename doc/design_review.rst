@@ -1,7 +1,7 @@
 Algenib-EVB design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the specification now carries, and the run or check that covers it. Cases 15 to 19 were found later in the same way, while the interface was being specified.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the specification now carries, and the run or check that covers it. Cases 15 to 19 were found later in the same way, while the interface was being specified. Cases 20 to 24 come from the review of metal revision 1, and cases 25 to 29 from the review of release 1.3, the full-layer base that carries revision 1 and lowers the power.
 
 Bench runs are named by their test (workload, throughput, errors, doublets, ringload, reset_core, reset_lane, reset_ring, reset_all, dark, merge and wrap). All twelve passed in run signoff_full_4, on the RTL and, from four start states each, on the synthesized and the final netlists of both levels. The project's own checks named below ran in the same run and passed, each with its negative case failing: check-reset-x on the RTL and the synthesized netlists, and check-output-skew, check-clock-insertion, check-flat-timing and check-lane-spread on the routed layouts of both levels. The floorplan check runs in CI on the placed partition and was last recorded in run beam_channel_place_6.
 
@@ -149,3 +149,29 @@ The change request for metal revision 1 was reviewed in the same way against the
      - medium
      - Antennas on the new nets are repaired by jumpers on the global route, and a net that still fails after detailed routing is routed again alone below the failing layer, so that no stretch joins its driver only through a higher layer. No diode is added.
      - the antenna check of the sign-off run of algenib_rev1 in run signoff_full_6, and the ECO route's check_antennas on every touched net
+   * - 25
+     - No power window is set, so power averages the whole workload of 1.658 ms, in which the lanes carry records for about 55 us and the rest is template loading over the 10 MHz ring. The 95.97 mW of release 1.2 is mostly idle power, a saving in idle registers would meet a goal with the traffic power unchanged, and the IR check sees the average.
+     - high
+     - Power, the baseline, the SRAM access counts and the IR check use one window of fixed times in which all four lanes carry records (1,393,643.295 to 1,448,995.665 ns), written by flow/power/workload_window.py from the workload's own simulation. The goal is on core power, power_mw less pad_power_mw, since the pads drive the board's fixed 10 pF.
+     - make check-power-window, and make check-power-window-wrong on a window 10 us past the traffic; the baseline in that window (runs/power_baseline_1)
+   * - 26
+     - The 256x64 datasheet's 72.56 pJ is the clock-pin energy with read and write enabled together, a state that no wrapper drives; a read costs 49.63 pJ and a write 63.44 pJ, and a port of the 512x16 and 512x32 19.57 and 36.01 pJ to read. Counting every access at the datasheet figure credits a saving in reads 31 to 46% too high.
+     - medium
+     - The generator counts reads and writes apart, per port, and takes each state's energy from the Liberty at the power corner. macro_mw adds only the difference between that energy and the SRAM's own figure in the power report. The report's own figure is far too low because OpenSTA weighs each state by the product of the enable pins' duties, as if MEN and REN were independent.
+     - the counts and energies beside the report's SRAM share (runs/power_baseline_1); make check-power-settings, and make check-power-settings-wrong on a macro_mw changed by 0.01 mW
+   * - 27
+     - A power run of the top takes each partition from the partition's own complete run on the same GDS. A baseline made with the power and ir checks alone leaves the released complete run in place, so the top counts each partition at its whole-run 15.79 mW, and the goal is set about 50 mW low. A top run with a partition report from a power-only run falls back to the partition's Liberty, which states no power.
+     - high
+     - The baseline sets macro_mw.beam_channel from the partition's windowed report. A complete run names the partition's report in the beam_channel [[macro]], and the top's power note is held to the partition's windowed figure.
+     - the baseline's top figure, the top's own share plus four times the partition's (66.935 + 4 x 28.515 = 180.994 mW, runs/power_baseline_1); make check-power-settings, which fails on release 1.2's complete top run (15.79 mW against 28.515)
+   * - 28
+     - With WINDOW gated by a write to its address alone, a write of 0x14 followed by a core reset leaves 0x14, where 16 is expected. With EVENTS gated by count_event alone, the first event after a core reset carries the old count's low bits and not 0.
+     - medium
+     - A gated bank's enable is its load condition or its own synchronous reset, and a bank whose gate would save nothing stays ungated. Each gated unit is proved sequentially equivalent to its revision 1 RTL, reset free.
+     - the locked reset_core run; make check-gate-equiv on the eleven gated units, and make check-gate-equiv-wrong on top_registers with its configuration gate's reset term removed; check-reset-x
+   * - 29
+     - New enables join the control draw of the mutant check. An extra bench counts for the mutant check in an ordinary run but not at a release, and the locked bench already has its twelve runs, so survivors caught only by an extra bench pass in CI and fail the release run.
+     - medium
+     - The bars hold on the locked bench alone after every RTL change, with no extra bench. Each enable term was also forced to 0 on the locked bench, and every term but one was caught; the one left (count_unresolved, always set with count_pulse) changes no output of the partition.
+     - the mutant check of both levels in CI and in make signoff, with no extra bench configured (runs/bench_7, runs/beam_channel_power_1)
+
