@@ -1,6 +1,6 @@
 # the project's own checks of what signoff does not measure
 
-.PHONY: checks checks-wrong check-scan-shift check-scan-shift-wrong check-reset-x check-reset-x-wrong \
+.PHONY: checks checks-wrong check-scan-shift check-scan-shift-wrong check-reset-x check-reset-x-wrong frozen-stats \
 	check-gate-equiv check-gate-equiv-wrong
 
 # scan shift through every chain, the partition alone and the whole chip
@@ -108,11 +108,21 @@ check-clock-insertion-wrong:
 check-channels-wrong:
 	$(call expect_fail,CHANNEL_LIMIT=10 $(CHECK_OPENROAD) checks/sta/channels.tcl,channel u_channel0 to u_channel1)
 
-# starting utilization of the floorplan's core, from both levels' synthesized netlists
+# starting utilization of the floorplan's core, from both levels' synthesized netlists; the core's height
+# from the netlists of the RTL freeze, since the outline is fixed there
 UTILIZATION_INPUTS = $(SLOW_LIB) build/beam_channel/1_synth.stat.txt build/algenib/1_synth.stat.txt
+UTILIZATION_FROZEN = flow/frozen/beam_channel_1_synth.stat.txt flow/frozen/algenib_1_synth.stat.txt
+UTILIZATION_FROZEN_BUILD ?= build
 
 check-utilization: build/beam_channel/1_synth.v build/algenib/1_synth.v
-	$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) $(ALGENIB_CORE_HEIGHT)
+	$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) $(ALGENIB_CORE_HEIGHT) $(UTILIZATION_FROZEN)
+
+# the frozen netlists' counts, from a build of the RTL frozen at c666901 (release 1.1 or 1.2)
+frozen-stats:
+	for level in beam_channel algenib; do \
+		{ echo "# yosys stat of $$level synthesized from the RTL frozen at c666901 (the base of releases 1.1 and 1.2), copied from release 1.2's build by make frozen-stats"; \
+		cat $(UTILIZATION_FROZEN_BUILD)/$$level/1_synth.stat.txt; } > flow/frozen/$${level}_1_synth.stat.txt; \
+	done
 
 # the check must fail on the core of the first synthesis, which the netlist has outgrown
 check-utilization-wrong: build/beam_channel/1_synth.v build/algenib/1_synth.v

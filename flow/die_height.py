@@ -5,10 +5,11 @@ import sys
 # Die height from the starting utilization: standard-cell area of both levels, with every flop
 # counted at its scan twin's area, plus SRAM area, over the core area.
 #
-#   python3 flow/die_height.py LIBERTY PARTITION_STAT TOP_STAT [CORE_HEIGHT]
+#   python3 flow/die_height.py LIBERTY PARTITION_STAT TOP_STAT [CORE_HEIGHT [FROZEN_PARTITION_STAT FROZEN_TOP_STAT]]
 #
 # With the floorplan's core height it checks that height: utilization at most 52%, and no row more
-# than that needs.
+# than that needs. The outline is fixed at RTL freeze, so with the frozen netlists' counts the second
+# clause is taken on those, and the first on the netlists given.
 
 UTILIZATION = 0.52
 CORE_WIDTH = 5760.0
@@ -78,8 +79,9 @@ def level_area(counts, areas):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit("FAIL utilization: usage: die_height.py LIBERTY PARTITION_STAT TOP_STAT [CORE_HEIGHT]")
+    if len(sys.argv) not in (4, 5, 7):
+        sys.exit("FAIL utilization: usage: die_height.py LIBERTY PARTITION_STAT TOP_STAT "
+                 "[CORE_HEIGHT [FROZEN_PARTITION_STAT FROZEN_TOP_STAT]]")
     areas = liberty_areas(sys.argv[1])
     partition_cells, partition_area, partition_sram = level_area(cell_counts(sys.argv[2]), areas)
     top_cells, top_area, top_sram = level_area(cell_counts(sys.argv[3]), areas)
@@ -94,12 +96,19 @@ def main():
     print(f"cell area {cell_area:.0f} um2  SRAM area {sram_area:.0f} um2")
     print(f"core height {core_height:.1f} um  rows {rows}  core {rows * ROW_HEIGHT:.2f} um")
     print(f"die {die_width:.2f} x {die_height:.2f} um  die_area_um2 {die_width * die_height:.0f}")
-    if len(sys.argv) == 5:
+    if len(sys.argv) >= 5:
         floorplan = float(sys.argv[4])
         utilization = (cell_area + sram_area) / (CORE_WIDTH * floorplan)
         print(f"floorplan core height {floorplan:.2f} um  utilization {100 * utilization:.2f}%")
         if utilization > UTILIZATION:
             sys.exit(f"FAIL utilization: {100 * utilization:.2f}% over {100 * UTILIZATION:.0f}%")
+        if len(sys.argv) == 7:
+            _, frozen_partition, frozen_partition_sram = level_area(cell_counts(sys.argv[5]), areas)
+            _, frozen_top, frozen_top_sram = level_area(cell_counts(sys.argv[6]), areas)
+            frozen_area = PARTITIONS * (frozen_partition + frozen_partition_sram) + frozen_top + frozen_top_sram
+            core_height = frozen_area / (UTILIZATION * CORE_WIDTH)
+            print(f"frozen netlists: area {frozen_area:.0f} um2  core height {core_height:.1f} um  "
+                  f"utilization {100 * frozen_area / (CORE_WIDTH * floorplan):.2f}%")
         if floorplan - ROW_HEIGHT >= core_height:
             sys.exit(f"FAIL utilization: the core is {floorplan - core_height:.2f} um taller than 52% needs")
         print("PASS utilization")
