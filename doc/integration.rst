@@ -171,22 +171,42 @@ The output skew check measures data and valid against out_clk at the pins: 0.813
 Power
 -----
 
-The chip draws 95.97 mW on the sustained workload of the bench (1.658 ms simulated), as the sign-off command computed it at the typical corner in the func mode. The activity comes from a simulation without cell delays, so glitch power is left out, and each partition counts with the 15.79 mW of its own run.
+Power is measured on the bench's sustained workload in a window of fixed times in which all four lanes carry records, from 1,393,643.295 to 1,448,995.665 ns (6,366 core_clk cycles), at the typical corner in the func mode. Both levels use the same window, written into signoff/power_beam_channel.toml and signoff/power_algenib.toml by flow/power/workload_window.py from the workload's own simulation. The activity comes from a simulation without cell delays, so glitch power is left out. Each SRAM's access energy is counted apart from the sign-off command's figure for it (section SRAM energy below), and the top counts each partition with the windowed figure of the partition's own run.
+
+Release 1.2's figure of 95.97 mW averages the whole workload of 1.658 ms, of which the lanes carry traffic for about 55 us and the rest is template loading over the ring, with each partition at its whole-run 15.79 mW and the SRAMs counted far too low. It is therefore mostly idle power. Counted in the window, release 1.2 draws the following (run power_baseline_1):
 
 ============================ ============== ==================
 group                        top (mW)       each partition (mW)
 ============================ ============== ==================
-clock network                8.28           6.46
-sequential cells             13.61          9.18
-combinational cells          0.17           0.12
-macros                       63.16          0.02
-pads                         10.75          0
-total                        95.97          15.79
+clock network                8.28           9.56
+sequential cells             12.90          14.76
+combinational cells          0.86           1.07
+macros, with SRAM energy     116.11         3.13
+pads                         42.84          0
+total                        180.99         28.51
+core power, without pads     138.16         28.51
 ============================ ============== ==================
 
-The top's macros are the four partitions and the output FIFO. A partition's macros are its two SRAMs.
+The top's macros are the four partitions (4 x 28.51 mW) and the output FIFO. A partition's macros are its two SRAMs. The pads drive the board's 10 pF and are reported beside the core, whose power is the specification's target. Release 1.3's figures are given in the section Sign-off status once its run has them.
 
-The static IR drop is 1.57% on VDD in the top and 0.07% in a partition, 1.64% together against the 3% of the specification, which shares the limit as 2.0% in the top and 1.0% in a partition. The specification, section Power grid, gives both rails and the grid.
+SRAM energy
+~~~~~~~~~~~
+
+The SRAM Liberty models give the clock pin an energy for each state of the port's enables. The power report weighs each state by the product of the enable pins' duties, as if they were independent, while a wrapper raises MEN with REN or WEN, so a read is weighed at the square of its duty and the report counts the SRAMs far too low (0.02 mW for a partition's two SRAMs over release 1.2's whole run). The generator therefore counts every read and write per port in the window from the workload's simulation, takes each state's energy from the Liberty at typ_1p20V_25C, and gives the sign-off command the difference from the report's own figure as macro_mw of each SRAM.
+
+=============================== ============ ============= ===================== =====================
+SRAM                            read (pJ)    write (pJ)    accesses in window    counted power (mW)
+=============================== ============ ============= ===================== =====================
+256x64 template store           49.634       63.437        1,336 reads           1.198
+512x16 pulse buffer, port A     19.566       23.467        2,242 writes          0.951
+512x16 pulse buffer, port B     19.566       23.467        2,132 reads           0.754
+512x32 output FIFO, each port   36.010       42.317        1,472 writes, 1,424   2.052
+                                                           reads
+=============================== ============ ============= ===================== =====================
+
+The counts are those of u_channel0, whose activity the partition's power run takes, and of the top's FIFO. The pulse buffer writes words 0 to 51 of each record from release 1.3 on, 2,242 writes in the window where release 1.2 made 2,767, so that with its reads it counts 1.704 mW against 1.927 mW.
+
+The static IR drop limit of 3% is shared as 2.0% in the top and 1.0% in a partition. In release 1.2's traffic window the top's VDD drop is 2.43%, over its 2.0% share, and the partition's 0.10%, 2.53% together (run power_baseline_1); over the whole run it was 1.57% and 0.07%. The specification, section Power grid, gives both rails and the grid.
 
 Views
 -----

@@ -722,38 +722,63 @@ The GDS is streamed from the ECO's DEF with the top's recipe. Only the metal lay
 
 Run revision1_eco_1 built the revision on the routed top of run signoff_full_5. It used 12 spares in four clusters and routed 48 nets again, 19,501 other wires unchanged. The revision's masks are Metal1 to Metal5 and Via1 to Via4, with every base layer and the partition cell equal to release 1.1's. signoff/algenib_rev1.toml, with the top's limits, freezes TopMetal1, TopMetal2, TopVia1 and TopVia2 against the release's database and bounds the cells added, removed, moved and resized to 0 and the nets rerouted to 48. It gave SIGNOFF PASS with setup +0.646 ns at slow and hold +0.035 ns at fast, against +0.646 ns and +0.036 ns in release 1.1. Run signoff_full_6 then rebuilt release 1.1 from a fresh clone to its checksums, applied the ECO again with the same result to the byte, and gave SIGNOFF PASS for beam_channel, algenib and algenib_rev1, which make release 1.2.
 
-Clock gates of the top
-----------------------
+Power
+-----
 
-The top clocks every register bank that holds its value on most cycles of traffic through clock_gate, the wrapper of sg13g2_slgcp_1, from core_clk. A gate's enable is the bank's load condition or the bank's own synchronous reset, so that the bank takes its reset value in every reset cycle. A gate enabled by the load alone would keep a written WINDOW, or the count behind the event sequence number, through a core reset. test_mode holds every gate open while shifting. Inside each gated block the registers keep their own load conditions, so a gate that opens more often than its bank loads changes nothing.
+The specification's power target is the chip's core power while the lanes carry traffic: power_mw less pad_power_mw in the power window, at most 85% of release 1.2's 138.155 mW counted the same way, 117.43 mW. The window runs from 1,393,643.295 to 1,448,995.665 ns of the bench's workload, the interval in which all four lanes carry records (6,366 core_clk cycles), and serves both levels, the SRAM counts and the IR check. The pads drive the board's 10 pF and are reported beside the core. The partition carries its share, 85% of its 28.515 mW, 24.24 mW. The integration notes, section Power, give the figures and the SRAM energies.
 
-==================== ============== ========================================================= ===== ====================================================================
-unit                 gate           bank                                                      flops enable
-==================== ============== ========================================================= ===== ====================================================================
-top_registers        u_config_gate  MERGE_WAIT, WINDOW, OFFSET0 to OFFSET3                    72    write, or reset
-top_registers        u_counter_gate EVENTS, ABORTS, LATE, ABORT_DROPS                         128   count_event, count_abort, count_late or a drop count, or reset
-top_registers        u_rdata_gate   read data                                                 32    reg_req, or reset
-coincidence_resolver u_window_gate  event start, end, beams and pulse count                   87    start_event, join_event or extend_end, or reset
-record_emitter       u_header_gate  header fields of the open event, event base               133   command_valid, or reset
-record_emitter       u_commit_gate  committed header, its index, base and end, commit pointer 161   a commit, write_header or commit_finish, or reset
-record_emitter       u_write_gate   FIFO write address and data                               41    write_area or write_header, or reset
-link_receiver (x4)   u_header_gate  head flags, time, amplitude and window end                98    a header beat, or reset
-link_receiver (x4)   u_queue_gate   area queue of six words and the low half                  208   an area beat (the queue has no reset)
-link_receiver (x4)   u_data_gate    area data register                                        32    drain, or area_valid_q (one cycle more, to return to zero), or reset
-==================== ============== ========================================================= ===== ====================================================================
+Release 1.2 clocks almost every register on every core_clk edge: the top had no clock gate for its 2,760 registers and a partition ten for 4,229. In the window, 46.1 mW of the 138 mW of core power was clock trees and 45.7 mW registers that were clocked while holding (run power_1). Release 1.3 therefore gates the register banks that hold on most cycles of traffic, gives the clock trees lighter leaves, and leaves out the pulse buffer writes that no one reads.
 
-These 19 gates clock 2,006 of the top's flip-flops. Banks that load on most cycles of traffic, or that follow another unit's output in every cycle, stay on core_clk: the time-order merge's copy of the chosen head, which loads whenever no pulse is in flight (about half of the cycles), the resolver's command registers, which follow the merge's pulse registers even between pulses, the counters that count every cycle (the cycle counter and each link's age), and the output port's registers on tx_clk, of which only the 10-bit commit pointer copy holds on most cycles. The derived stages of top_registers (202 flops: the smallest offset, the spreads, the window end offsets and the timeouts) would hold between writes behind a gate open for four cycles after each write, but the equivalence check below does not decide that gate, so it is not built.
+Clock gates
+~~~~~~~~~~~
 
-The gate equivalence check (make check-gate-equiv, checks/formal/gate_equiv.py) proves each unit with a gate sequentially equivalent to its revision 1 RTL at commit c8c70a3. Yosys reads both versions with their submodules, replaces clock_gate by the kit cell's function (a latch open while clk is low, holding enable or test_mode, and an and with clk) and cuts each SRAM, so that its inputs are compared and its outputs are one free input of both sides. clk2fflogic puts every clock, gated or free, on one global clock, and yosys-abc proves the miter with dprove, or pdr where dprove stops. test_mode is held at 0, since scan muxing is outside the check. The reset is a free input. Both sides start from equal but free register values, and a latch of a gate model from a free value. link_receiver also has its reset asserted up to the first rising edge of clk, because its data gate holds the zero that the reset writes and would hold any other start value. A proof that does not finish within GATE_EQUIV_TIME (600 s) fails. make check-gate-equiv-wrong must fail on a copy of top_registers whose configuration gate leaves out the reset.
+A register bank that holds its value on most cycles of traffic is clocked through clock_gate, the wrapper of sg13g2_slgcp_1, in the bank's own clock domain. A gate's enable is the bank's load condition or the bank's own synchronous reset, so that the bank takes its reset value in every reset cycle. A gate enabled by the load alone would keep a written WINDOW, or the count behind the event sequence number, through a core reset. test_mode holds every gate open while shifting. Inside most gated blocks the registers keep their own load conditions, so a gate that opens more often than its bank loads changes nothing. Where a gate opens only on the bank's loads, the block loads on every edge that it passes, which removes the bank's hold multiplexers: the FIFO write port, the top's read data, the divider's step and each word of a link receiver's area queue.
 
-==================== ========= ======== =================================================
-unit                 result    time (s) start state
-==================== ========= ======== =================================================
-top_registers        proved    1.6      equal, free
-coincidence_resolver proved    0.2      equal, free
-record_emitter       proved    0.4      equal, free
-link_receiver        proved    3.9      equal, free, reset up to the first clock edge
-==================== ========= ======== =================================================
+================= ================== ========================================================= ===== ========================================================
+unit              gate               bank                                                      flops enable
+================= ================== ========================================================= ===== ========================================================
+top_registers     u_config_gate      MERGE_WAIT, WINDOW, OFFSET0 to OFFSET3                    72    write, or reset
+top_registers     u_counter_gate     EVENTS, ABORTS, LATE, ABORT_DROPS                         128   a count, or reset
+top_registers     u_rdata_gate       read data                                                 32    reg_req, or reset
+record_emitter    u_header_gate      header fields of the open event, event base               133   command_valid, or reset
+record_emitter    u_commit_gate      committed header, its index, base and end, commit pointer 161   a commit, write_header or commit_finish, or reset
+record_emitter    u_write_gate       FIFO write address and data                               41    write_area or write_header, or reset
+link_receiver x4  u_header_gate      head flags, time, amplitude and window end                98    a header beat, or reset
+link_receiver x4  u_low_gate         low half of the area word                                 16    the first beat of an area word
+link_receiver x4  g_word[k]          area queue word k, k = 0 to 5                             32    the second beat of an area word into word k
+link_receiver x4  u_data_gate        area data register                                        32    drain, or one cycle more to return to zero, or reset
+ring_node         u_frame_gate       in_shift and the held request (ring_clk)                  102   a frame bit shifted in, or a launch
+ring_node         u_access_gate      request registers and read data                           81    a request in progress or a pending toggle
+channel_registers u_counter_gate     the five counters                                         160   a counter step, or reset
+channel_registers u_access_gate      store request registers and read data                     106   reg_req or store_wait
+record_processor  u_stamp_gate       commit stamps                                             128   the commit pointer moved
+window_loader     u_descriptor_gate  slot, commit count, class and time of both banks          124   start_load, or window words 0 to 3
+doublet_splitter  u_stream_gate      current value, shift, flags and bank                      45    stream_valid
+doublet_splitter  u_peak_gate        peak1 and peak2                                           84    found
+doublet_splitter  u_fit_gate         separation, classes, times, ratio and fit counters        115   the six states that load them
+doublet_splitter  u_sum_gate         accumulator and sum words                                 68    product_fit
+doublet_splitter  u_result_gate      coarse result, both amplitudes and their flags            94    sum_ready or coarse_valid
+serial_divider    u_step_gate        remainder, divisor, count, quotient                       57    start or running
+link_sender       u_queue_gate       the four queue entries                                    76    beat_valid
+================= ================== ========================================================= ===== ========================================================
+
+ring_node is both the top's ring head and each partition's ring node. Its request gate leaves core_rst_n out, because the pin arrives late in the partition's budget, and opens on a request in progress or a pending toggle, which covers the take and the reply. The partition's ten gates of release 1.2 stay (the window banks, the template word, the correlator lanes, the splitter's parameters, hand-over, coefficients and areas, and the template store's ring request and read data).
+
+Some banks stay on their free clock. The coincidence resolver's event window would hold between pulses, but its enable comes from the one-cycle join-or-abort compare, and the top's clock tree stage read -1.584 ns at that gate. The time-order merge's copy of the chosen head loads whenever no pulse is in flight, about half of the cycles. The resolver's command registers follow the merge's pulse registers. The cycle counter and each link's age count on every cycle. The output port's registers on tx_clk mostly load. The derived stages of top_registers (202 flops) would hold between writes behind a gate open for four cycles after each write, but the equivalence check does not decide that gate, so it is not built. The partition's link output register and template low half are reset, and their reset is not seen at the chip pins, so a mutant that lost the reset term of a gate could not be caught. The splitter's multiplier pipeline and the correlator's stream value load on every cycle.
+
+A separate gate for the committed header words, which would remove their hold path too, proved equal to revision 1 but failed the bench's reset_core run in the RTL simulation, where two gated clocks of one root exchange data on one edge. It was withdrawn.
+
+The gate equivalence check (make check-gate-equiv, checks/formal/gate_equiv.py) proves each unit with a gate sequentially equivalent to its revision 1 RTL at commit c8c70a3. Yosys reads both versions with their submodules, replaces clock_gate by the kit cell's function (a latch open while clk is low, holding enable or test_mode, and an and with clk) and cuts each SRAM, so that its inputs are compared and its outputs are one free input of both sides. clk2fflogic puts every clock, gated or free, on one global clock, and yosys-abc proves the miter with dprove, or pdr where dprove stops. test_mode is held at 0, since scan muxing is outside the check. The reset is a free input. Both sides start from equal but free register values, and a latch of a gate model from a free value. link_receiver also has its reset asserted up to the first rising edge of clk, because its data gate holds the zero that the reset writes and would hold any other start value, and its queue words are paired with the reference's by name (g_word[k].word with area_word[k]). A proof that does not finish within GATE_EQUIV_TIME (600 s) fails. make check-gate-equiv-wrong must fail on a copy of top_registers whose configuration gate leaves out the reset. lane_receiver has no gate. Its write enable now leaves out words 52 to 63, which differs at the SRAM's pins by design, so only the bench shows that the chip's function is unchanged.
+
+Pulse buffer writes
+~~~~~~~~~~~~~~~~~~~
+
+Port A of the pulse buffer writes words 0 to 51 of each record. The reserved words 52 to 62 and the CRC word are checked on the lane side and never read by the core side, which reads words 0 to 35 for the window and 36 to 51 for the areas. This removes 12 writes a record, about 0.22 mW a partition in the window. The template store is still read once for each of the four passes of a record, 32 reads where the class holds 8 words. Holding the class in 512 registers would save about 0.7 mW a partition but add about 34,000 um2 of cells to the fixed outline, so it is not done (run beam_channel_power_1).
+
+Clock tree leaves
+~~~~~~~~~~~~~~~~~
+
+Leaves of both levels' trees are sg13g2_buf_4, since a leaf of at most eight sinks carries about 40 fF, which sg13g2_buf_4 drives with half the internal power of sg13g2_buf_8. Sinks that the tree builder hangs on a branch net beside the next level's buffers get a leaf buffer of their own (flow/clock_leaves.tcl), since they arrived one buffer early. The partition's clusters may span 100 um. The top lists every gate's output net to the tree builder beside its trunk and tap nets, since with a list of nets no tree is built behind a gate that is left out. On release 1.2's placement the partition's clock power at the clock tree stage fell from 6.56 to 5.27 mW and its core_clk spread from 0.430 to 0.317 ns at slow (run clock_tree_1).
 
 Sign-off
 --------
