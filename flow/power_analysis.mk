@@ -15,7 +15,7 @@ power-activity: $(POWER_OUT)/banks.tsv $(POWER_OUT)/sram_per_record.tsv
 
 $(POWER_OUT)/registers.json: $(ALGENIB_RTL) flow/power/register_banks.tcl
 	@mkdir -p $(@D)
-	TMPDIR=/tmp TOP=algenib OUT=$@ RTL_FILES="$(ALGENIB_RTL)" taskset -c $(POWER_CPUS) \
+	TMPDIR=/tmp STEP=banks TOP=algenib OUT=$@ RTL_FILES="$(ALGENIB_RTL)" taskset -c $(POWER_CPUS) \
 	$(YOSYS) -l $(POWER_OUT)/register_banks.log -c flow/power/register_banks.tcl
 
 $(POWER_OUT)/probe.sv: $(POWER_OUT)/registers.json flow/power/bank_activity.py
@@ -81,13 +81,13 @@ power-activity-wrong: $(POWER_OUT)/counts_whole.txt $(POWER_OUT)/counts.txt $(PO
 	@echo "power-activity rejected both wrong inputs"
 
 # load conditions of the ungated banks: the same RTL written back by Yosys with every flop enable on a named wire
-$(POWER_OUT)/enables.json: $(ALGENIB_RTL) flow/power/register_enables.tcl flow/power/bank_enables.py
+$(POWER_OUT)/enables.json: $(ALGENIB_RTL) flow/power/register_banks.tcl flow/power/bank_enables.py
 	@mkdir -p $(@D)
 	TMPDIR=/tmp STEP=find TOP=algenib OUT=$(POWER_OUT)/enables_found.json RTL_FILES="$(ALGENIB_RTL)" taskset -c $(POWER_CPUS) \
-	$(YOSYS) -l $(POWER_OUT)/register_enables.log -c flow/power/register_enables.tcl
+	$(YOSYS) -l $(POWER_OUT)/register_enables.log -c flow/power/register_banks.tcl
 	$(PYTHON_EXE) flow/power/bank_enables.py name $(POWER_OUT)/enables_found.json $(POWER_OUT)/enables_named.json $@
 	TMPDIR=/tmp STEP=write TOP=algenib IN=$(POWER_OUT)/enables_named.json OUT=$(POWER_OUT)/rtl_enables.v \
-	taskset -c $(POWER_CPUS) $(YOSYS) -l $(POWER_OUT)/register_enables_write.log -c flow/power/register_enables.tcl
+	taskset -c $(POWER_CPUS) $(YOSYS) -l $(POWER_OUT)/register_enables_write.log -c flow/power/register_banks.tcl
 
 $(POWER_OUT)/enable_probe.sv: $(POWER_OUT)/enables.json $(POWER_OUT)/probe.sv
 	$(PYTHON_EXE) flow/power/bank_enables.py probe $(POWER_OUT)/banks.json $< $@
