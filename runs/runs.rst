@@ -479,3 +479,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 19,463
      - 365,872
      -
+   * - `top_clock_gates_1 <top_clock_gates_1.rst>`_
+     - top, release 1.3
+     - synthesis: 43 clock gates over 2,006 of the top's flops, each unit proved equal to revision 1; bench, coverage and mutants on the locked bench (28 of 30, 19 of 20); utilization check failing at 51.74%
+     -
+     -
+     -
+     -
+     -
+     - 13,759
+     - 254,501
+     - 51.74%
