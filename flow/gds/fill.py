@@ -202,11 +202,11 @@ def main():
         skip = skipped_cells(name)
         number = spec["layer"]
         drawn = flat(layout, top, (number, 0), skip) + flat(layout, top, (number, 2), skip)
-        keepout = drawn.sized(um(spec["space"]))
-        keepout += flat(layout, top, TRANS, skip).sized(um(spec["trans"]))
-        keepout += flat(layout, top, (number, 23), skip) + flat(layout, top, NO_METAL_FILL, skip)
-        keepout += flat(layout, top, EDGE_SEAL, skip).sized(um(EDGE_SEAL_SPACE))
-        keepout += blocked(name).sized(um(spec["space"]))
+        others = flat(layout, top, TRANS, skip).sized(um(spec["trans"]))
+        others += flat(layout, top, (number, 23), skip) + flat(layout, top, NO_METAL_FILL, skip)
+        others += flat(layout, top, EDGE_SEAL, skip).sized(um(EDGE_SEAL_SPACE))
+        others += blocked(name).sized(um(spec["space"]))
+        keepout = drawn.sized(um(spec["space"])) + others
         allowed = inside - keepout
         box = spec["box"]
         pitch = (box[0] + spec["gap"], box[1] + spec["gap"])
@@ -216,8 +216,9 @@ def main():
         placed += place(layout, top, allowed - placed.sized(um(spec["gap"])), pitch, shapes, half)[(number, 22)]
         if "small" in spec:
             small_box, small_gap, small_space = spec["small"]
-            small_allowed = inside - (keepout - drawn.sized(um(spec["space"])) + drawn.sized(um(small_space))) \
-                - placed.sized(um(small_gap))
+            # Only the space to drawn shapes shrinks. Taking it out of the whole keepout also opened the
+            # keepout of a macro where a wire came near it, and fill stood 0.4 um from an SRAM's own Metal2.
+            small_allowed = inside - (drawn.sized(um(small_space)) + others) - placed.sized(um(small_gap))
             sizes = [(small_box, small_box)]
             if "strip" in spec:
                 # the strip runs along the large box's longer side
