@@ -39,3 +39,46 @@ proc buffer_branch_sinks {leaf_buffer} {
     }
     puts "leaf buffers added for sinks on branch nets: [llength $branch_sinks]"
 }
+
+# The tree builder leaves a few nets past the fanout limit: the root of a register subtree, and clock gates
+# with up to 16 registers. Split each such net into groups of eight neighbouring sinks behind a new buffer.
+proc split_clock_fanout {limit buffer} {
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {[$net getSigType] ne "CLOCK" && ($driver eq "" || ![string match clkbuf* [$driver getName]])} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks $iterm }
+        }
+        if {[llength $sinks] <= $limit} continue
+        set keyed {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend keyed [list $x $y $iterm]
+        }
+        set keyed [lsort -integer -index 0 $keyed]
+        set groups [expr {int(ceil([llength $keyed] / double($limit)))}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $keyed [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]]
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member x y iterm
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]] \
+                [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]]
+            insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins -location $location \
+                -buffer_name clock_split -net_name clock_split_net
+        }
+        incr split
+    }
+    puts "clock nets split for fanout: $split"
+}

@@ -244,6 +244,7 @@ clock_tree_synthesis -clk_nets [join [concat [list [$top_net getName] [$tx_net g
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 report_cts -out_file $reports/7_cts.tree.txt
 buffer_branch_sinks sg13g2_buf_4
+split_clock_fanout 8 sg13g2_buf_4
 
 # detached pins onto the nearest leaf with room; the output subtree's root back onto tx_clk
 proc leaf_nets {root} {
