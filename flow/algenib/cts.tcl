@@ -169,6 +169,17 @@ foreach net [list $top_net $tx_net] {
 }
 puts "detached before the tree: [lmap pair $detached {format %s/%s [[[lindex $pair 0] getInst] getName] [[[lindex $pair 0] getMTerm] getName]}]"
 
+# The clock gates leave the register tree too. As its sinks they would arrive with the registers, and the
+# registers behind them a gate and a subtree later. They go onto branches of the built tree below.
+set gate_clocks {}
+foreach iterm [loads_of $top_net] {
+    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_clocks $iterm
+        $iterm disconnect
+    }
+}
+puts "clock gates detached before the tree: [llength $gate_clocks]"
+
 # tx_clk output registers
 #
 # The registers that drive output pads, and the matched delay cell that drives out_clk's pad, stand in the
@@ -247,6 +258,8 @@ buffer_branch_sinks sg13g2_buf_4
 split_clock_fanout 8 sg13g2_buf_4
 
 # detached pins onto the nearest leaf with room; the output subtree's root back onto tx_clk
+#
+# Leaves are followed through clock gates, so the macro pins go on while the gates are still off the tree.
 proc leaf_nets {root} {
     set leaves {}
     set nets [list $root]
@@ -257,6 +270,8 @@ proc leaf_nets {root} {
             set master [[$iterm getInst] getMaster]
             if {[string match sg13g2_buf_* [$master getName]]} {
                 lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[string match sg13g2_slgcp* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
             } else {
                 incr sinks
             }
@@ -264,6 +279,17 @@ proc leaf_nets {root} {
         if {$sinks} { lappend leaves $net }
     }
     return $leaves
+}
+
+proc loads_of_leaves {root} {
+    set sinks {}
+    foreach net [leaf_nets $root] {
+        foreach iterm [loads_of $net] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_slgcp* $master]} { lappend sinks $iterm }
+        }
+    }
+    return $sinks
 }
 
 foreach pair $detached {
@@ -287,24 +313,112 @@ foreach pair $detached {
     puts [format "%s/%s on leaf %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
 
+# clock gates onto the register tree
+#
+# Each gate goes onto the branch net (the root or a net that drives buffers only) whose arrival, plus the
+# gate and its own subtree, meets the middle of the ungated registers. That delay is measured with the gate
+# on the nearest branch with room. The gates are placed by the arrivals of the tree without them, then
+# moved once by the arrivals with them, since they load their branches. Distance counts 0.2 ps an um, so
+# that of two branches that fit about equally the nearer takes the gate and no long wire slows a branch.
+proc branch_nets {root} {
+    set branches {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set sinks 0
+        foreach iterm [loads_of $net] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {![string match sg13g2_slgcp* $master]} {
+                incr sinks
+            }
+        }
+        if {!$sinks} { lappend branches $net }
+    }
+    return $branches
+}
+
+proc branch_arrivals {} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach net [branch_nets $::top_net] {
+        dict set arrivals [$net getName] [rise_arrival [driver_of $net]]
+    }
+    return $arrivals
+}
+
+proc arrival_range {iterms} {
+    set times [lmap iterm $iterms {rise_arrival $iterm}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc middle {iterms} {
+    lassign [arrival_range $iterms] low high
+    return [expr {($low + $high) / 2.0}]
+}
+
+proc gated_sinks {iterm} {
+    return [loads_of_leaves [[[$iterm getInst] findITerm GCLK] getNet]]
+}
+
+proc hang_gate {iterm target arrivals} {
+    lassign [location_of $iterm] x y
+    set best ""
+    set best_cost inf
+    foreach net [branch_nets $::top_net] {
+        if {[llength [loads_of $net]] >= 8} continue
+        lassign [location_of [driver_of $net]] dx dy
+        set cost [expr {0.0002 * (abs($dx - $x) + abs($dy - $y))}]
+        if {$target ne ""} { set cost [expr {$cost + abs([dict get $arrivals [$net getName]] - $target)}] }
+        if {$cost < $best_cost} { set best $net; set best_cost $cost }
+    }
+    if {$best eq ""} { error "no branch of [$::top_net getName] has room for [[$iterm getInst] getName]" }
+    $iterm connect $best
+}
+
+set ungated_sinks [loads_of_leaves $top_net]
+set arrivals [branch_arrivals]
+set target [middle $ungated_sinks]
+foreach iterm $gate_clocks {
+    hang_gate $iterm "" {}
+}
+estimate_parasitics -placement
+set gate_delays {}
+foreach iterm $gate_clocks {
+    lappend gate_delays [expr {[middle [gated_sinks $iterm]] - [rise_arrival $iterm]}]
+    $iterm disconnect
+}
+foreach iterm $gate_clocks delay $gate_delays {
+    hang_gate $iterm [expr {$target - $delay}] $arrivals
+}
+set arrivals [branch_arrivals]
+puts [format "clock gates placed: top registers %s ns, ungated %s ns" [arrival_range [loads_of_leaves $top_net]] \
+    [arrival_range $ungated_sinks]]
+set target [middle $ungated_sinks]
+set moves [lmap iterm $gate_clocks {expr {$target - [middle [gated_sinks $iterm]] + [rise_arrival $iterm]}}]
+foreach iterm $gate_clocks clock_target $moves {
+    $iterm disconnect
+    hang_gate $iterm $clock_target $arrivals
+}
+estimate_parasitics -placement
+puts [format "clock gates moved: top registers %s ns, ungated %s ns" [arrival_range [loads_of_leaves $top_net]] \
+    [arrival_range $ungated_sinks]]
+foreach iterm $gate_clocks {
+    puts [format "%s on %s, clock %.3f ns, registers %s ns" [[$iterm getInst] getName] [[$iterm getNet] getName] \
+        [rise_arrival $iterm] [arrival_range [gated_sinks $iterm]]]
+}
+
 # balance
 #
 # The partitions' registers see the H-tree's arrival at their pin plus the internal latency that their view
 # gives, and the top's registers and FIFO must match them. Delay goes in front of the earlier side's root, a
-# cell at a time from the largest that still brings the two closer, at the slow corner.
+# cell at a time from the largest that still brings the two closer, at the slow corner. Each trial cell is
+# legalized before it is timed: stacked at one spot and spread apart afterwards, the cells had put the top
+# 0.08 ns later than the balance left it.
 proc top_range {} {
     set times [lmap iterm [loads_of_leaves $::top_net] {rise_arrival $iterm}]
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-proc loads_of_leaves {root} {
-    set sinks {}
-    foreach net [leaf_nets $root] {
-        foreach iterm [loads_of $net] {
-            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend sinks $iterm }
-        }
-    }
-    return $sinks
 }
 
 proc partition_range {} {
@@ -337,6 +451,7 @@ while {abs($difference) > 0.02} {
     foreach cell $delay_cells {
         set net [$head getNet]
         set inst [insert $net [list $head] $cell [location_of $head] clock_balance]
+        detailed_placement
         set next [imbalance]
         if {abs($next) < abs($difference) - 0.005} {
             lappend delay_inserted [$inst getName]
@@ -349,7 +464,6 @@ while {abs($difference) > 0.02} {
     if {!$improved} break
 }
 puts [format "core_clk balance: %d delay cells, remaining difference %.3f ns" [llength $delay_inserted] $difference]
-detailed_placement
 
 foreach inst [concat $trunk_buffers $output_buffers] {
     $inst setPlacementStatus FIRM
@@ -381,6 +495,7 @@ detailed_placement
 
 # summary at slow
 estimate_parasitics -placement
+puts [format "core_clk after repair: partitions %s ns, top %s ns, difference %.3f ns" [partition_range] [top_range] [imbalance]]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/7_cts.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/7_cts.hold.txt
 set out [open $reports/7_cts.summary.txt w]
