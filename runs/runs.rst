@@ -490,3 +490,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 13,759
      - 254,501
      - 51.74%
+   * - `algenib_clock_tree_1 <algenib_clock_tree_1.rst>`_
+     - top, release 1.3
+     - clock tree from the release 1.3 candidate's placement: clock gates hung on branches of the register tree, balance on registers, trial delay cells legalized, gated nets split for fanout; core_clk at slow 4.892 to 4.414 ns of insertion and 1.083 to 0.604 ns of spread at the stage, flat estimate 0.805 to 0.750 ns, which fails since the partition's view misses its gated registers
+     - +0.236
+     - 0
+     - +0.080, +0.050
+     -
+     -
+     - 18,432
+     - 356,548
+     - 80.8% (partitions as macros)
