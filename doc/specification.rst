@@ -778,7 +778,7 @@ Port A of the pulse buffer writes words 0 to 51 of each record. The reserved wor
 Clock tree leaves
 ~~~~~~~~~~~~~~~~~
 
-Leaves of both levels' trees are sg13g2_buf_4, since a leaf of at most eight sinks carries about 40 fF, which sg13g2_buf_4 drives with half the internal power of sg13g2_buf_8. Sinks that the tree builder hangs on a branch net beside the next level's buffers get a leaf buffer of their own (flow/clock_leaves.tcl), since they arrived one buffer early. The partition's clusters may span 100 um. The top lists every gate's output net to the tree builder beside its trunk and tap nets, since with a list of nets no tree is built behind a gate that is left out. On release 1.2's placement the partition's clock power at the clock tree stage fell from 6.56 to 5.27 mW and its core_clk spread from 0.430 to 0.317 ns at slow (run clock_tree_1).
+Leaves of both levels' trees are sg13g2_buf_4, since a leaf of at most eight sinks carries about 40 fF, which sg13g2_buf_4 drives with half the internal power of sg13g2_buf_8. Sinks that the tree builder hangs on a branch net beside the next level's buffers get a leaf buffer of their own (flow/clock_leaves.tcl), since they arrived one buffer early. The partition's clusters may span 100 um. The top lists every gate's output net to the tree builder beside its trunk and tap nets, since with a list of nets no tree is built behind a gate that is left out. Each of the top's gates leaves the tap's net before the tree is built and then goes onto the branch net of the register tree whose arrival, with the gate and its own subtree, meets the ungated registers, and the balance against the partitions compares registers, not gate pins. A clock net left past the fanout limit of 8 is split behind a new buffer at both levels. On release 1.2's placement the partition's clock power at the clock tree stage fell from 6.56 to 5.27 mW and its core_clk spread from 0.430 to 0.317 ns at slow (run clock_tree_1).
 
 Sign-off
 --------
