@@ -127,7 +127,11 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
         break
     }
     detailed_route -output_drc $reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
-    if {[check_antennas -report_file $reports/10_eco.antennas.txt]} {
+    # A diode's own route can leave another long wire, as a Metal3 branch to a buffer input at a ratio of
+    # 421 did after one repair in the release 1.3 candidate, so repairs go on while violations remain.
+    set antenna_repairs 0
+    while {[check_antennas -report_file $reports/10_eco.antennas.txt] && $antenna_repairs < $eco_antenna_repairs} {
+        incr antenna_repairs
         remove_fillers
         repair_antennas $antenna_diode -iterations 1
         filler_placement $fill_cells

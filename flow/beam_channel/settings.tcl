@@ -122,6 +122,7 @@ set route_setup_limit -0.1
 # stage's figure on those endpoints, so a stage figure under 0.04 ns counts as a miss. Hold buffers are
 # timed with wire load models on their new nets, which reads them short, so 0.02 ns is enough.
 set eco_rounds 3
+set eco_antenna_repairs 3
 set eco_setup_margin 0.05
 set eco_setup_target 0.04
 set eco_hold_margin 0.02
