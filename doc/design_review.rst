@@ -173,5 +173,5 @@ The change request for metal revision 1 was reviewed in the same way against the
      - New enables join the control draw of the mutant check. An extra bench counts for the mutant check in an ordinary run but not at a release, and the locked bench already has its twelve runs, so survivors caught only by an extra bench pass in CI and fail the release run.
      - medium
      - The bars hold on the locked bench alone after every RTL change, with no extra bench. Each enable term was also forced to 0 on the locked bench, and every term but one was caught; the one left (count_unresolved, always set with count_pulse) changes no output of the partition.
-     - the mutant check of both levels in CI and in make signoff, with no extra bench configured (runs/bench_7, runs/beam_channel_power_1)
+     - the mutant check of both levels in CI and in make signoff, with no extra bench configured (run signoff_full_7: 27 of 30 and 19 of 20 at the top, 30 of 30 and 19 of 20 at the partition; runs beam_channel_power_1 and top_clock_gates_1)
 
