@@ -187,7 +187,7 @@ total                        180.99         28.51
 core power, without pads     138.16         28.51
 ============================ ============== ==================
 
-The top's macros are the four partitions (4 x 28.51 mW) and the output FIFO. A partition's macros are its two SRAMs. The pads drive the board's 10 pF and are reported beside the core, whose power is the specification's target. Release 1.3's figures are given in the section Sign-off status once its run has them.
+The top's macros are the four partitions (4 x 28.51 mW) and the output FIFO. A partition's macros are its two SRAMs. The pads drive the board's 10 pF and are reported beside the core, whose power is the specification's target. The release 1.3 candidate (run signoff_full_7, not signed off) draws 18.43 mW a partition and 84.77 mW of core power in the same window, 61% of release 1.2's, with 41.32 mW in the pads. Its top's VDD drop is 1.45% and the partition's 0.21%.
 
 SRAM energy
 ~~~~~~~~~~~

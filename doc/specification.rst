@@ -727,7 +727,7 @@ Power
 
 The specification's power target is the chip's core power while the lanes carry traffic: power_mw less pad_power_mw in the power window, at most 85% of release 1.2's 138.155 mW counted the same way, 117.43 mW. The window runs from 1,393,643.295 to 1,448,995.665 ns of the bench's workload, the interval in which all four lanes carry records (6,366 core_clk cycles), and serves both levels, the SRAM counts and the IR check. The pads drive the board's 10 pF and are reported beside the core. The partition carries its share, 85% of its 28.515 mW, 24.24 mW. The integration notes, section Power, give the figures and the SRAM energies.
 
-Release 1.2 clocks almost every register on every core_clk edge: the top had no clock gate for its 2,760 registers and a partition ten for 4,229. In the window, 46.1 mW of the 138 mW of core power was clock trees and 45.7 mW registers that were clocked while holding (run power_1). Release 1.3 therefore gates the register banks that hold on most cycles of traffic, gives the clock trees lighter leaves, and leaves out the pulse buffer writes that no one reads.
+Release 1.2 clocks almost every register on every core_clk edge: the top had no clock gate for its 2,760 registers and a partition ten for 4,229. In the window, 46.1 mW of the 138 mW of core power was clock trees and 45.7 mW registers that were clocked while holding (run power_1). Release 1.3 therefore gates the register banks that hold on most cycles of traffic, gives the clock trees lighter leaves, and leaves out the pulse buffer writes that no one reads. The release 1.3 candidate of run signoff_full_7 measured 84.77 mW of core power and 18.43 mW a partition in the window. Its clock trees fell from 9.46 to 5.07 mW in a partition and from 8.26 to 3.30 mW in the top, and the top's link receivers from 6.92 to 1.79 mW.
 
 Clock gates
 ~~~~~~~~~~~
