@@ -503,12 +503,12 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 80.8% (partitions as macros)
    * - `signoff_full_7 <signoff_full_7.rst>`_
      - both, release 1.3 candidate
-     - make signoff from a fresh clone of 551f52d beside the lock: core power 84.77 mW in the window against a goal of 117.43 mW, partition 18.43 mW; SIGNOFF FAIL at both levels (partition antenna, fill DRC, setup, electrical; top clock fanout and slew, and the partition's run)
-     - -0.020 (partition), +0.289 (top, route stage)
+     - make signoff from a fresh clone of 551f52d beside the lock: core power 84.77 mW in the window against a goal of 117.43 mW, partition 18.43 mW; SIGNOFF FAIL at both levels (partition antenna, fill DRC, setup, electrical; top DRC, clock fanout and slew, and the partition's run)
+     - -0.020 (partition), +0.152 (top)
      - 
-     - +0.036 (partition), +0.043 (top, route stage)
+     - +0.036 (partition), +0.060 (top)
      - 0
-     - 2 fill spacings (partition)
+     - 2 fill spacings (partition); 8 fill spacings and 4,096 metal1 pins off grid (top)
      - 25,024 (partition)
      - 487,830 (partition)
      - 67.7% (partition)

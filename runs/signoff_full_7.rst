@@ -18,18 +18,15 @@ IR drop VDD, partition  0.10%             0.21%             share 1.0%
 Power by group
 --------------
 
-Both levels in the window of 1,393,643.295 to 1,448,995.665 ns at typ_1p20V_25C, mode func. Release 1.2's figures are run power_baseline_1. The partition's groups are the sign-off command's figures of this run. The top's sign-off run had not written its report.json when this record was written (its DRC was still running), so the top's totals below are summed from its power/instances.tsv, the configured macro_mw of the output FIFO (1.31709 mW) and four times the partition's power_mw, as the top counts them; its note reads "each beam_channel counts with the 18.43 mW of its own run".
+Both levels in the window of 1,393,643.295 to 1,448,995.665 ns at typ_1p20V_25C, mode func. Release 1.2's figures are run power_baseline_1. The partition's groups are the sign-off command's figures of this run. The top's groups are the sign-off command's figures too. Its macro group holds the output FIFO with its macro_mw (1.31709 mW) and the four partitions at the partition's windowed power_mw, and its note reads "each beam_channel counts with the 18.43 mW of its own run".
 
 ============================ =============== =============== =============== ===============
 group (mW)                   partition 1.2   partition 1.3   top 1.2         top 1.3
 ============================ =============== =============== =============== ===============
-clock network                9.560           5.213           8.279
-sequential cells             14.764          9.656           12.901
-combinational cells          1.066           1.056           0.864
-macros                       3.125           2.503           116.111
-top's own cells, no pads                                     22.778          9.737
-output FIFO's macro_mw                                       1.317           1.317
-four partitions                                              114.060         73.711
+clock network                9.560           5.213           8.279           3.398
+sequential cells             14.764          9.656           12.901          4.739
+combinational cells          1.066           1.056           0.864           0.866
+macros                       3.125           2.503           116.111         75.762
 pads                         0               0               42.839          41.320
 total (power_mw)             28.515          18.428          180.994         126.086
 core (power_mw - pads)       28.515          18.428          138.155         84.766
@@ -88,8 +85,11 @@ algenib
 
 ::
 
-    PASS lock, design, size, structure, crossings, antenna, equiv, parasitics, slack, corners, placement,
-         grid, constrained, exceptions, sdc, bench, coverage, routing, macros, power, ir, gatesim, rtl, mutants
+    SIGNOFF FAIL algenib (not signed off): 25 passed; failed: drc, lvs, clocks, electrical, levels
+    goals        4 of 4 items passed (the die area goals and core_power_mw 84.766, at most 117.43)
+    figures      power_mw=126.09 setup_slack_ns=0.15173 hold_slack_ns=0.060495
+    FAIL  drc          M2Fil.c: 8 places, as in the partition; metal1_pin_Offgrid: 4096 markers, the first
+                       at (5849.47, 1102.36) in algenib
     FAIL  electrical   fanout 3 pins over; worst clkbuf_0_u_top_registers.counter_clk/X 32 (at most 8),
                        clkbuf_0_u_ring_head.frame_clk/X 16 (at most 8)
     FAIL  clocks       slew/func/typ_1p20V_25C: 161.6 ps (at most 150), u_clock_reset_gen.ring_reset_stage[4]/CLK
@@ -98,14 +98,14 @@ algenib
     ir                 VDD 1.45% (17.4 mV), VSS 0.95% (11.4 mV), at most 2% each
     mutants            all 27 of 30 (survivors 1, 11 and 24), control 19 of 20 (survivor 102)
 
-The top's DRC was still running at 07:02, 74 minutes into the top's run, so its verdict and the checks after it (goals, levels, record) are not in this record. The route stage of the top read setup +0.289 ns and hold +0.194 ns at slow, hold +0.043 ns at fast, and "core_clk clock slow sinks 2803 insertion 4.737 ns spread 1.331 ns".
+The top's DRC took 6,542 s and ended the top's sign-off run at 07:37. The Metal2 fill markers have the partition's cause, since the top fills with the same script. The metal1_pin_Offgrid markers are new against release 1.2 and were not analysed; they start at the east edge of the core near y = 1,102 um. The sign-off command's clock figures read 5.677 ns of latency and 1.219 ns of skew at the top's own registers, where the route stage read "core_clk clock slow sinks 2803 insertion 4.737 ns spread 1.331 ns".
 
 The top's own timing passes at every corner in both modes. The electrical misses are the first level of three gated banks (the counters, the configuration and the ring frame), which the tree builder left with 32, 16 and 16 loads. The clock slew miss is two ring reset registers at 161.6 ps at typical. The LVS error and the levels failure follow from the partition's failed run. The top's clock tree stage gave "core_clk clock slow sinks 2803 insertion 4.892 ns spread 1.083 ns", against release 1.2's 4.161 ns and 0.504 ns, because the tree builder built each gate's subtree as a root of its own behind a leaf of the register tree, and the balance against the partitions compared the gates' clock pins, not their registers. Run algenib_clock_tree_1 changed the top's clock tree script after this run: gates on branch nets, the balance on registers, and the fanout split (0.604 ns of spread at the stage, the partitions' own range). A flat estimate on its netlist still read 0.750 ns of skew, since the partition's timing view gives no latency for the registers behind the partition's own gates. That is open.
 
 Own checks
 ----------
 
-The own checks of make signoff run after the top's sign-off and had not started when this record was written. The utilization check of this commit, run by hand on this build's netlists, reads 51.76% and fails on the core being 4.41 um taller than 52% needs. The check of commit b5384dc passes on the same netlists (51.76% of the fixed core, 51.98% for the frozen netlists). The flat clock checks were estimated on the top's clock tree stage in run algenib_clock_tree_1: 0.805 ns of skew for this run's tree, against 0.7 ns.
+The own checks of make signoff run after the top's sign-off and had not finished when this record was written. The utilization check of this commit, run by hand on this build's netlists, reads 51.76% and fails on the core being 4.41 um taller than 52% needs. The check of commit b5384dc passes on the same netlists (51.76% of the fixed core, 51.98% for the frozen netlists). The flat clock checks were estimated on the top's clock tree stage in run algenib_clock_tree_1: 0.805 ns of skew for this run's tree, against 0.7 ns.
 
 Survivors of the mutant check: 1, a channel counter gate's enable that misses a step of exactly two CRC drops, a real fault that no locked case reaches and that make check-gate-equiv fails on (channel_registers with that bit stuck fails its proof against revision 1); 11, the top counter gate's drop term stuck at 1, which opens the gate more often and changes no output (top_registers with that term tied to 1 proves equal to revision 1 in 1.4 s), but which the sign-off command did not decide in its time; 24 and 102, listed since run bench_5.
 
