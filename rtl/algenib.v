@@ -854,6 +854,7 @@ module algenib (
   wire        emitter_idle;
   wire        pulse_done;
   wire        in_flight;
+  wire        merge_holding;
   wire        pulse_valid;
   wire [1:0]  pulse_beam;
   wire [39:0] pulse_time;
@@ -884,6 +885,7 @@ module algenib (
     .emitter_idle     (emitter_idle),
     .pulse_done       (pulse_done),
     .in_flight        (in_flight),
+    .holding          (merge_holding),
     .pulse_valid      (pulse_valid),
     .pulse_beam       (pulse_beam),
     .pulse_time       (pulse_time),
@@ -911,6 +913,7 @@ module algenib (
     .rst_n              (core_rst_n_top),
     .merge_wait         (merge_wait),
     .in_flight          (in_flight),
+    .holding            (merge_holding),
     .pulse_valid        (pulse_valid),
     .pulse_beam         (pulse_beam),
     .pulse_time         (pulse_time),

@@ -4,6 +4,7 @@ module coincidence_resolver (
 
   input  wire [15:0] merge_wait,
   input  wire        in_flight,
+  input  wire        holding,
 
   input  wire        pulse_valid,
   input  wire [1:0]  pulse_beam,
@@ -145,11 +146,12 @@ module coincidence_resolver (
     end
   end
 
-  // cycles since the last area word of the last pulse
+  // cycles since the last area word of the last pulse, not counted while the merge
+  // holds back a timed-out head for a pending link
   always @(posedge clk) begin
     if (!rst_n)
       quiet <= 16'd0;
-    else if (pulse_valid | in_flight)
+    else if (pulse_valid | in_flight | holding)
       quiet <= 16'd0;
     else if (quiet != 16'hffff)
       quiet <= quiet + 16'd1;

@@ -1,5 +1,5 @@
 module doublet_splitter #(
-  parameter QUEUE_DEPTH = 4
+  parameter QUEUE_DEPTH = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -117,7 +117,7 @@ module doublet_splitter #(
   // beat issue
   reg       pulse_second;
   reg [4:0] beat_index;
-  reg [2:0] credit;
+  reg [3:0] credit;
 
   // shared multiplier: operand, partial product, product and accumulate stages
   reg signed [16:0] operand_a;
@@ -285,7 +285,7 @@ module doublet_splitter #(
   wire [3:0] hand_separation = hand_p2 - hand_p1;
   wire       unresolved = !singlet && !doublet;
   wire [16:0] amplitude_total = {1'b0, amplitude1} + {1'b0, amplitude2};
-  wire       issue = (state == SEND) && (credit != 3'd0) && !(hold && (beat_index == 5'd0));
+  wire       issue = (state == SEND) && (credit != 4'd0) && !(hold && (beat_index == 5'd0));
   wire       issue_last = beat_index == 5'd20;
   wire       record_last = issue && issue_last && (pulse_second || !doublet);
 
@@ -511,9 +511,9 @@ module doublet_splitter #(
     if (!rst_n) begin
       credit <= QUEUE_DEPTH;
     end else if (issue && !beat_taken) begin
-      credit <= credit - 3'd1;
+      credit <= credit - 4'd1;
     end else if (beat_taken && !issue) begin
-      credit <= credit + 3'd1;
+      credit <= credit + 4'd1;
     end
   end
 

@@ -1,4 +1,6 @@
-module link_sender (
+module link_sender #(
+  parameter QUEUE_DEPTH = 8
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        test_mode,
@@ -22,16 +24,19 @@ module link_sender (
   output wire        idle
 );
 
-  // four-entry queue in front of the output register
-  reg [18:0] queue [0:3];
-  reg [2:0]  write_ptr;
-  reg [2:0]  read_ptr;
+  // queue in front of the output register, a power of two entries; the splitter's
+  // credits equal its entries, so it never overflows
+  localparam INDEX = $clog2(QUEUE_DEPTH);
+
+  reg [18:0]    queue [0:QUEUE_DEPTH-1];
+  reg [INDEX:0] write_ptr;
+  reg [INDEX:0] read_ptr;
   reg        link_record_end;
   reg        discarding;
   reg [3:0]  sent_ptr;
 
   wire        queue_empty = write_ptr == read_ptr;
-  wire [18:0] head = queue[read_ptr[1:0]];
+  wire [18:0] head = queue[read_ptr[INDEX-1:0]];
   wire        head_first = head[17];
   wire        head_last = head[16];
   wire        head_record_end = head[18];
@@ -57,14 +62,14 @@ module link_sender (
 
   always @(posedge queue_clk) begin
     if (beat_valid) begin
-      queue[write_ptr[1:0]] <= {beat_record_end, beat_first, beat_last, beat_data};
+      queue[write_ptr[INDEX-1:0]] <= {beat_record_end, beat_first, beat_last, beat_data};
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
+      write_ptr <= {(INDEX+1){1'b0}};
+      read_ptr <= {(INDEX+1){1'b0}};
       link_valid <= 1'b0;
       link_first <= 1'b0;
       link_last <= 1'b0;
@@ -77,10 +82,10 @@ module link_sender (
       count_unresolved <= 1'b0;
     end else begin
       if (beat_valid) begin
-        write_ptr <= write_ptr + 3'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (beat_taken) begin
-        read_ptr <= read_ptr + 3'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
 
       if (head_present) begin

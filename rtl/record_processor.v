@@ -27,7 +27,9 @@ module record_processor #(
   output wire        count_unresolved
 );
 
-  localparam QUEUE_DEPTH = 4;
+  // the link sender's queue entries and the splitter's credits; a credit returns five
+  // cycles after its beat's issue, so more than five keep one beat a cycle
+  localparam QUEUE_DEPTH = 8;
 
   reg [15:0]  cycle_count;
   reg [3:0]   seen_ptr;
@@ -234,7 +236,9 @@ module record_processor #(
     .beat_taken        (beat_taken)
   );
 
-  link_sender u_sender (
+  link_sender #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_sender (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),

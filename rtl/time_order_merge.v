@@ -20,6 +20,7 @@ module time_order_merge (
   input  wire         emitter_idle,
   input  wire         pulse_done,
   output wire         in_flight,
+  output wire         holding,
 
   output wire         pulse_valid,
   output wire [1:0]   pulse_beam,
@@ -138,6 +139,17 @@ module time_order_merge (
   wire release_now = ~in_flight_q & copy_fresh & stable & (|copied_valid) & room & emitter_idle & (all_held | (timed_out & ~waiting));
   wire hold        = release_now | in_flight_q;
 
+  // a head that has timed out is held back while a link without a complete head has
+  // records pending; the resolver counts no idle time meanwhile
+  reg holding_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      holding_q <= 1'b0;
+    else
+      holding_q <= |(head_valid & head_timed_out) & waiting;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       in_flight_q   <= 1'b0;
@@ -193,6 +205,7 @@ module time_order_merge (
 
   assign release_head     = release_now ? winner_q : 4'd0;
   assign in_flight        = in_flight_q;
+  assign holding          = holding_q;
   assign pulse_valid      = pulse_valid_q;
   assign pulse_beam       = beam_q;
   assign pulse_time       = time_q;
