@@ -14,6 +14,7 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:wire|reg)?\s*(\[[^\]]+\])?\s*(\w+)\s
 MODULE = re.compile(r"\bmodule\s+(\w+)")
 INSTANCE = re.compile(r"\b(\w+)\s+(?:#\s*\([^;]*?\)\s*)?\w+\s*\(")
 SAMPLE = re.compile(r"^\$auto\$clk2fflogic\.cc:\d+:sample_data\$")
+HUNK = re.compile(r"^@@ -(\d+)(?:,(\d+))? \+(\d+)(?:,(\d+))? @@")
 
 
 class CheckFailure(Exception):
@@ -27,12 +28,78 @@ def git_text(reference, path):
     return result.stdout
 
 
-def reference_sources(reference, replace):
+def patch_files(patch):
+    # a unified diff as git diff writes it, each file with its hunks of old and new lines
+    try:
+        lines = open(patch).read().split("\n")
+    except OSError as error:
+        raise CheckFailure(f"reference patch: {error}")
+    files = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        if line.startswith("--- "):
+            old_path = line[4:]
+            new_path = lines[index][4:] if index < len(lines) and lines[index].startswith("+++ ") else ""
+            if not old_path.startswith("a/") or old_path[2:] != new_path[2:]:
+                raise CheckFailure(f"{patch}: {old_path} is not changed in place")
+            files.append((old_path[2:], []))
+            index += 1
+            continue
+        if line.startswith("\\"):
+            raise CheckFailure(f"{patch}: a file without a final newline at line {index}")
+        match = HUNK.match(line)
+        if not match:
+            continue
+        if not files:
+            raise CheckFailure(f"{patch}: a hunk before any file at line {index}")
+        old_count = int(match.group(2) or 1)
+        new_count = int(match.group(4) or 1)
+        old = []
+        new = []
+        while len(old) < old_count or len(new) < new_count:
+            if index >= len(lines) or lines[index][:1] not in (" ", "-", "+"):
+                raise CheckFailure(f"{patch}: hunk at line {index} ends early")
+            body = lines[index]
+            if body[0] in " -":
+                old.append(body[1:])
+            if body[0] in " +":
+                new.append(body[1:])
+            index += 1
+        if len(old) != old_count or len(new) != new_count:
+            raise CheckFailure(f"{patch}: hunk at line {index} does not match its counts")
+        start = int(match.group(1)) - (1 if old_count else 0)
+        files[-1][1].append((start, old, new))
+    if not files:
+        raise CheckFailure(f"{patch}: no changed files")
+    return files
+
+
+def apply_patch(sources, patch, reference):
+    # every hunk must find its old lines exactly at its own line, with no offset or fuzz
+    for path, hunks in patch_files(patch):
+        if path not in sources:
+            raise CheckFailure(f"{patch} changes {path}, which {reference} does not hold")
+        lines = sources[path].split("\n")
+        result = []
+        position = 0
+        for start, old, new in hunks:
+            if start < position or lines[start:start + len(old)] != old:
+                raise CheckFailure(f"{patch} does not apply to {path} at {reference}, line {start + 1}")
+            result += lines[position:start] + new
+            position = start + len(old)
+        sources[path] = "\n".join(result + lines[position:])
+
+
+def reference_sources(reference, replace, patch=None):
     result = subprocess.run(["git", "ls-tree", "--name-only", reference, "rtl/"], cwd=ROOT,
                             capture_output=True, text=True)
     if result.returncode != 0 or not result.stdout.strip():
         raise CheckFailure(f"no rtl/ at {reference}")
     sources = {path: git_text(reference, path) for path in result.stdout.split() if path.endswith(".v")}
+    if patch:
+        apply_patch(sources, patch, reference)
     for path, file in replace.items():
         sources[path] = open(file).read()
     return sources
@@ -260,7 +327,8 @@ def check_unit(unit, arguments, replace, reference_replace):
     out = os.path.abspath(os.path.join(arguments.out, unit))
     os.makedirs(out, exist_ok=True)
     reset_first = unit in arguments.reset_first
-    gold_files, gold_ports = write_side(out, "gold", reference_sources(arguments.reference, reference_replace), unit,
+    gold_files, gold_ports = write_side(out, "gold", reference_sources(arguments.reference, reference_replace,
+                                                                    arguments.reference_patch), unit,
                                         reset_first)
     gate_files, gate_ports = write_side(out, "gate", current_sources(replace), unit)
     if gold_ports != gate_ports:
@@ -299,6 +367,8 @@ def main():
     parser.add_argument("--out", default="build/gate_equiv")
     parser.add_argument("--time", type=float, default=600.0, help="seconds for each unit's proof")
     parser.add_argument("--replace", action="append", default=[], help="rtl/UNIT.v=FILE, checked in its place")
+    parser.add_argument("--reference-patch", help="unified diff of rtl/ applied to the reference, which must apply "
+                                                     "exactly")
     parser.add_argument("--reference-replace", action="append", default=[],
                         help="rtl/UNIT.v=FILE, taken as the reference in its place")
     parser.add_argument("--zero-init", action="append", default=[],
