@@ -128,7 +128,8 @@ frozen-stats:
 check-utilization-wrong: build/beam_channel/1_synth.v build/algenib/1_synth.v
 	$(call expect_fail,$(PYTHON_EXE) flow/die_height.py $(UTILIZATION_INPUTS) 926.1,utilization)
 
-# sequential equivalence of every gated unit with its revision 1 RTL, reset free and test_mode at 0
+# sequential equivalence of every gated unit with its revision 1 RTL and the later mends of its function,
+# reset free and test_mode at 0
 GATE_EQUIV_UNITS ?= top_registers record_emitter link_receiver ring_node channel_registers \
 	record_processor window_loader doublet_splitter serial_divider link_sender
 # units whose proof needs the reset at the first clock edge, since a gate of theirs holds a value that
@@ -137,18 +138,23 @@ GATE_EQUIV_RESET_FIRST ?= link_receiver
 # gated registers renamed from their reference registers, PATTERN=REPLACEMENT
 GATE_EQUIV_MATCH ?= u_unit\.g_word\[([0-5])\]\.word=u_unit.area_word[\1]
 GATE_EQUIV_REFERENCE ?= c8c70a3
+# the link sender's eight-entry queue, the splitter's eight credits and the merge's hold of a timed-out head,
+# made on revision 1's ungated rtl/
+GATE_EQUIV_REFERENCE_PATCH ?= checks/formal/reference_mend.patch
 GATE_EQUIV_TIME ?= 600
 GATE_EQUIV_CPUS ?= 8
-GATE_EQUIV = TMPDIR=/tmp taskset -c $(GATE_EQUIV_CPUS) $(PYTHON_EXE) checks/formal/gate_equiv.py \
+GATE_EQUIV_UNPATCHED = TMPDIR=/tmp taskset -c $(GATE_EQUIV_CPUS) $(PYTHON_EXE) checks/formal/gate_equiv.py \
 	--reference $(GATE_EQUIV_REFERENCE) --time $(GATE_EQUIV_TIME) $(addprefix --reset-first ,$(GATE_EQUIV_RESET_FIRST)) \
 	$(foreach match,$(GATE_EQUIV_MATCH),--match '$(match)')
+GATE_EQUIV = $(GATE_EQUIV_UNPATCHED) $(addprefix --reference-patch ,$(GATE_EQUIV_REFERENCE_PATCH))
 GATE_EQUIV_WRONG := build/gate_equiv_wrong
 
 check-gate-equiv:
 	$(GATE_EQUIV) --out build/gate_equiv $(GATE_EQUIV_UNITS)
 
 # the check must fail on top_registers whose configuration gate leaves out the reset, the case of
-# the review's finding 23 (WINDOW keeps a written value through a core reset)
+# the review's finding 23 (WINDOW keeps a written value through a core reset), on link_sender against
+# revision 1 without the mend of its queue, and on a reference patch whose lines revision 1 does not hold
 check-gate-equiv-wrong:
 	@mkdir -p $(GATE_EQUIV_WRONG)
 	sed 's/(write | !rst_n)/(write)/' rtl/top_registers.v > $(GATE_EQUIV_WRONG)/top_registers.v
@@ -162,4 +168,21 @@ check-gate-equiv-wrong:
 	@grep -q "^top_registers: failed (.* found a counterexample" $(GATE_EQUIV_WRONG)/check.log || \
 		{ echo "gate_equiv found no counterexample for the gate without reset"; cat $(GATE_EQUIV_WRONG)/check.log; exit 1; }
 	@grep "^FAIL\|^top_registers" $(GATE_EQUIV_WRONG)/check.log
-	@echo "gate_equiv rejected the gate without reset"
+	@if $(GATE_EQUIV_UNPATCHED) --out $(GATE_EQUIV_WRONG)/unpatched link_sender > $(GATE_EQUIV_WRONG)/unpatched.log 2>&1; then \
+		echo "gate_equiv passed link_sender against revision 1 without the queue's mend"; exit 1; \
+	fi
+	@grep -q "^link_sender: failed (.* found a counterexample" $(GATE_EQUIV_WRONG)/unpatched.log || \
+		{ echo "gate_equiv found no counterexample for link_sender without the mend"; cat $(GATE_EQUIV_WRONG)/unpatched.log; exit 1; }
+	@grep "^FAIL\|^link_sender" $(GATE_EQUIV_WRONG)/unpatched.log
+	sed 's/^-  reg \[18:0\] queue \[0:3\];/-  reg [18:0] queue [0:7];/' $(GATE_EQUIV_REFERENCE_PATCH) > $(GATE_EQUIV_WRONG)/reference.patch
+	@if cmp -s $(GATE_EQUIV_REFERENCE_PATCH) $(GATE_EQUIV_WRONG)/reference.patch; then \
+		echo "check-gate-equiv-wrong: the queue's line was not found in the reference patch"; exit 1; \
+	fi
+	@if $(GATE_EQUIV_UNPATCHED) --reference-patch $(GATE_EQUIV_WRONG)/reference.patch --out $(GATE_EQUIV_WRONG)/misfit \
+		link_sender > $(GATE_EQUIV_WRONG)/misfit.log 2>&1; then \
+		echo "gate_equiv passed with a reference patch that does not apply"; exit 1; \
+	fi
+	@grep -q "^link_sender: error (.* does not apply to rtl/link_sender.v" $(GATE_EQUIV_WRONG)/misfit.log || \
+		{ echo "gate_equiv did not reject the reference patch that does not apply"; cat $(GATE_EQUIV_WRONG)/misfit.log; exit 1; }
+	@grep "^FAIL\|^link_sender" $(GATE_EQUIV_WRONG)/misfit.log
+	@echo "gate_equiv rejected the gate without reset, link_sender without the mend and a patch that does not apply"
