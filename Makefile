@@ -96,6 +96,7 @@ endef
 -include flow/metal_eco.mk
 -include flow/antenna.mk
 -include checks/checks.mk
+-include checks/bench/bench.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/power.mk

@@ -1,0 +1,30 @@
+# the partition's link rule, with a negative case on the RTL of fe52204, the commit before its mend
+
+.PHONY: check-link-rule check-link-rule-wrong bench-faulty-rtl
+
+BENCH_OUT := build/bench
+BENCH_FAULTY := fe52204
+BENCH_FAULTY_RTL := $(BENCH_OUT)/rtl_$(BENCH_FAULTY)
+BENCH_RUN = $(PYTHON_EXE) checks/bench/run_bench.py
+
+check-link-rule:
+	$(BENCH_RUN) link-rule --mac-lanes 4,8 --out $(BENCH_OUT)/link_rule
+
+bench-faulty-rtl:
+	@rm -rf $(BENCH_FAULTY_RTL)
+	@mkdir -p $(BENCH_FAULTY_RTL)
+	@files=$$(git ls-tree --name-only $(BENCH_FAULTY) rtl/) && [ -n "$$files" ] || { echo "no rtl/ at $(BENCH_FAULTY)"; exit 1; }; \
+	for file in $$files; do git show $(BENCH_FAULTY):$$file > $(BENCH_FAULTY_RTL)/$${file#rtl/} || exit 1; done
+
+# the test must fail on the RTL whose link_valid falls inside each pulse, at both MAC_LANES values
+check-link-rule-wrong: bench-faulty-rtl
+	@status=0; $(BENCH_RUN) link-rule --rtl $(BENCH_FAULTY_RTL) --mac-lanes 4,8 --out $(BENCH_OUT)/link_rule_wrong \
+		> $(BENCH_OUT)/link_rule_wrong.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "link rule test gave status $$status on $(BENCH_FAULTY), see $(BENCH_OUT)/link_rule_wrong.log"; exit 1; fi
+	@grep -q "^FAIL link-rule MAC_LANES 4, link-rule MAC_LANES 8$$" $(BENCH_OUT)/link_rule_wrong.log || \
+		{ echo "link rule test did not fail both MAC_LANES values on $(BENCH_FAULTY)"; exit 1; }
+	@grep -q "error: link_valid low inside pulse" $(BENCH_OUT)/link_rule_wrong.log || \
+		{ echo "link rule test missed the gaps on $(BENCH_FAULTY)"; exit 1; }
+	@grep -E "LINK RULE FAIL|with link_ready high \(single singlet\)|^FAIL" $(BENCH_OUT)/link_rule_wrong.log
+	@echo "link rule test rejected the RTL of $(BENCH_FAULTY)"
+
