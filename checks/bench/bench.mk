@@ -1,6 +1,7 @@
-# the partition's link rule, with a negative case on the RTL of fe52204, the commit before its mend
+# the partition's link rule and the top's merge hold, each with a negative case on the RTL of fe52204,
+# the commit before both mends
 
-.PHONY: check-link-rule check-link-rule-wrong bench-faulty-rtl
+.PHONY: check-link-rule check-link-rule-wrong check-merge-hold check-merge-hold-wrong bench-faulty-rtl
 
 BENCH_OUT := build/bench
 BENCH_FAULTY := fe52204
@@ -9,6 +10,9 @@ BENCH_RUN = $(PYTHON_EXE) checks/bench/run_bench.py
 
 check-link-rule:
 	$(BENCH_RUN) link-rule --mac-lanes 4,8 --out $(BENCH_OUT)/link_rule
+
+check-merge-hold:
+	$(BENCH_RUN) merge-hold --out $(BENCH_OUT)/merge_hold
 
 bench-faulty-rtl:
 	@rm -rf $(BENCH_FAULTY_RTL)
@@ -28,3 +32,14 @@ check-link-rule-wrong: bench-faulty-rtl
 	@grep -E "LINK RULE FAIL|with link_ready high \(single singlet\)|^FAIL" $(BENCH_OUT)/link_rule_wrong.log
 	@echo "link rule test rejected the RTL of $(BENCH_FAULTY)"
 
+# the test must fail on the RTL that splits the second particle into two events
+check-merge-hold-wrong: bench-faulty-rtl
+	@status=0; $(BENCH_RUN) merge-hold --rtl $(BENCH_FAULTY_RTL) --out $(BENCH_OUT)/merge_hold_wrong \
+		> $(BENCH_OUT)/merge_hold_wrong.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "merge hold test gave status $$status on $(BENCH_FAULTY), see $(BENCH_OUT)/merge_hold_wrong.log"; exit 1; fi
+	@grep -q "MERGE HOLD FAIL" $(BENCH_OUT)/merge_hold_wrong.log || \
+		{ echo "merge hold test gave no verdict on $(BENCH_FAULTY)"; exit 1; }
+	@grep -q "error: event 1 holds 2 blocks, expected 3" $(BENCH_OUT)/merge_hold_wrong.log || \
+		{ echo "merge hold test missed the split particle on $(BENCH_FAULTY)"; exit 1; }
+	@grep -E "^  event [0-9]:|MERGE HOLD FAIL|^FAIL" $(BENCH_OUT)/merge_hold_wrong.log
+	@echo "merge hold test rejected the RTL of $(BENCH_FAULTY)"

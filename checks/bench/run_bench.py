@@ -10,11 +10,14 @@ sys.dont_write_bytecode = True
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "sim"))
 
-from simtools import JOBS, CheckFailure, kit_file, run, sram_models, verilator_cells
+from simtools import JOBS, CheckFailure, kit_file, run, sram_models, verilator_cells, verilator_pads
 
 TESTS = {
     "link-rule": {"bench": "link_rule_tb", "design": "designs/beam_channel.json", "verdict": "LINK RULE",
                   "macros": ["RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]},
+    "merge-hold": {"bench": "merge_hold_tb", "design": "designs/algenib.json", "verdict": "MERGE HOLD",
+                   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist",
+                              "RM_IHPSG13_1P_256x64_c2_bm_bist"]},
 }
 
 
@@ -36,6 +39,8 @@ def build(test, rtl_dir, out_dir, parameters):
     files = [os.path.join(HERE, spec["bench"] + ".sv"), *design_files(spec["design"], rtl_dir),
              kit_file("sg13g2_stdcell", "verilog", "sg13g2_udp.v"), verilator_cells(cells_dir),
              *sram_models(spec["macros"])]
+    if test == "merge-hold":
+        files += [verilator_pads(cells_dir)]
     obj_dir = os.path.join(out_dir, "obj")
     if os.path.isdir(obj_dir):
         shutil.rmtree(obj_dir)
@@ -59,7 +64,7 @@ def simulate(binary, out_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="own bench of the link rule")
+    parser = argparse.ArgumentParser(description="own bench of the link rule and the merge hold")
     parser.add_argument("test", choices=sorted(TESTS))
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL files")
     parser.add_argument("--out", default=None)
@@ -89,7 +94,7 @@ def main():
             return 2
         print(f"{label}: verilator {built:.0f} s, simulation {ran:.0f} s, rtl {args.rtl}")
         for line in lines:
-            if line.startswith("error:") or line.startswith("MAC_LANES") \
+            if line.startswith("error:") or line.startswith("MAC_LANES") or line.startswith("event") \
                     or line.startswith(spec["verdict"]):
                 print(f"  {line}")
         verdicts = [line for line in lines if line.startswith(spec["verdict"] + " ")]
