@@ -14,7 +14,7 @@ Every chip pin passes through an sg13g2 pad. The pad order is given in the integ
 ==================================== ====== ===========================================
 pins                                 dir    function
 ==================================== ====== ===========================================
-lane0_clk to lane3_clk               in     forwarded lane clocks, 50 MHz
+lane0_clk to lane3_clk               in     forwarded lane clocks, 50 MHz or slower
 lane0_frame to lane3_frame           in     frame strobes, double data rate
 lane0_data[7:0] to lane3_data[7:0]   in     lane data, double data rate
 out_clk                              out    forwarded tx_clk, 57.5 MHz
@@ -69,7 +69,7 @@ Lane record
 Lane format
 ~~~~~~~~~~~
 
-Each lane has a forwarded clock lanek_clk (50 MHz), a frame strobe lanek_frame and eight data lines lanek_data[7:0]. Data and frame are valid from 2.5 ns before to 2.5 ns after every edge of the clock. One 16-bit word is carried in each clock cycle:
+Each lane has a forwarded clock lanek_clk, a frame strobe lanek_frame and eight data lines lanek_data[7:0]. lanek_clk runs at 50 MHz or slower and may stop, and the pins are timed at 50 MHz. Data and frame are valid from 2.5 ns before to 2.5 ns after every edge of the clock. One 16-bit word is carried in each clock cycle:
 
 ============ ===================== ==============
 clock edge   lanek_data[7:0]       lanek_frame
@@ -168,7 +168,7 @@ beat   link_data
 
 link_first is high on beat 0 and link_last on beat 20. Pulses leave in commit order, and the two pulses of a doublet leave one after the other. The doublet flag is set on both pulses of a resolved doublet and the second-pulse flag on the second. An unresolved pulse has both at 0. Once beat 0 of a pulse has been offered with link_valid high, link_valid stays high until beat 20 has been transferred. The plan's pulse of 20 beats gains beat 4, since the merge needs each pulse's commit count.
 
-link_pending is high while the channel holds a committed record of which some pulse has not yet had its beat 0 transferred. It is a registered core_clk output, and it is low while the channel empties after a lane reset.
+link_pending is high while the channel holds a committed record of which some pulse has not yet had its beat 0 transferred. It is a registered core_clk output, and it is low while the channel empties after a lane reset. It rises in the cycle after the one whose cycle count is a record's commit count, and falls in the cycle after the transfer of the beat 0 that leaves no such record.
 
 Time-order merge
 ----------------
@@ -177,7 +177,7 @@ The top corrects each pulse's time by its beam's delay offset, t = time - OFFSET
 
 Each beam has a timeout Tk = MERGE_WAIT - (OFFSETk - the smallest of the four offsets), or 0 if that is negative. This lets a later beam's head leave without waiting for the whole spread a second time.
 
-Among the held heads, the one with the earliest corrected time (the lower beam number on a tie, and also where two heads lie 2^39 or more apart) is released:
+Among the held heads, the one with the earliest corrected time (the lower beam number on a tie, while the order of heads that lie 2^39 or more apart as 40-bit numbers is free) is released:
 
 - when all four links hold a head, or
 - when its age has reached its beam's timeout and no link without a complete head has link_pending high or a header partly received.
@@ -266,14 +266,14 @@ The ring passes the top's ring head (hop 0), then u_channel0 to u_channel3 (hop 
 
 A frame strobe held high for more than 54 cycles is a framing error. Each node still handles the first 54 bits as a frame and carries out the request if it is the target. The bits after bit 53 pass every node unchanged for as long as the strobe stays high. The host therefore receives as many bits as it sent, with hop, data and accept changed as in a 54-bit frame and the rest as sent.
 
-The target of a write sets accept only when its core side has carried out the write, so a write is complete when accept 1 is seen. The target of a read replaces the data field with the register's value and sets accept. A target that is in reset, whose core side is in reset or has not answered within 13 ring_clk cycles, or which is still busy with its previous request leaves the frame unchanged with accept 0. After a core reset a node accepts frames again about 4 ring_clk cycles after core_rst_n rises. The host then sends the frame again. A frame with no target (hop 5 or more on entry) returns with accept 0.
+The target of a write sets accept only when its core side has carried out the write, so a write is complete when accept 1 is seen. The target of a read replaces the data field with the register's value and sets accept. A target that is in reset, whose core side is in reset or has not answered within 13 ring_clk cycles, or which is still busy with its previous request leaves the frame unchanged with accept 0. After a core reset a node can refuse a request that it launches less than 3 ring_clk cycles plus 7 core_clk cycles after core_rst_n rises, and accepts every later one. The host then sends the frame again. A frame with no target (hop 5 or more on entry) returns with accept 0.
 
 Ring clock
 ~~~~~~~~~~
 
 ring_clk is asynchronous to core_clk. It runs at 10 MHz on the board, and the ring's pads and its 40 ns input and output delays are timed at that rate. The crossings themselves do not depend on the ratio of the two clocks, because every request, acknowledge and reset level is held until the far side has answered it through a two-flop synchronizer. What limits ring_clk is the time that a node waits for its core side.
 
-A node launches a read at the rising edge at which it samples bit 21 of the frame and decides on accept 14 ring_clk cycles later. It launches a write at the edge at which it samples bit 53 and decides 15 cycles later. The slowest access is a template store access that waits two cycles for the correlator. Its acknowledge changes at most 12 core_clk cycles after the request toggle, counting one extra cycle for a synchronizer whose first stage resolves late. The acknowledge then takes up to three ring_clk cycles through the node's own synchronizer, so a read is answered in time while 12 core_clk cycles are no longer than 11 ring_clk cycles. With core_clk at 115 MHz (12 x 8.695 ns = 104.3 ns), ring_clk can run at any frequency up to 100 MHz (11 x 10 ns = 110 ns). Above that a node can return every template access with accept 0. The minimum reset lengths in ring_clk cycles hold at every ring rate.
+A node launches a read at the rising edge at which it samples bit 21 of the frame and decides on accept 14 ring_clk cycles later. It launches a write at the edge at which it samples bit 53 and decides 15 cycles later. The slowest access is a template store access that waits two cycles for the correlator. Its acknowledge changes at most 12 core_clk cycles after the request toggle, counting one extra cycle for a synchronizer whose first stage resolves late. The acknowledge then takes up to three ring_clk cycles through the node's own synchronizer, so a read is answered in time while 12 core_clk cycles are no longer than 11 ring_clk cycles. With core_clk at 115 MHz (12 x 8.695 ns = 104.3 ns), ring_clk can run at any frequency up to 100 MHz (11 x 10 ns = 110 ns). Above that a node can return any access with accept 0, and a write refused so can still be carried out. The minimum reset lengths in ring_clk cycles hold at every ring rate.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +303,7 @@ Channel registers (hop 1 to 4)
 address         name          access reset  meaning
 =============== ============= ====== ====== ============================================================
 0x0000-0x01FF   TEMPLATE      RW     none   template store: address bits [8:1] select the 64-bit word, bit 0 the half
-0x0200          STATUS        RO     0      [0] lane side in reset or held for emptying, [4:1] committed records held
+0x0200          STATUS        RO     0      [0] lane side in a lane reset, or held after one until its channel has emptied (a core reset alone leaves it 0, and it is undefined until the lane clock has run through a lane reset), [4:1] committed records in the pulse buffer, 0 to 8 (a slot is released once its areas have been read)
 0x0210          CRC_ERRORS    RO     0      records dropped for CRC or framing errors
 0x0211          FULL_DROPS    RO     0      records dropped for lack of a free slot
 0x0212          RECORDS       RO     0      records committed
@@ -311,7 +311,7 @@ address         name          access reset  meaning
 0x0214          UNRESOLVED    RO     0      unresolved pulses sent
 =============== ============= ====== ====== ============================================================
 
-A write to a low half (address bit 0 = 0) is held in the channel. A write to a high half writes the held low half and the new high half to the store word in one access. A read returns the addressed half of the store word. Reading or writing an unlisted address returns or leaves zero and sets accept. Every counter is 32 bits wide, wraps from 2^32 - 1 to 0, and is cleared by a core reset. A counter read returns the value before or after an increment in the same cycle.
+A write to a low half (address bit 0 = 0) is held in the channel. A write to a high half writes the held low half and the new high half to the store word in one access. A core reset clears the held low half, and a ring reset keeps it. A read returns the addressed half of the store word. Reading or writing an unlisted address returns or leaves zero and sets accept. Every counter is 32 bits wide, wraps from 2^32 - 1 to 0, and is cleared by a core reset. A counter read returns the value before or after an increment in the same cycle.
 
 Template store layout
 ~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +327,7 @@ word          contents
 200 to 255    unused, readable and writable
 ============= =========================================================================================
 
-The store is not cleared by any reset.
+Bits that no field uses are ignored. The store is not cleared by any reset.
 
 Shared resources
 ----------------
@@ -336,7 +336,7 @@ Shared resources
 requests that meet                     outcome
 ====================================== ==========================================================================================================
 template write and correlator read     The correlator has priority. The write takes the next cycle in which the correlator does not read (within four cycles). A record correlated while words of its own class change may use old or new words, so the order is free; the host loads a class while no record of it flows.
-ring write and core use of a register  The new value applies from the next core_clk cycle, and values derived from it (per-beam timeouts, window ends) within four cycles. Offsets are applied when a head is captured, so heads already held keep the old offset. Change offsets with the lanes idle.
+ring write and core use of a register  The new value applies from the next core_clk cycle, and values derived from it (per-beam timeouts, window ends) within four cycles. Offsets are applied when a head is captured, so heads already held keep the old offset. A pulse's window end is fixed when its head is captured, so heads already held and an open event keep the old WINDOW. Change offsets with the lanes idle.
 counter increment and ring read        Either value may be returned (order free); a read never returns a mixture.
 emitter commit or rewind and port read The output port reads only committed words and the emitter writes only beyond them, so they never meet. A commit is visible to the port within two tx_clk cycles.
 lane write and core read of a slot     Disjoint by the slot pointers: a slot is written only after the core side has released it.
@@ -359,15 +359,17 @@ core_rst_n  Clears the core and tx_clk domains of the top and all four channels:
             after core_rst_n rises, and the host ignores the bus until then.
             Each channel asks its lane side to
             empty the pulse buffer and waits for its acknowledgement before it
-            takes records again. The ring nodes return accept 0 until the core
-            side is out of reset. The template store keeps its contents.
+            takes records again. A record received meanwhile is either dropped
+            without a count or committed whole after the reset. The ring nodes
+            return accept 0 until the core side is out of reset. The template
+            store keeps its contents.
 lane_rst_n  Resets the lane side of every channel. A record being received is        1.0 us (50 rx_clk cycles)
             dropped without a count. Each channel's core side finishes the pulse
             that is already on its link, discards its committed records and their
             remaining pulses, and acknowledges. The lane side stays in reset until
             the acknowledgement, so it takes no record before the core side is
-            empty. The other channels and the top carry on, and the merge does not
-            wait for an empty channel, whose link_pending is low.
+            empty. The top carries on, and the merge does not wait for an
+            emptied channel, whose link_pending is low.
 ring_rst_n  Resets the ring nodes and the ring side of each crossing. Frames in the  2.0 us (20 ring_clk cycles)
             ring are lost. A frame leaving ring_out_data as the reset arrives is
             cut short, and the host discards any frame shorter than 54 bits.
@@ -383,7 +385,7 @@ ring_rst_n  Resets the ring nodes and the ring side of each crossing. Frames in 
 Lane reset timing
 ~~~~~~~~~~~~~~~~~
 
-Each channel synchronizes lane_rst_n with two flip-flops on the rising edge of its lane clock. Let edge 0 be the first rising edge of lanek_clk at which lane_rst_n is sampled low. A record whose word 63 has its high byte sampled at edge -1 or earlier is committed and counted in RECORDS, and is then discarded with the channel's other committed records. A record whose word 63 comes at edge 0 or later is dropped without a count, so neither RECORDS nor CRC_ERRORS changes for it. Lanes whose clocks are in phase therefore count the same records for one lane reset.
+Each channel synchronizes lane_rst_n with two flip-flops on the rising edge of its lane clock. Let edge 0 be the first rising edge of lanek_clk at which lane_rst_n is sampled low. A record whose word 63 has its high byte sampled at edge -1 or earlier is committed and counted in RECORDS, and is then discarded with the channel's other committed records. A record whose word 63 comes at edge 0 or later is dropped without a count, so neither RECORDS nor CRC_ERRORS changes for it. Each channel samples lane_rst_n on its own, so lanes whose clocks are in phase can differ by one record at a lane reset.
 
 Ring reset and a write in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

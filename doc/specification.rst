@@ -82,7 +82,7 @@ The lane sets the rate. A record is 64 rx_clk cycles of 20 ns, which is 1.28 us 
      - 144
      - 147.2
 
-A channel therefore sustains one record every 144 core cycles. Beat 4 of each pulse carries the commit count, which the merge needs for its timeout, so a pulse is 21 beats rather than 20.
+A channel sustains one record every 512/MAC_LANES + 16 core cycles, 144 with four lanes and 80 with eight. Beat 4 of each pulse carries the commit count, which the merge needs for its timeout, so a pulse is 21 beats rather than 20.
 
 The sustained workload drives all four lanes back to back with singlets in four-beam coincidence, with the delay offsets at the largest supported spread and every clock at its nominal period. Its activity gives the power figures. At the nominal lane rate no backlog builds, so the throughput figure cycles_per_record, the mean number of core cycles per record seen at the pins while the channels hold a backlog, is taken after a backlog has been built, by a burst that the output cannot carry or by lanes that run faster than nominal. The figure must be 144 or less. Under overload, such as doublets at the full rate or pulses that never coincide, the output FIFO fills, the links stall and the pulse buffers fill. Records are then dropped and counted, and no data is corrupted.
 
