@@ -95,7 +95,7 @@ A slot is busy for about 2.6 record times without any wait (write, correlation, 
 
 A head is released when all four links hold a head, or when its age since commit has reached its beam's timeout and no pulse that could be earlier is still on its way. A pulse is on its way while its channel holds it committed but not yet sent, which link_pending shows, or while its header is partly received, and a timeout release waits for both. Before commit a pulse is not visible to the top. MERGE_WAIT must therefore exceed the largest offset spread plus the largest difference between the commit times of one particle's pulses beyond that spread. That difference contains the latency differences of the front-ends, the commit crossing, and the position of the pulse in its record, which adds up to 60 ticks because a pulse's time is its record's timestamp plus four ticks for each shift of its peak.
 
-Each beam's timeout is MERGE_WAIT less that beam's offset above the smallest offset, or 0 if that is negative. The heads of one particle's pulses then time out at about the same cycle on every beam. With one beam dark, the earliest beam's pulses wait MERGE_WAIT once, and not the spread a second time behind each later beam. The resolver uses MERGE_WAIT as its idle time. An open event is committed, and an aborting resolver returns to idle, when no pulse has been released for MERGE_WAIT cycles.
+Each beam's timeout is MERGE_WAIT less that beam's offset above the smallest offset, or 0 if that is negative. The heads of one particle's pulses then time out at about the same cycle on every beam. With one beam dark, the earliest beam's pulses wait MERGE_WAIT once, and not the spread a second time behind each later beam. The resolver uses MERGE_WAIT as its idle time. An open event is committed, and an aborting resolver returns to idle, when no pulse has been released for MERGE_WAIT cycles. The resolver counts no idle time while the merge holds back a timed-out head for a pulse on its way.
 
 The coincidence window WINDOW must be shorter than the smallest peak separation that the splitter resolves, 4 x min_sep ticks, or every resolved doublet would abort its event. Timestamps are compared by the sign of their 40-bit difference, so the order holds across the wrap of the counter while the times compared lie less than 2^39 ticks apart.
 
@@ -759,7 +759,7 @@ doublet_splitter  u_fit_gate         separation, classes, times, ratio and fit c
 doublet_splitter  u_sum_gate         accumulator and sum words                                 68    product_fit
 doublet_splitter  u_result_gate      coarse result, both amplitudes and their flags            94    sum_ready or coarse_valid
 serial_divider    u_step_gate        remainder, divisor, count, quotient                       57    start or running
-link_sender       u_queue_gate       the four queue entries                                    76    beat_valid
+link_sender       u_queue_gate       the eight queue entries                                   152   beat_valid
 ================= ================== ========================================================= ===== ========================================================
 
 ring_node is both the top's ring head and each partition's ring node. Its request gate leaves core_rst_n out, because the pin arrives late in the partition's budget, and opens on a request in progress or a pending toggle, which covers the take and the reply. The partition's ten gates of release 1.2 stay (the window banks, the template word, the correlator lanes, the splitter's parameters, hand-over, coefficients and areas, and the template store's ring request and read data).
