@@ -92,8 +92,8 @@ Bench runs are named by their test (workload, throughput, errors, doublets, ring
    * - 16
      - A head times out and is released while an earlier pulse is committed but still inside another channel, which then arrives late.
      - high
-     - A timeout release waits while a link without a complete head has link_pending high or a header partly received. The MERGE_WAIT rule counts every difference in channel latency up to commit.
-     - bench run merge (an earlier pulse held in another channel past the timeout), run signoff_full_4
+     - A timeout release waits while a link without a complete head has link_pending high or a header partly received, and the resolver counts no idle time meanwhile. The MERGE_WAIT rule counts every difference in channel latency up to commit.
+     - bench run merge (an earlier pulse held in another channel past the timeout), run signoff_full_4; make check-merge-hold (a particle's last pulse held while three links become pending in turn, five events expected)
    * - 17
      - After an abort the end moves out by a whole window for each dropped pulse. When pulses come more often than once a window the abort never ends, and every later event is dropped.
      - high
@@ -174,4 +174,8 @@ The change request for metal revision 1 was reviewed in the same way against the
      - medium
      - The bars hold on the locked bench alone after every RTL change, with no extra bench. Each enable term was also forced to 0 on the locked bench, and every term but one was caught; the one left (count_unresolved, always set with count_pulse) changes no output of the partition.
      - the mutant check of both levels in CI and in make signoff, with no extra bench configured (run signoff_full_7: 27 of 30 and 19 of 20 at the top, 30 of 30 and 19 of 20 at the partition; runs beam_channel_power_1 and top_clock_gates_1)
-
+   * - 30
+     - The splitter issues a beat only with a credit, and a credit returns five cycles after its beat's issue, so four credits carry four beats in five cycles and link_valid falls inside every pulse.
+     - medium
+     - The link sender's queue has eight entries and the splitter eight credits, so a pulse's 21 beats leave in 21 cycles while link_ready is high.
+     - make check-link-rule (the Link rule at the partition's ports for singlets and doublets, link_ready high, alternating and random, MAC_LANES 4 and 8)

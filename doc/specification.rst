@@ -84,7 +84,7 @@ The lane sets the rate. A record is 64 rx_clk cycles of 20 ns, which is 1.28 us 
 
 A channel sustains one record every 512/MAC_LANES + 16 core cycles, 144 with four lanes and 80 with eight. Beat 4 of each pulse carries the commit count, which the merge needs for its timeout, so a pulse is 21 beats rather than 20.
 
-The sustained workload drives all four lanes back to back with singlets in four-beam coincidence, with the delay offsets at the largest supported spread and every clock at its nominal period. Its activity gives the power figures. At the nominal lane rate no backlog builds, so the throughput figure cycles_per_record, the mean number of core cycles per record seen at the pins while the channels hold a backlog, is taken after a backlog has been built, by a burst that the output cannot carry or by lanes that run faster than nominal. The figure must be 144 or less. Under overload, such as doublets at the full rate or pulses that never coincide, the output FIFO fills, the links stall and the pulse buffers fill. Records are then dropped and counted, and no data is corrupted.
+The sustained workload drives all four lanes back to back with singlets in four-beam coincidence, with the delay offsets at the largest supported spread and every clock at its nominal period. Its activity gives the power figures. At the nominal lane rate no backlog builds, so the throughput figure cycles_per_record, the mean number of core cycles per record seen at the pins while the channels hold a backlog, is taken after a backlog has been built, by a burst that the output cannot carry or, in simulation, by lanes that run faster than the 50 MHz that the pins are timed for. The figure must be 144 or less. Under overload, such as doublets at the full rate or pulses that never coincide, the output FIFO fills, the links stall and the pulse buffers fill. Records are then dropped and counted, and no data is corrupted.
 
 Delay offsets and merge timing
 ------------------------------
@@ -768,7 +768,7 @@ Some banks stay on their free clock. The coincidence resolver's event window wou
 
 A separate gate for the committed header words, which would remove their hold path too, proved equal to revision 1 but failed the bench's reset_core run in the RTL simulation, where two gated clocks of one root exchange data on one edge. It was withdrawn.
 
-The gate equivalence check (make check-gate-equiv, checks/formal/gate_equiv.py) proves each unit with a gate sequentially equivalent to its revision 1 RTL at commit c8c70a3. Yosys reads both versions with their submodules, replaces clock_gate by the kit cell's function (a latch open while clk is low, holding enable or test_mode, and an and with clk) and cuts each SRAM, so that its inputs are compared and its outputs are one free input of both sides. clk2fflogic puts every clock, gated or free, on one global clock, and yosys-abc proves the miter with dprove, or pdr where dprove stops. test_mode is held at 0, since scan muxing is outside the check. The reset is a free input. Both sides start from equal but free register values, and a latch of a gate model from a free value. link_receiver also has its reset asserted up to the first rising edge of clk, because its data gate holds the zero that the reset writes and would hold any other start value, and its queue words are paired with the reference's by name (g_word[k].word with area_word[k]). A proof that does not finish within GATE_EQUIV_TIME (600 s) fails. make check-gate-equiv-wrong must fail on a copy of top_registers whose configuration gate leaves out the reset. lane_receiver has no gate. Its write enable now leaves out words 52 to 63, which differs at the SRAM's pins by design, so only the bench shows that the chip's function is unchanged.
+The gate equivalence check (make check-gate-equiv, checks/formal/gate_equiv.py) proves each unit with a gate sequentially equivalent to its revision 1 RTL at commit c8c70a3, with the later mends of the units' function applied to that RTL (checks/formal/reference_mend.patch: the link sender's eight-entry queue, the splitter's eight credits and the merge's hold of a timed-out head). Yosys reads both versions with their submodules, replaces clock_gate by the kit cell's function (a latch open while clk is low, holding enable or test_mode, and an and with clk) and cuts each SRAM, so that its inputs are compared and its outputs are one free input of both sides. clk2fflogic puts every clock, gated or free, on one global clock, and yosys-abc proves the miter with dprove, or pdr where dprove stops. test_mode is held at 0, since scan muxing is outside the check. The reset is a free input. Both sides start from equal but free register values, and a latch of a gate model from a free value. link_receiver also has its reset asserted up to the first rising edge of clk, because its data gate holds the zero that the reset writes and would hold any other start value, and its queue words are paired with the reference's by name (g_word[k].word with area_word[k]). A proof that does not finish within GATE_EQUIV_TIME (600 s) fails. make check-gate-equiv-wrong must fail on a copy of top_registers whose configuration gate leaves out the reset, on link_sender proved against revision 1 without the mend, and on a reference patch that does not apply. lane_receiver has no gate. Its write enable now leaves out words 52 to 63, which differs at the SRAM's pins by design, so only the bench shows that the chip's function is unchanged.
 
 Pulse buffer writes
 ~~~~~~~~~~~~~~~~~~~
