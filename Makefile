@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
 .PHONY: all picture ci ci-function ci-flow ci-early ci-checks ci-function-algenib ci-function-beam_channel \
-	ci-early-beam_channel ci-early-algenib ci-gate-equiv ci-power-window ci-top-place ci-pad-order ci-scan-shift synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
+	ci-early-beam_channel ci-early-algenib ci-gate-equiv ci-power-window ci-bench ci-top-place ci-pad-order ci-scan-shift synth floorplan scan pdn gplace place report check-floorplan check-floorplan-wrong clean-level FORCE
 
 all: place
 
@@ -179,7 +179,7 @@ ci-early-algenib: ci-top-place
 
 # the own checks that need no routed layout, each with its negative case; scan shift on the placed databases
 ci-checks: check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong ci-pad-order ci-scan-shift \
-	ci-gate-equiv ci-power-window
+	ci-gate-equiv ci-power-window ci-bench
 
 ci-pad-order: ci-top-place
 	$(MAKE) check-pad-order check-pad-order-wrong
@@ -193,6 +193,10 @@ ci-gate-equiv:
 
 ci-power-window:
 	$(MAKE) check-power-window check-power-window-wrong
+
+# the own bench: the partition's link rule and the top's merge hold, each with its negative case
+ci-bench:
+	$(MAKE) check-link-rule check-link-rule-wrong check-merge-hold check-merge-hold-wrong SIM_CPUS=$(CI_CPUS)
 
 clean-level:
 	rm -rf build/$(LEVEL)
