@@ -20,14 +20,16 @@ set row_height 3.78
 set core_y0 [lindex $core_area 1]
 detailed_placement
 
-# scan enable tree
+# scan enable and test mode trees
 #
-# The functional constraints hold scan_en at 0, so repair leaves its net alone: one port with a load on every
-# scan flop, far past the fanout limit, on which antenna repair also stalls. Lift the case analysis for one
-# repair, which builds the tree; the constraints are read again after the clock tree.
-unset_case_analysis [get_ports $scan_enable]
+# The functional constraints hold scan_en and test_mode at 0, so repair leaves their nets alone: scan_en with
+# a load on every scan flop, far past the fanout limit, on which antenna repair also stalls, and test_mode
+# with the clock gates and the SRAM inputs' diodes, which came within 2% of the slew limit on the extraction.
+# Lift the case analysis for one repair with the later stages' margins, which builds the trees; the
+# constraints are read again after the clock tree.
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 
 # falling-edge capture flops get an inverter each, beside them

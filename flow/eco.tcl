@@ -69,17 +69,16 @@ proc judge {spef} {
         }
     }
     read_spef $spef
-    set slacks [list [worst_slack slow max] [worst_slack fast min] [worst_slack slow min]]
+    set hold_fast [worst_slack fast min]
 
-    # sign-off's slow corner takes the extraction's capacitance times 1.12, so slew and capacitance are
-    # judged on a scaled copy
+    # Sign-off's slow corner takes the extraction's capacitance times 1.12, so setup, hold at slow, slew and
+    # capacitance are judged on a scaled copy, which stays loaded for the next round's setup and electrical
+    # repair. Chains of small buffers read up to 0.1 ns better on the plain extraction.
     set scaled $::env(BUILD)/10_eco_scaled.spef
     exec python3 $::env(FLOW_DIR)/scale_spef.py $spef $eco_capacitance_scale $scaled
     read_spef $scaled
-    set electrical [electrical_violations]
-    read_spef $spef
     file delete $scaled
-    return [list {*}$slacks $electrical]
+    return [list [worst_slack slow max] $hold_fast [worst_slack slow min] [electrical_violations]]
 }
 
 # rounds of repair on the routed database, until nothing misses or the rounds run out
@@ -103,8 +102,12 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
     # A repair that stops with an error ends the rounds once what it changed is routed and timed.
     set failed [catch {
         buffer_ports_at_pins $bare_ports $port_buffer
+        # scan_en and test_mode are held by case analysis, which repair would leave alone
+        unset_case_analysis [get_ports $port_exempt]
         repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+        set_case_analysis 0 [get_ports $port_exempt]
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+        read_spef $last_spef
         repair_timing -hold -hold_margin $eco_hold_margin
     } failure]
     if {$failed} {
@@ -156,6 +159,7 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
     if {$failed} break
 }
 
+read_spef $last_spef
 set drc_count 0
 if {$rounds && [file exists $reports/10_eco.drc.rpt]} {
     set drc_count [regexp -all -line {^violation type:} [read [open $reports/10_eco.drc.rpt]]]
@@ -184,6 +188,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $rep
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 >> $reports/10_eco.hold.txt
 set out [open $reports/10_eco.summary.txt w]
 puts $out "eco rounds $rounds  router violations $drc_count  antenna violations $antenna_violations  electrical violations $electrical"
+puts $out [format "judged with sign-off's capacitance at slow: setup %.3f ns  hold slow %.3f ns  hold fast %.3f ns" \
+    $setup $hold_slow $hold_fast]
 write_slack_summary $out
 write_area_summary $out
 close $out

@@ -117,17 +117,16 @@ set route_setup_limit -0.1
 # ECO rounds on the routed database
 #
 # Setup repair only sizes, and its own figure read 0.035 ns above the extraction on the ten worst endpoints
-# of the last round (runs/beam_channel_budget_1), so it aims 0.05 ns high. Sign-off's slow corner, which
-# takes the extraction's capacitance times 1.12, read between 0.040 ns below and 0.074 ns above this
-# stage's figure on those endpoints, so a stage figure under 0.04 ns counts as a miss. Hold buffers are
-# timed with wire load models on their new nets, which reads them short, so 0.02 ns is enough.
+# of the last round (runs/beam_channel_budget_1), so it aims 0.05 ns high. Setup and hold at slow are judged
+# as sign-off's slow corner takes them, on the extraction with its capacitance times 1.12, and a stage figure
+# under 0.04 ns counts as a miss. Hold buffers are timed with wire load models on their new nets, which
+# reads them short, so 0.02 ns is enough.
 set eco_rounds 3
 set eco_antenna_repairs 3
 set eco_setup_margin 0.05
 set eco_setup_target 0.04
 set eco_hold_margin 0.02
 set eco_electrical_margin 20
-# Slew and capacitance are judged on the extraction with its capacitance times sign-off's 1.12: a trial
-# build ended its rounds with no violation on the extraction and one flop output at 303.9 fF against
-# 300 fF at sign-off's slow corner.
+# Slew and capacitance are judged on the same scaled extraction: a trial build ended its rounds with no
+# violation on the plain extraction and one flop output at 303.9 fF against 300 fF at sign-off's slow corner.
 set eco_capacitance_scale 1.12
