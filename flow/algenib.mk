@@ -69,7 +69,7 @@ $(ALGENIB_VIEWS)/beam_channel_%.lib: $(ALGENIB_BUILD)/hash/partition.md5
 
 # each stage reruns when the content of its inputs changes
 $(ALGENIB_BUILD)/hash/2_1_floorplan.md5: $(ALGENIB_BUILD)/1_synth.v $(ALGENIB_VIEW_FILES) FORCE
-	$(call update_hash,$(ALGENIB_BUILD)/1_synth.v $(ALGENIB_VIEW_FILES) flow/algenib/floorplan.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc,$(ALGENIB_CORE_HEIGHT))
+	$(call update_hash,$(ALGENIB_BUILD)/1_synth.v $(ALGENIB_VIEW_FILES) $(ALGENIB_VIEW_FILES:.lib=.latency) flow/algenib/floorplan.tcl $(ALGENIB_SETTINGS) constraints/algenib_func.sdc,$(ALGENIB_CORE_HEIGHT))
 
 $(ALGENIB_BUILD)/2_1_floorplan.odb: $(ALGENIB_BUILD)/hash/2_1_floorplan.md5
 	$(ALGENIB_OPENROAD) -log $(ALGENIB_BUILD)/logs/floorplan.log flow/algenib/floorplan.tcl > /dev/null

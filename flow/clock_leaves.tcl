@@ -82,3 +82,38 @@ proc split_clock_fanout {limit buffer} {
     }
     puts "clock nets split for fanout: $split"
 }
+
+# Sign-off holds every clock pin to 150 ps of slew at typical, which is about 230 ps at slow. A leaf whose
+# sinks lie far apart, such as the top's ring reset stages beside each partition's ring pins, came out at
+# 161.6 ps at typical with an sg13g2_buf_4, so each driver of a clock pin over the limit at slow takes the
+# next size up until none is over or none can grow.
+proc strengthen_clock_leaves {limit} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    while 1 {
+        estimate_parasitics -placement
+        set drivers {}
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property $pin slew_max] <= $limit} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal] && [$load getInst] ni $drivers} { lappend drivers [$load getInst] }
+            }
+        }
+        set grown 0
+        foreach inst $drivers {
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $sizes] - 1} {
+                puts "clock driver [$inst getName] ([[$inst getMaster] getName]) drives a pin over $limit ns and cannot grow"
+                continue
+            }
+            replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+            incr grown
+        }
+        if {!$grown} break
+        incr resized $grown
+        detailed_placement
+    }
+    puts "clock drivers resized for slew: $resized"
+}

@@ -465,6 +465,9 @@ while {abs($difference) > 0.02} {
 }
 puts [format "core_clk balance: %d delay cells, remaining difference %.3f ns" [llength $delay_inserted] $difference]
 
+# 0.18 ns at slow is about 116 ps at typical, which leaves room for the extracted wires
+strengthen_clock_leaves 0.18
+
 foreach inst [concat $trunk_buffers $output_buffers] {
     $inst setPlacementStatus FIRM
 }

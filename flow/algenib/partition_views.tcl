@@ -57,4 +57,24 @@ if {[file exists $::env(PARTITION_SPEF)]} {
 }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# The view's clock tree paths leave out the registers behind the partition's own
+# clock gates, so the range of every register's arrival from each clock port is
+# written beside it for the top's tree and its summaries.
+set file [open $out/beam_channel_$view.latency w]
+foreach clock [all_clocks] {
+    set pins [all_registers -rise_clock [get_name $clock] -clock_pins]
+    set low inf
+    set high -inf
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    foreach port [get_property $clock sources] {
+        puts $file [format "%s %.4f %.4f %d" [get_full_name $port] $low $high [llength $pins]]
+    }
+}
+close $file
+
 write_timing_model -library_name beam_channel_$view -cell_name beam_channel $out/beam_channel_$view.lib

@@ -15,32 +15,23 @@ proc write_slack_summary {out corner} {
     }
 }
 
-# internal clock latency of a partition pin, {min max} from its view's clock tree path arcs
+# internal clock latency of a partition pin, {min max} over its registers, from the file beside its view
 proc view_latency {view pin} {
-    set file [open $view]
-    set text [read $file]
+    set name [file rootname $view].latency
+    if {![file exists $name]} { error "no register latency beside $view" }
+    set file [open $name]
+    set lines [split [string trim [read $file]] "\n"]
     close $file
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} { error "$view has no pin $pin" }
-    set depth 0
-    set end $start
-    for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
-        set char [string index $text $i]
-        if {$char eq "\{"} { incr depth }
-        if {$char eq "\}"} { incr depth -1; if {$depth == 0} { set end $i; break } }
-    }
-    set group [string range $text $start $end]
-    set latency [dict create min_clock_tree_path {} max_clock_tree_path {}]
-    foreach {match type body} [regexp -all -inline {timing_type\s*:\s*(\w+)\s*;([^\}]*\}[^\}]*\})} $group] {
-        if {![dict exists $latency $type]} continue
-        foreach value [regexp -all -inline {values\s*\(\s*"([0-9.eE+-]+)"\s*\)} $body] {
-            if {[string is double $value]} { dict lappend latency $type $value }
+    foreach line $lines {
+        lassign $line port low high count
+        if {$port eq $pin} {
+            if {![string is double -strict $low] || ![string is double -strict $high] || $count < 1} {
+                error "$name gives $pin no register latency"
+            }
+            return [list $low $high]
         }
     }
-    set low [lindex [lsort -real [dict get $latency min_clock_tree_path]] 0]
-    set high [lindex [lsort -real [dict get $latency max_clock_tree_path]] end]
-    if {$low eq "" || $high eq ""} { error "$view gives $pin no clock tree path" }
-    return [list $low $high]
+    error "$name has no pin $pin"
 }
 
 # Clock arrival from the pad at every sink of each clock, a partition's internal latency from its view added.
