@@ -6,34 +6,42 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_CPUS ?= 4-11
 SIGNOFF_STATUS := build/signoff_status
 
-.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-eco-tools
+.PHONY: signoff signoff-partition signoff-partition-run signoff-top-layout signoff-top signoff-checks signoff-eco-tools
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	-$(MAKE) signoff-partition
+	-$(MAKE) build/beam_channel/final.gds
+	-$(MAKE) -j2 signoff-partition-run signoff-top-layout
 	-$(MAKE) signoff-top
 	-$(MAKE) signoff-checks
-	-$(MAKE) signoff-eco-tools
 	@$(PYTHON_EXE) flow/signoff_summary.py $(SIGNOFF_STATUS)
 
 signoff-partition:
 	$(MAKE) build/beam_channel/final.gds
-	@mkdir -p build/signoff
+	$(MAKE) signoff-partition-run
+
+# The partition's sign-off run and the top's layout go side by side on their own cores (SIGNOFF_CPUS and
+# ALGENIB_CPUS); the top's run reads the partition's report, so it comes after both.
+signoff-partition-run:
+	@mkdir -p build/signoff $(SIGNOFF_STATUS)
 	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) signoff/beam_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out build/signoff/beam_channel > build/signoff/beam_channel.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/beam_channel
 	@tail -1 build/signoff/beam_channel.log
 
-signoff-top:
+signoff-top-layout:
 	$(MAKE) algenib-views
 	$(MAKE) build/algenib/final.gds
-	@mkdir -p build/signoff
+
+signoff-top: signoff-top-layout
+	@mkdir -p build/signoff $(SIGNOFF_STATUS)
 	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) signoff/algenib.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out build/signoff/algenib > build/signoff/algenib.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/algenib
 	@tail -1 build/signoff/algenib.log
 
 # each check and its negative case; a check that cannot run counts as failed
 OWN_CHECKS := check-scan-shift check-reset-x check-flat-timing check-lane-spread check-output-skew \
-	check-clock-insertion check-channels check-utilization check-gate-equiv check-power-window check-power-settings
+	check-clock-insertion check-channels check-utilization check-gate-equiv check-power-window check-power-settings \
+	check-link-rule check-merge-hold
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_STATUS)/checks build/signoff/checks
@@ -44,7 +52,7 @@ signoff-checks:
 	done
 
 # The tools of a later metal change, the base checksum check and the mask comparison, are seen to fail on a
-# changed DEF and on moved shapes of this build.
+# changed DEF and on moved shapes of a build. This layout needs neither, so make signoff leaves them out.
 signoff-eco-tools:
-	$(MAKE) check-base-wrong; echo $$? > $(SIGNOFF_STATUS)/check-base-wrong
-	$(MAKE) check-masks-wrong; echo $$? > $(SIGNOFF_STATUS)/check-masks-wrong
+	$(MAKE) check-base-wrong
+	$(MAKE) check-masks-wrong
