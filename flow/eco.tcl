@@ -102,6 +102,7 @@ while {($setup < $eco_setup_target || $hold_fast < 0 || $hold_slow < 0 || $elect
     # A repair that stops with an error ends the rounds once what it changed is routed and timed.
     set failed [catch {
         buffer_ports_at_pins $bare_ports $port_buffer
+        buffer_electrical_violations sg13g2_buf_4
         # scan_en and test_mode are held by case analysis, which repair would leave alone
         unset_case_analysis [get_ports $port_exempt]
         repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
