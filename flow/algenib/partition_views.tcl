@@ -59,20 +59,45 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # The view's clock tree paths leave out the registers behind the partition's own
-# clock gates, so the range of every register's arrival from each clock port is
-# written beside it for the top's tree and its summaries.
+# clock gates, so the range of every register's and SRAM's arrival from each
+# clock port is written beside it for the top's tree and its summaries. Each
+# arrival is that clock's own, since an SRAM port can see two clocks, and a
+# clock gate is no sink.
+proc clock_arrival {pin clock} {
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    set iterator [$vertex path_iterator rise max]
+    set arrival {}
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {![regexp { (\S+) [v^] \(clock} [$path tag] -> name] || $name ne $clock} continue
+        set value [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+        if {$arrival eq "" || $value > $arrival} { set arrival $value }
+    }
+    $iterator finish
+    return $arrival
+}
+
 set file [open $out/beam_channel_$view.latency w]
 foreach clock [all_clocks] {
-    set pins [all_registers -rise_clock [get_name $clock] -clock_pins]
+    set name [get_name $clock]
     set low inf
     set high -inf
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {$name ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} continue
+        set passes 0
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+            if {[llength [get_property $output clocks]]} { set passes 1 }
+        }
+        if {$passes} continue
+        set arrival [clock_arrival $pin $name]
+        if {$arrival eq ""} { error "no $name arrival at [get_full_name $pin]" }
         set low [expr {min($low, $arrival)}]
         set high [expr {max($high, $arrival)}]
+        incr count
     }
     foreach port [get_property $clock sources] {
-        puts $file [format "%s %.4f %.4f %d" [get_full_name $port] $low $high [llength $pins]]
+        puts $file [format "%s %.4f %.4f %d" [get_full_name $port] $low $high $count]
     }
 }
 close $file
