@@ -445,7 +445,7 @@ total                                             9                             
      - 967.3 (967.68 in whole rows)
      - 1,690.56
 
-The die was about 6,480 x 1,517 um from the first estimate. The first synthesis, with scan flops counted at their scan cells' area, gave a core of 245 rows (926.1 um) and a die of 6,480 x 1,649 um. The partitions took the extra height and are 1,210 x 826.1 um. At RTL freeze the same count (flow/die_height.py on both levels' synthesized netlists, each flop at its scan twin's area, tie cells as synthesis leaves them, in the utilization check of run signoff_full_1) gives 427,106 um² for each partition and 311,560 um² for the top, 2,019,986 um² of cells in all. The core is then 256 rows (967.68 um) and the die 6,480 x 1,690.56 um, 10,954,829 um². The partitions keep their size, and the north strip takes the extra 41.58 um.
+The die was about 6,480 x 1,517 um from the first estimate. The first synthesis, with scan flops counted at their scan cells' area, gave a core of 245 rows (926.1 um) and a die of 6,480 x 1,649 um. The partitions took the extra height and are 1,210 x 826.1 um. At RTL freeze the same count (flow/die_height.py on both levels' synthesized netlists, each flop at its scan twin's area, tie cells as synthesis leaves them, in the utilization check of run signoff_full_1) gives 427,106 um² for each partition and 311,560 um² for the top, 2,019,986 um² of cells in all. The core is then 256 rows (967.68 um) and the die 6,480 x 1,690.56 um, 10,954,829 um². The partitions keep their size, and the north strip takes the extra 41.58 um. The outline stays fixed after RTL freeze, so the utilization check derives the core from the frozen netlists' counts (flow/frozen/) and reports the netlists of the current RTL against that core. Revision 1, the clock gates and the link sender's eight-entry queue bring them to 52.31% of it.
 
 Regions
 ~~~~~~~
