@@ -23,6 +23,16 @@ if {![grt::have_routes]} {
     error "[stage_db 8_grt] holds no global routes"
 }
 
+# The global route stage ends with hold repair at fast, in a session that then times that corner alone,
+# and its hold buffers took two paths at slow to -0.144 ns (the merge's head copy to the resolver's window
+# end). Setup at slow is repaired once more on the global routes before the check below.
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_route.repair_setup.rpt
+
 # Detailed routing starts only once setup between registers is nearly met at global route. Output ports
 # whose budget misses for the clock's insertion delay are listed and do not hold it back, since routing
 # cannot change them.
