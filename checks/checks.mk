@@ -186,3 +186,21 @@ check-gate-equiv-wrong:
 		{ echo "gate_equiv did not reject the reference patch that does not apply"; cat $(GATE_EQUIV_WRONG)/misfit.log; exit 1; }
 	@grep "^FAIL\|^link_sender" $(GATE_EQUIV_WRONG)/misfit.log
 	@echo "gate_equiv rejected the gate without reset, link_sender without the mend and a patch that does not apply"
+
+# Metal1 pin shapes on the 5 nm grid outside the kit's SRAMs, which stands in for the top's drc item
+# rule/metal1_pin_Offgrid (signoff/pending); the negative case moves one pin shape of sg13g2_buf_4 by 1 nm
+PIN_GRID_WRONG := build/checks_gds/pin_grid_wrong
+.PHONY: check-pin-grid check-pin-grid-wrong
+
+check-pin-grid: build/algenib/final.gds
+	$(PYTHON_EXE) checks/gds/pin_grid.py $< --top algenib
+
+check-pin-grid-wrong: build/beam_channel/final.gds
+	@mkdir -p $(PIN_GRID_WRONG)
+	$(PYTHON_EXE) checks/gds/move_shape.py --in $< --out $(PIN_GRID_WRONG)/moved.gds --cell sg13g2_buf_4 --layer 8/2 --dx 0.001
+	@if $(PYTHON_EXE) checks/gds/pin_grid.py $(PIN_GRID_WRONG)/moved.gds --top beam_channel > $(PIN_GRID_WRONG)/check.log 2>&1; then \
+		echo "pin_grid passed a pin shape moved off the grid"; exit 1; \
+	fi
+	@grep -q "^  off the grid: sg13g2_buf_4" $(PIN_GRID_WRONG)/check.log || { cat $(PIN_GRID_WRONG)/check.log; echo "pin_grid missed the moved shape"; exit 1; }
+	@grep "^FAIL" $(PIN_GRID_WRONG)/check.log
+	@echo "pin_grid rejected the moved pin shape"

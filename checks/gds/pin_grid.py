@@ -1,0 +1,64 @@
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+# The sign-off command takes the kit's SRAMs as black boxes where a level places them, but reads them
+# inside a partition's GDS at the top, where the 256x64 SRAM's own RM_IHPSG13_1P_BLDRV cell brings Metal1
+# pin shapes off the 5 nm grid. This check holds every other Metal1 pin shape of the layout to the grid.
+GRID_DBU = 5
+KIT_MACRO = re.compile(r"RM_IHPSG13_[12]P_\d+x\d+_c2_bm_bist$")
+
+
+def parse_args():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--layer", default="8/2", help="LAYER/DATATYPE, Metal1 pin")
+    return parser.parse_args()
+
+
+def main():
+    args = parse_args()
+    layout = db.Layout()
+    layout.read(args.gds)
+    if abs(layout.dbu - 0.001) > 1e-12:
+        sys.exit(f"FAIL pin grid: database unit {layout.dbu} um, not 0.001")
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"FAIL pin grid: no cell {args.top} in {args.gds}")
+    layer, datatype = (int(number) for number in args.layer.split("/"))
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        sys.exit(f"FAIL pin grid: no layer {args.layer} in {args.gds}")
+
+    shapes = 0
+    in_macros = 0
+    outside = []
+    iterator = top.begin_shapes_rec(index)
+    while not iterator.at_end():
+        shape = iterator.shape()
+        if not shape.is_text() and shape.polygon is not None:
+            shapes += 1
+            polygon = shape.polygon.transformed(iterator.trans())
+            if any(point.x % GRID_DBU or point.y % GRID_DBU for point in polygon.each_point_hull()):
+                path = [layout.cell(element.cell_inst().cell_index).name for element in iterator.path()]
+                if any(KIT_MACRO.match(name) for name in path):
+                    in_macros += 1
+                else:
+                    box = polygon.bbox()
+                    outside.append(f"{layout.cell(iterator.cell_index()).name} at "
+                                   f"({box.left * layout.dbu:.3f}, {box.bottom * layout.dbu:.3f})")
+        iterator.next()
+    if not shapes:
+        sys.exit(f"FAIL pin grid: no shape on {args.layer} below {args.top}")
+    print(f"{shapes} shapes on {args.layer}, {in_macros} off the grid inside the kit's SRAMs, {len(outside)} elsewhere")
+    for place in outside[:10]:
+        print(f"  off the grid: {place}")
+    if outside:
+        sys.exit(f"FAIL pin grid: {len(outside)} shapes on {args.layer} off the 5 nm grid outside the kit's SRAMs")
+    print("PASS pin grid")
+
+
+main()
