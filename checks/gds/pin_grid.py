@@ -4,9 +4,10 @@ import sys
 
 import klayout.db as db
 
-# The sign-off command takes the kit's SRAMs as black boxes where a level places them, but reads them
-# inside a partition's GDS at the top, where the 256x64 SRAM's own RM_IHPSG13_1P_BLDRV cell brings Metal1
-# pin shapes off the 5 nm grid. This check holds every other Metal1 pin shape of the layout to the grid.
+# The kit's 256x64 SRAM brings 256 Metal1 pin shapes off the 5 nm grid in its cell RM_IHPSG13_1P_BLDRV.
+# The sign-off command takes the kit's SRAMs as black boxes, and a partition whose own run passed too, but
+# reads inside a partition that failed, where they counted 4,096 markers at the top of the release 1.3
+# candidate. This check holds every other Metal1 pin shape of the layout to the grid.
 GRID_DBU = 5
 KIT_MACRO = re.compile(r"RM_IHPSG13_[12]P_\d+x\d+_c2_bm_bist$")
 
