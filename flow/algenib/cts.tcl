@@ -465,6 +465,24 @@ while {abs($difference) > 0.02} {
 }
 puts [format "core_clk balance: %d delay cells, remaining difference %.3f ns" [llength $delay_inserted] $difference]
 
+# The ring reset stages stand beside each partition's ring pins, up to 970 um from the ring head, whose
+# leaf they share: ring_reset_stage[4] read 174.98 ps of clock slew at typical at sign-off behind an
+# sg13g2_buf_16. Each ring_clk sink over 300 um from its leaf's driver gets a leaf buffer of its own
+# beside it; ring_clk's skew is no target.
+set far_sinks 0
+foreach net [leaf_nets $ring_net] {
+    lassign [location_of [driver_of $net]] dx dy
+    foreach iterm [loads_of $net] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [location_of $iterm] x y
+        if {abs($x - $dx) + abs($y - $dy) <= 300} continue
+        insert $net [list $iterm] sg13g2_buf_4 [list $x $y] ring_far_leaf
+        incr far_sinks
+    }
+}
+puts "ring_clk sinks far from their leaf driver, each given a leaf buffer: $far_sinks"
+detailed_placement
+
 # 0.18 ns at slow is about 116 ps at typical, which leaves room for the extracted wires
 strengthen_clock_leaves 0.18
 

@@ -65,9 +65,11 @@ check_placement -verbose
 set overflow [route_global {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} $reports/8_grt.congestion.rpt]
 
 # repair on global-route parasitics, rerouting only what moved
+# Slew and capacitance are held inside their limits by the margin, since the extraction and sign-off's
+# slow corner read heavier: an output of the FIFO came to 67.04 fF against the SRAM's 64 fF at sign-off.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $grt_electrical_margin -cap_margin $grt_electrical_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt.repair_design.rpt
 

@@ -132,11 +132,13 @@ set clock_period_ps 8695
 # in runs/signoff_full_2 the stage read +0.005 ns on the output FIFO's write data and repaired nothing,
 # since it then acted only on a negative slack, and the flat netlist of both levels read the same path
 # 0.011 ns lower (-0.006 ns at fast), so the margin is more than twice that shift. Detailed
-# routing starts only with no register path more than 0.1 ns short at global route.
+# routing starts only with no register path more than 0.1 ns short at global route. Global route's
+# electrical repair keeps 20% from the slew and capacitance limits.
 set place_setup_margin 0.05
 set cts_setup_margin 0.3
 set cts_hold_margin 0.05
 set grt_setup_margin 0.1
 set grt_hold_margin 0.05
+set grt_electrical_margin 20
 set eco_hold_margin 0.03
 set route_setup_limit -0.1
