@@ -187,7 +187,7 @@ check-gate-equiv-wrong:
 	@grep "^FAIL\|^link_sender" $(GATE_EQUIV_WRONG)/misfit.log
 	@echo "gate_equiv rejected the gate without reset, link_sender without the mend and a patch that does not apply"
 
-# Metal1 pin shapes on the 5 nm grid outside the kit's SRAMs, whatever the sign-off command reads inside a
+# Metal1 pin shapes on the 5 nm grid outside the kit's SRAMs and pad cells, whatever the sign-off command reads inside a
 # partition; the negative case moves one pin shape of sg13g2_buf_4 by 1 nm
 PIN_GRID_WRONG := build/checks_gds/pin_grid_wrong
 .PHONY: check-pin-grid check-pin-grid-wrong

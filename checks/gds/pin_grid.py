@@ -7,9 +7,10 @@ import klayout.db as db
 # The kit's 256x64 SRAM brings 256 Metal1 pin shapes off the 5 nm grid in its cell RM_IHPSG13_1P_BLDRV.
 # The sign-off command takes the kit's SRAMs as black boxes, and a partition whose own run passed too, but
 # reads inside a partition that failed, where they counted 4,096 markers at the top of the release 1.3
-# candidate. This check holds every other Metal1 pin shape of the layout to the grid.
+# candidate. The kit's pad cells hold such shapes too (their clamps), and the command takes them as black
+# boxes. This check holds every Metal1 pin shape outside the kit's SRAMs and pad cells to the grid.
 GRID_DBU = 5
-KIT_MACRO = re.compile(r"RM_IHPSG13_[12]P_\d+x\d+_c2_bm_bist$")
+KIT_MACRO = re.compile(r"(RM_IHPSG13_[12]P_\d+x\d+_c2_bm_bist|sg13g2_(IOPad\w+|Corner|Filler\d+)|bondpad_70x70)$")
 
 
 def parse_args():
@@ -54,11 +55,11 @@ def main():
         iterator.next()
     if not shapes:
         sys.exit(f"FAIL pin grid: no shape on {args.layer} below {args.top}")
-    print(f"{shapes} shapes on {args.layer}, {in_macros} off the grid inside the kit's SRAMs, {len(outside)} elsewhere")
+    print(f"{shapes} shapes on {args.layer}, {in_macros} off the grid inside the kit's SRAMs and pad cells, {len(outside)} elsewhere")
     for place in outside[:10]:
         print(f"  off the grid: {place}")
     if outside:
-        sys.exit(f"FAIL pin grid: {len(outside)} shapes on {args.layer} off the 5 nm grid outside the kit's SRAMs")
+        sys.exit(f"FAIL pin grid: {len(outside)} shapes on {args.layer} off the 5 nm grid outside the kit's SRAMs and pad cells")
     print("PASS pin grid")
 
 
