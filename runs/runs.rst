@@ -468,17 +468,6 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 24,198 (partition), 19,434 (top)
      - 479,437 (partition), 359,815 (top)
      - 66.9%, 80.9% (partitions as macros)
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - 19,463
-     - 365,872
-     -
    * - `top_clock_gates_1 <top_clock_gates_1.rst>`_
      - top, release 1.3
      - synthesis: 43 clock gates over 2,006 of the top's flops, each unit proved equal to revision 1; bench, coverage and mutants on the locked bench (28 of 30, 19 of 20); utilization check failing at 51.74%
@@ -512,3 +501,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,024 (partition)
      - 487,830 (partition)
      - 67.7% (partition)
+   * - `signoff_full_8 <signoff_full_8.rst>`_
+     - both, release 1.3 base with the link and merge mends
+     - make signoff of 03c7938, laid out from synthesis: core power 85.05 mW in the window against a goal of 117.43 mW, partition 18.54 mW; partition SIGNOFF PASS, top SIGNOFF FAIL (ring reset clock slew, one FIFO output's load); flat skew 0.749 ns over 0.7 ns
+     - +0.211 (partition), +0.214 (top)
+     - 0
+     - +0.032 (partition), +0.059 (top)
+     - 0
+     - 0
+     - 25,351 (partition)
+     - 495,765 (partition)
+     - 68.5% (partition)
