@@ -512,3 +512,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,351 (partition)
      - 495,765 (partition)
      - 68.5% (partition)
+   * - `signoff_full_9 <signoff_full_9.rst>`_
+     - both, release 1.3 base with the top's slew and load fixes
+     - make signoff of 2d07c0f, the top laid out again: core power 86.65 mW in the window, partition 18.94 mW with the new macro_mw; partition SIGNOFF PASS, top SIGNOFF FAIL on one FIFO output's load (67.34 fF against 64 fF); clock slew 112.987 ps
+     - +0.211 (partition), +0.202 (top)
+     - 0
+     - +0.032 (partition), +0.058 (top)
+     - 0
+     - 0
+     - 25,351 (partition)
+     - 495,765 (partition)
+     - 68.5% (partition)

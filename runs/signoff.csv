@@ -1,20 +1,20 @@
 name,figure,value
 algenib,bench_cycles_per_record,144
-algenib,cell_area_um2,357827
+algenib,cell_area_um2,358026
 algenib,core_area_um2,5.57384e+06
-algenib,core_power_mw,85.0477
+algenib,core_power_mw,86.645
 algenib,die_area_um2,1.09548e+07
 algenib,excepted_endpoints,378
 algenib,exceptions,18
-algenib,hold_slack_ns,0.058677
+algenib,hold_slack_ns,0.058189
 algenib,max_delays_ns,68.695
 algenib,multicycles,3
 algenib,period_ns,8.695
-algenib,power_mw,127.744
-algenib,setup_slack_ns,0.214152
+algenib,power_mw,129.341
+algenib,setup_slack_ns,0.20212
 algenib,synth_cells,13841
 algenib,timed_endpoints,12474
-algenib,wire_length_um,1.21042e+06
+algenib,wire_length_um,1.21051e+06
 algenib_rev1,bench_cycles_per_record,144
 algenib_rev1,cell_area_um2,366006
 algenib_rev1,core_area_um2,5.57384e+06
@@ -39,7 +39,7 @@ beam_channel,exceptions,24
 beam_channel,hold_slack_ns,0.031756
 beam_channel,max_delays_ns,18
 beam_channel,period_ns,8.695
-beam_channel,power_mw,18.537
+beam_channel,power_mw,18.937
 beam_channel,setup_slack_ns,0.211158
 beam_channel,synth_cells,19928
 beam_channel,timed_endpoints,17549
