@@ -26,7 +26,7 @@ The clock slew miss is gone: the worst clock pin reads 112.987 ps at typical, wh
 
 The FIFO's load miss stays. B_DOUT[20] drives 212 um of wire to a repair buffer (wire3778, sg13g2_buf_2). The flow's own extraction gives the net 60.5 fF (57.9 fF of wire), and sign-off's slow corner reads 67.34 fF against the SRAM pin's 64 fF. Global route's margin did not move it, so the repair at that stage does not see this pin's limit on its estimate; that was not investigated further. A buffer beside the SRAM pin in the top's ECO stage, judged on the scaled extraction as the partition's ECO stage judges, is the likely fix. It is not made.
 
-The own checks of this run had not finished when this record was written; the README gives those that had.
+Own checks that had finished when this record was written: check-scan-shift, check-reset-x, check-flat-timing (func setup +0.017 ns at slow, hold +0.018 ns at fast), check-lane-spread (0.591 ns at slow), check-output-skew (0.829 ns at slow, 0.611 ns at fast), check-channels and check-utilization pass, each negative case failing as it must; check-clock-insertion fails at 0.747 ns of skew at slow against 0.7 ns (insertion 4.502 ns), as in run signoff_full_8. The gate equivalence, power window, power settings, own bench and pin grid checks were still running. At this commit check-pin-grid still counted the kit's pad cells, which commit 3d4f841 leaves out, and the FIFO's committed macro_mw differs from run signoff_full_8's, so both are expected to fail here.
 
 .. image:: images/algenib_signoff_9.png
    :width: 900
