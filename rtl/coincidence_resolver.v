@@ -147,7 +147,7 @@ module coincidence_resolver (
   end
 
   // cycles since the last area word of the last pulse, not counted while the merge
-  // holds back a timed-out head for a pending link
+  // holds back a head that is due
   always @(posedge clk) begin
     if (!rst_n)
       quiet <= 16'd0;

@@ -139,15 +139,18 @@ module time_order_merge (
   wire release_now = ~in_flight_q & copy_fresh & stable & (|copied_valid) & room & emitter_idle & (all_held | (timed_out & ~waiting));
   wire hold        = release_now | in_flight_q;
 
-  // a head that has timed out is held back while a link without a complete head has
-  // records pending; the resolver counts no idle time meanwhile
-  reg holding_q;
+  // a head is due when all four links hold one or one has timed out; a due head is
+  // held back while a link without a complete head has records pending, while the
+  // output FIFO has no room, or while the emitter is busy, and the resolver counts
+  // no idle time meanwhile
+  wire due = (&head_valid) | (|(head_valid & head_timed_out));
+  reg  holding_q;
 
   always @(posedge clk) begin
     if (!rst_n)
       holding_q <= 1'b0;
     else
-      holding_q <= |(head_valid & head_timed_out) & waiting;
+      holding_q <= due & (waiting | ~room | ~emitter_idle);
   end
 
   always @(posedge clk) begin
