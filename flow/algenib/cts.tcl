@@ -412,7 +412,8 @@ foreach iterm $gate_clocks {
 # balance
 #
 # The partitions' registers see the H-tree's arrival at their pin plus the internal latency that their view
-# gives, and the top's registers and FIFO must match them. Delay goes in front of the earlier side's root, a
+# gives, and the top's registers and FIFO must match them, the partitions' middle core_clk_partition_offset
+# later. Delay goes in front of the earlier side's root, a
 # cell at a time from the largest that still brings the two closer, at the slow corner. Each trial cell is
 # legalized before it is timed: stacked at one spot and spread apart afterwards, the cells had put the top
 # 0.08 ns later than the balance left it.
@@ -438,7 +439,7 @@ proc imbalance {} {
     estimate_parasitics -placement
     lassign [partition_range] partition_low partition_high
     lassign [top_range] top_low top_high
-    return [expr {($partition_low + $partition_high - $top_low - $top_high) / 2.0}]
+    return [expr {($partition_low + $partition_high - $top_low - $top_high) / 2.0 - $::core_clk_partition_offset}]
 }
 
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -463,7 +464,7 @@ while {abs($difference) > 0.02} {
     }
     if {!$improved} break
 }
-puts [format "core_clk balance: %d delay cells, remaining difference %.3f ns" [llength $delay_inserted] $difference]
+puts [format "core_clk balance: %d delay cells, %.3f ns from the offset" [llength $delay_inserted] $difference]
 
 # The ring reset stages stand beside each partition's ring pins, up to 970 um from the ring head, whose
 # leaf they share: ring_reset_stage[4] read 174.98 ps of clock slew at typical at sign-off behind an

@@ -141,4 +141,10 @@ set grt_setup_margin 0.1
 set grt_hold_margin 0.05
 set grt_electrical_margin 20
 set eco_hold_margin 0.03
+
+# The tree stage balances core_clk on placement estimates. Routed and extracted, the partitions' registers
+# came 0.157 and 0.167 ns earlier against the top's than that balance left them (flat clock insertion at
+# slow, runs/signoff_full_8 and signoff_full_9), which took the flat skew to 0.75 ns, so the balance puts
+# the partitions' middle that much later.
+set core_clk_partition_offset 0.16
 set route_setup_limit -0.1
