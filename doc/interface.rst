@@ -392,7 +392,7 @@ Ring reset and a write in flight
 
 A write whose frame a ring reset cuts can still be carried out. Let n be the number of ring_clk cycles from the rising edge that samples bit 0 of the frame at ring_in_data to the first rising edge that samples ring_rst_n low. The node at hop h launches the write 16h + 53 cycles after the first of these edges, and the reset reaches it at the (h + 3)th edge after the second. The write is carried out when n is at least 15h + 52 and is not carried out when n is at most 15h + 50. At n = 15h + 51 the request and the reset reach the core side one ring_clk cycle apart, and either outcome is possible. The host learns which one happened only by reading the register back, and sends the write again if it was lost.
 
-A lane whose clock stops sends nothing more. Its channel finishes the records that it has committed, and the rest of the chip carries on. A lane reset takes effect once the lane clock runs again.
+A lane whose clock stops sends nothing more. Its channel finishes the records that it has committed. A record is committed at the fourth rising edge of lanek_clk after the one that samples the high byte of its word 63, and a record whose clock stops before then is committed when the clock runs again. The rest of the chip carries on. A lane reset takes effect once the lane clock runs again.
 
 Test mode
 ---------
