@@ -1,7 +1,7 @@
 Algenib-EVB design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the specification now carries, and the run or check that covers it. Cases 15 to 19 were found later in the same way, while the interface was being specified. Cases 20 to 24 come from the review of metal revision 1, and cases 25 to 29 from the review of release 1.3, the full-layer base that carries revision 1 and lowers the power.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the specification now carries, and the run or check that covers it. Cases 15 to 19 were found later in the same way, while the interface was being specified. Cases 20 to 24 come from the review of metal revision 1, and cases 25 to 29 from the review of release 1.3, the full-layer base that carries revision 1 and lowers the power. Cases 30 and 31 were found after the release 1.3 candidate had been laid out.
 
 Bench runs are named by their test (workload, throughput, errors, doublets, ringload, reset_core, reset_lane, reset_ring, reset_all, dark, merge and wrap). All twelve passed in run signoff_full_4, on the RTL and, from four start states each, on the synthesized and the final netlists of both levels. The project's own checks named below ran in the same run and passed, each with its negative case failing: check-reset-x on the RTL and the synthesized netlists, and check-output-skew, check-clock-insertion, check-flat-timing and check-lane-spread on the routed layouts of both levels. The floorplan check runs in CI on the placed partition and was last recorded in run beam_channel_place_6.
 
@@ -179,3 +179,8 @@ The change request for metal revision 1 was reviewed in the same way against the
      - medium
      - The link sender's queue has eight entries and the splitter eight credits, so a pulse's 21 beats leave in 21 cycles while link_ready is high.
      - make check-link-rule (the Link rule at the partition's ports for singlets and doublets, link_ready high, alternating and random, MAC_LANES 4 and 8)
+   * - 31
+     - Once the output FIFO is full, the merge holds each due head back for room while the resolver counts the wait as idle time, so an open event is committed after its first pulse and every later pulse of the particle leaves as an event of its own.
+     - high
+     - The resolver counts no idle time while the merge holds back a due head, whatever holds it back: a pending link, room in the output FIFO or the record emitter.
+     - make check-merge-room (22 doublet particles on all four lanes back to back, with the output FIFO full after about 15 of them, 44 four-beam events expected)

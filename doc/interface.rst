@@ -184,7 +184,7 @@ Among the held heads, the one with the earliest corrected time (the lower beam n
 
 A released pulse goes to the coincidence resolver and its area words to the record emitter. A link receiver takes up to 13 area beats of its head while the head waits, so that the channel can prepare its next pulse, and the rest after the release. The order and timeout conditions are registered, so a release is decided two or three cycles after the state that it reads, and a header that starts to arrive in that time does not stop a timeout release already decided.
 
-The rule for MERGE_WAIT: it must exceed the largest offset spread plus the largest difference between the beams' commit times for one particle beyond that spread. Records still inside a channel are covered by link_pending, and the resolver counts no idle time while a timed-out head waits for them.
+The rule for MERGE_WAIT: it must exceed the largest offset spread plus the largest difference between the beams' commit times for one particle beyond that spread. Records still inside a channel are covered by link_pending. The resolver counts no idle time while the merge holds back a due head, whether for them, for room in the output FIFO or for the record emitter. A head is due when all four links hold a head or when a held head has reached its timeout.
 
 Coincidence resolver
 --------------------
@@ -203,7 +203,7 @@ aborting    t not later than E             drop the pulse, count ABORT_DROPS, E 
 aborting    t later than E                 open a new event with this pulse
 =========== ============================== ==============================================================
 
-When no pulse has reached the resolver for MERGE_WAIT cycles, an open event is committed and an aborting resolver returns to idle. The count starts after the last area word of the last pulse, and starts again after every cycle in which a held head has reached its timeout while a link without a complete head has link_pending high or a header partly received. WINDOW must be shorter than 4 x min_sep ticks of every class in use, or every resolved doublet would abort its event.
+When no pulse has reached the resolver for MERGE_WAIT cycles, an open event is committed and an aborting resolver returns to idle. The count starts after the last area word of the last pulse, and starts again after every cycle in which the merge holds back a due head. It holds one back while a link without a complete head has link_pending high or a header partly received, while the output FIFO has no room for 12 words, or while the record emitter writes a committed event's four reserved words. WINDOW must be shorter than 4 x min_sep ticks of every class in use, or every resolved doublet would abort its event.
 
 Every pulse that enters an aborted event is counted in ABORT_DROPS, the aborting pulse included.
 

@@ -95,7 +95,7 @@ A slot is busy for about 2.6 record times without any wait (write, correlation, 
 
 A head is released when all four links hold a head, or when its age since commit has reached its beam's timeout and no pulse that could be earlier is still on its way. A pulse is on its way while its channel holds it committed but not yet sent, which link_pending shows, or while its header is partly received, and a timeout release waits for both. Before commit a pulse is not visible to the top. MERGE_WAIT must therefore exceed the largest offset spread plus the largest difference between the commit times of one particle's pulses beyond that spread. That difference contains the latency differences of the front-ends, the commit crossing, and the position of the pulse in its record, which adds up to 60 ticks because a pulse's time is its record's timestamp plus four ticks for each shift of its peak.
 
-Each beam's timeout is MERGE_WAIT less that beam's offset above the smallest offset, or 0 if that is negative. The heads of one particle's pulses then time out at about the same cycle on every beam. With one beam dark, the earliest beam's pulses wait MERGE_WAIT once, and not the spread a second time behind each later beam. The resolver uses MERGE_WAIT as its idle time. An open event is committed, and an aborting resolver returns to idle, when no pulse has been released for MERGE_WAIT cycles. The resolver counts no idle time while the merge holds back a timed-out head for a pulse on its way.
+Each beam's timeout is MERGE_WAIT less that beam's offset above the smallest offset, or 0 if that is negative. The heads of one particle's pulses then time out at about the same cycle on every beam. With one beam dark, the earliest beam's pulses wait MERGE_WAIT once, and not the spread a second time behind each later beam. The resolver uses MERGE_WAIT as its idle time. An open event is committed, and an aborting resolver returns to idle, when no pulse has been released for MERGE_WAIT cycles. The resolver counts no idle time while the merge holds back a head that is due, because all four links hold a head or a held head has reached its timeout, whether for a pulse on its way, for room in the output FIFO or for the record emitter.
 
 The coincidence window WINDOW must be shorter than the smallest peak separation that the splitter resolves, 4 x min_sep ticks, or every resolved doublet would abort its event. Timestamps are compared by the sign of their 40-bit difference, so the order holds across the wrap of the counter while the times compared lie less than 2^39 ticks apart.
 
@@ -768,7 +768,7 @@ Some banks stay on their free clock. The coincidence resolver's event window wou
 
 A separate gate for the committed header words, which would remove their hold path too, proved equal to revision 1 but failed the bench's reset_core run in the RTL simulation, where two gated clocks of one root exchange data on one edge. It was withdrawn.
 
-The gate equivalence check (make check-gate-equiv, checks/formal/gate_equiv.py) proves each unit with a gate sequentially equivalent to its revision 1 RTL at commit c8c70a3, with the later mends of the units' function applied to that RTL (checks/formal/reference_mend.patch: the link sender's eight-entry queue, the splitter's eight credits and the merge's hold of a timed-out head). Yosys reads both versions with their submodules, replaces clock_gate by the kit cell's function (a latch open while clk is low, holding enable or test_mode, and an and with clk) and cuts each SRAM, so that its inputs are compared and its outputs are one free input of both sides. clk2fflogic puts every clock, gated or free, on one global clock, and yosys-abc proves the miter with dprove, or pdr where dprove stops. test_mode is held at 0, since scan muxing is outside the check. The reset is a free input. Both sides start from equal but free register values, and a latch of a gate model from a free value. link_receiver also has its reset asserted up to the first rising edge of clk, because its data gate holds the zero that the reset writes and would hold any other start value, and its queue words are paired with the reference's by name (g_word[k].word with area_word[k]). A proof that does not finish within GATE_EQUIV_TIME (600 s) fails. make check-gate-equiv-wrong must fail on a copy of top_registers whose configuration gate leaves out the reset, on link_sender proved against revision 1 without the mend, and on a reference patch that does not apply. lane_receiver has no gate. Its write enable now leaves out words 52 to 63, which differs at the SRAM's pins by design, so only the bench shows that the chip's function is unchanged.
+The gate equivalence check (make check-gate-equiv, checks/formal/gate_equiv.py) proves each unit with a gate sequentially equivalent to its revision 1 RTL at commit c8c70a3, with the later mends of the units' function applied to that RTL (checks/formal/reference_mend.patch: the link sender's eight-entry queue, the splitter's eight credits and the merge's hold of a due head). Yosys reads both versions with their submodules, replaces clock_gate by the kit cell's function (a latch open while clk is low, holding enable or test_mode, and an and with clk) and cuts each SRAM, so that its inputs are compared and its outputs are one free input of both sides. clk2fflogic puts every clock, gated or free, on one global clock, and yosys-abc proves the miter with dprove, or pdr where dprove stops. test_mode is held at 0, since scan muxing is outside the check. The reset is a free input. Both sides start from equal but free register values, and a latch of a gate model from a free value. link_receiver also has its reset asserted up to the first rising edge of clk, because its data gate holds the zero that the reset writes and would hold any other start value, and its queue words are paired with the reference's by name (g_word[k].word with area_word[k]). A proof that does not finish within GATE_EQUIV_TIME (600 s) fails. make check-gate-equiv-wrong must fail on a copy of top_registers whose configuration gate leaves out the reset, on link_sender proved against revision 1 without the mend, and on a reference patch that does not apply. lane_receiver has no gate. Its write enable now leaves out words 52 to 63, which differs at the SRAM's pins by design, so only the bench shows that the chip's function is unchanged.
 
 Pulse buffer writes
 ~~~~~~~~~~~~~~~~~~~
