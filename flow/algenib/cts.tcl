@@ -409,6 +409,38 @@ foreach iterm $gate_clocks {
         [rise_arrival $iterm] [arrival_range [gated_sinks $iterm]]]
 }
 
+# A branch serves at most eight loads, so a gate can land a level early, and the gate in front of the ring
+# head's access registers put them 0.28 ns before the ungated registers' middle. Each gate whose registers
+# still come more than gate_delay_limit early gets buffers in front of its clock pin, one at a time, each the
+# one of gate_delay_cells that brings the middle closest, legalized before it is timed.
+set gate_delay_cells {sg13g2_buf_1 sg13g2_buf_2}
+set gate_delay_limit 0.05
+set target [middle $ungated_sinks]
+set gate_delay_count 0
+foreach iterm $gate_clocks {
+    set early [expr {$target - [middle [gated_sinks $iterm]]}]
+    while {$early > $gate_delay_limit} {
+        set best ""
+        set best_early $early
+        foreach cell $gate_delay_cells {
+            set inst [insert [$iterm getNet] [list $iterm] $cell [location_of $iterm] gate_delay]
+            detailed_placement
+            estimate_parasitics -placement
+            set next [expr {$target - [middle [gated_sinks $iterm]]}]
+            remove_buffers [$inst getName]
+            if {abs($next) < abs($best_early) - 0.01} { set best $cell; set best_early $next }
+        }
+        if {$best eq ""} break
+        insert [$iterm getNet] [list $iterm] $best [location_of $iterm] gate_delay
+        detailed_placement
+        estimate_parasitics -placement
+        set early [expr {$target - [middle [gated_sinks $iterm]]}]
+        incr gate_delay_count
+    }
+}
+puts [format "clock gates delayed: %d buffers, top registers %s ns, ungated %s ns" $gate_delay_count \
+    [arrival_range [loads_of_leaves $top_net]] [arrival_range $ungated_sinks]]
+
 # balance
 #
 # The partitions' registers see the H-tree's arrival at their pin plus the internal latency that their view
