@@ -194,9 +194,10 @@ ci-gate-equiv:
 ci-power-window:
 	$(MAKE) check-power-window check-power-window-wrong
 
-# the own bench: the partition's link rule and the top's merge hold, each with its negative case
+# the own bench: the partition's link rule and the top's merge hold and merge room, each with its negative case
 ci-bench:
-	$(MAKE) check-link-rule check-link-rule-wrong check-merge-hold check-merge-hold-wrong SIM_CPUS=$(CI_CPUS)
+	$(MAKE) check-link-rule check-link-rule-wrong check-merge-hold check-merge-hold-wrong check-merge-room \
+		check-merge-room-wrong SIM_CPUS=$(CI_CPUS)
 
 clean-level:
 	rm -rf build/$(LEVEL)

@@ -18,6 +18,9 @@ TESTS = {
     "merge-hold": {"bench": "merge_hold_tb", "design": "designs/algenib.json", "verdict": "MERGE HOLD",
                    "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist",
                               "RM_IHPSG13_1P_256x64_c2_bm_bist"]},
+    "merge-room": {"bench": "merge_room_tb", "design": "designs/algenib.json", "verdict": "MERGE ROOM",
+                   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist",
+                              "RM_IHPSG13_1P_256x64_c2_bm_bist"]},
 }
 
 
@@ -39,7 +42,7 @@ def build(test, rtl_dir, out_dir, parameters):
     files = [os.path.join(HERE, spec["bench"] + ".sv"), *design_files(spec["design"], rtl_dir),
              kit_file("sg13g2_stdcell", "verilog", "sg13g2_udp.v"), verilator_cells(cells_dir),
              *sram_models(spec["macros"])]
-    if test == "merge-hold":
+    if spec["design"] == "designs/algenib.json":
         files += [verilator_pads(cells_dir)]
     obj_dir = os.path.join(out_dir, "obj")
     if os.path.isdir(obj_dir):
@@ -64,7 +67,7 @@ def simulate(binary, out_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="own bench of the link rule and the merge hold")
+    parser = argparse.ArgumentParser(description="own bench of the link rule, the merge hold and the merge room")
     parser.add_argument("test", choices=sorted(TESTS))
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL files")
     parser.add_argument("--out", default=None)
