@@ -138,7 +138,7 @@ GATE_EQUIV_RESET_FIRST ?= link_receiver
 # gated registers renamed from their reference registers, PATTERN=REPLACEMENT
 GATE_EQUIV_MATCH ?= u_unit\.g_word\[([0-5])\]\.word=u_unit.area_word[\1]
 GATE_EQUIV_REFERENCE ?= c8c70a3
-# the link sender's eight-entry queue, the splitter's eight credits and the merge's hold of a timed-out head,
+# the link sender's eight-entry queue, the splitter's eight credits and the merge's hold of a due head,
 # made on revision 1's ungated rtl/
 GATE_EQUIV_REFERENCE_PATCH ?= checks/formal/reference_mend.patch
 GATE_EQUIV_TIME ?= 600
