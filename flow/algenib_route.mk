@@ -41,9 +41,9 @@ algenib-eco: $(ALGENIB_ROUTE_BUILD)/final.odb
 	@cat $(ALGENIB_ROUTE_BUILD)/reports/10_eco.summary.txt
 
 $(ALGENIB_ROUTE_BUILD)/hash/10_eco.md5: $(ALGENIB_ROUTE_BUILD)/9_route.odb FORCE
-	$(call update_hash,$< flow/algenib/eco_electrical.tcl flow/algenib/eco.tcl flow/eco_nets.tcl flow/extract.tcl \
+	$(call update_hash,$< flow/algenib/eco_slow.tcl flow/algenib/eco.tcl flow/eco_nets.tcl flow/extract.tcl \
 		flow/scale_spef.py $(ALGENIB_ROUTE_INPUTS))
 
 $(ALGENIB_ROUTE_BUILD)/final.odb: $(ALGENIB_ROUTE_BUILD)/hash/10_eco.md5
-	$(ALGENIB_ROUTE_OPENROAD) -log $(@D)/logs/10_electrical.log flow/algenib/eco_electrical.tcl > /dev/null
+	$(ALGENIB_ROUTE_OPENROAD) -log $(@D)/logs/10_slow.log flow/algenib/eco_slow.tcl > /dev/null
 	$(ALGENIB_ROUTE_OPENROAD) -log $(@D)/logs/10_eco.log flow/algenib/eco.tcl > /dev/null

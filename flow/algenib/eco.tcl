@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/eco_nets.tcl
 
 # Hold is repaired at the fast corner alone: with both corners loaded, tx_clk and out_clk take the slow
 # corner's latency up to the divider at the fast one too. Setup at slow had 0.39 ns to spare after routing.
-# The database and its extraction come from the stage's slew and capacitance step at slow.
+# The database and its extraction come from the stage's step at slow.
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $macro_masters {
     lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
@@ -11,7 +11,7 @@ foreach macro $macro_masters {
 lappend fast_libs $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $partition_dir/beam_channel_fast.lib
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
-read_db $::env(BUILD)/10_electrical.odb
+read_db $::env(BUILD)/10_slow.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -22,7 +22,7 @@ foreach lib $fast_libs {
     read_liberty $lib
 }
 define_scene fast -mode default -liberty $fast_libs
-read_spef $::env(BUILD)/10_electrical.spef
+read_spef $::env(BUILD)/10_slow.spef
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -78,7 +78,7 @@ write_spef $spef
 read_spef $spef
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/10_eco.hold.txt
 set out [open $reports/10_eco.summary.txt w]
-puts $out [string trim [read [open $reports/10_electrical.summary.txt]]]
+puts $out [string trim [read [open $reports/10_slow.summary.txt]]]
 puts $out [format "nets rerouted %d  router violations %d  antenna violations %d  hold fast before %.3f ns after %.3f ns" \
     $rerouted $drc_count $antenna_violations $hold [worst_hold]]
 close $out
