@@ -523,3 +523,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,351 (partition)
      - 495,765 (partition)
      - 68.5% (partition)
+   * - `signoff_full_10 <signoff_full_10.rst>`_
+     - both, release 1.3 base with the merge room mend
+     - make signoff of 548ff84, the top laid out again with its clock gates' registers brought together and slew and capacitance judged at slow in its ECO stage: partition SIGNOFF PASS; the top's run stopped on a setup miss of -0.009 ns at slow (offset register to a link receiver's corrected time); electrical, clocks, LVS, power and IR had passed
+     - +0.211 (partition), -0.009 (top)
+     - -0.013 (top)
+     - +0.032 (partition)
+     - 0
+     - 0
+     - 25,351 (partition)
+     - 495,765 (partition)
+     - 68.5% (partition)
