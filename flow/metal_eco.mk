@@ -12,6 +12,7 @@ MASK_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 # checksums that make release-checksums wrote on the release's own build. Run that once, on the build of the
 # release alone, since the file is the reference of every later check.
 release-checksums:
+	@mkdir -p $(dir $(RELEASE_SUMS))
 	@{ echo "# written by make release-checksums on the build of release $(RELEASE)"; \
 		cd $(BASE_BUILD) && md5sum $(RELEASE_FILES); } > $(RELEASE_SUMS).new
 	@mv $(RELEASE_SUMS).new $(RELEASE_SUMS)

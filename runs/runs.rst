@@ -534,3 +534,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,351 (partition)
      - 495,765 (partition)
      - 68.5% (partition)
+   * - `signoff_full_11 <signoff_full_11.rst>`_
+     - both, release 1.3
+     - make signoff of 97e53d3 on a fresh clone from an empty build/: both levels SIGNOFF PASS and ``signoff run --release`` PASS on both; core power 86.74 mW in the window against 117.43 mW, partition 18.94 mW; flat skew 0.558 ns; every own check passes; hand-off views and release checksums written
+     - +0.211 (partition), +0.311 (top)
+     - 0
+     - +0.032 (partition), +0.061 (top)
+     - 0
+     - 0
+     - 25,351 (partition)
+     - 495,765 (partition)
+     - 68.5% (partition)
