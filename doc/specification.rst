@@ -688,7 +688,7 @@ Metal revision 1
 
 Revision 1 adds two functions at the top level: the event sequence number in bits [12:8] of header word 0, and the read-only REVISION register, which reads 1. The interface specification, section Revisions, gives both as seen at the pins. Revision 1 was first made in the metal and via layers of release 1.1 and released as release 1.2, from commit e95668c, whose flow this section describes. Every cell kept its place and size, the partition was unchanged, and the change reconnected spare cells of the routed top database of release 1.1.
 
-From release 1.3 the function of revision 1 stands in rtl/, and tb/, model/ and tests/cases/ are the revision 1 bench, model and cases, so the base itself carries it. The patch, the netlist change script, the revision's configuration and the rebuild of release 1.1 remain only at commit e95668c, from which release 1.2 is rebuilt. The tools that serve any later metal change on the new base stay in the flow (flow/metal_eco.mk): the release checksums and the check that stops an ECO on another base (make release-checksums, check-base, check-base-wrong), the route of the touched nets with every other net held (flow/algenib/eco_route.py), the GDS with only the changed metals filled again, and the mask comparison (check-masks, check-masks-wrong). make signoff runs both negative cases on the build that it signs off.
+From release 1.3 the function of revision 1 stands in rtl/, and tb/, model/ and tests/cases/ are the revision 1 bench, model and cases, so the base itself carries it. The patch, the netlist change script, the revision's configuration and the rebuild of release 1.1 remain only at commit e95668c, from which release 1.2 is rebuilt. The tools that serve any later metal change on the new base stay in the flow (flow/metal_eco.mk): the release checksums and the check that stops an ECO on another base (make release-checksums, check-base, check-base-wrong), the route of the touched nets with every other net held (flow/algenib/eco_route.py), the GDS with only the changed metals filled again, and the mask comparison (check-masks, check-masks-wrong). make signoff and CI leave them out.
 
 Function
 ~~~~~~~~
