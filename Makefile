@@ -177,9 +177,10 @@ ci-top-place: build/beam_channel/6_place.odb build/algenib/1_synth.v
 ci-early-algenib: ci-top-place
 	$(SIGNOFF) signoff/algenib.toml --early build/algenib/3_place.odb --out build/ci/algenib_early
 
-# the own checks that need no routed layout, each with its negative case; scan shift on the placed databases
+# the own checks that need no routed layout, each with its negative case; scan shift on the placed databases;
+# the wide-space check's negative case, whose layout is its own
 ci-checks: check-utilization check-utilization-wrong check-reset-x check-reset-x-wrong ci-pad-order ci-scan-shift \
-	ci-gate-equiv ci-power-window ci-bench
+	ci-gate-equiv ci-power-window ci-bench check-wide-space-wrong
 
 ci-pad-order: ci-top-place
 	$(MAKE) check-pad-order check-pad-order-wrong

@@ -204,3 +204,25 @@ check-pin-grid-wrong: build/beam_channel/final.gds
 	@grep -q "^  off the grid: sg13g2_buf_4" $(PIN_GRID_WRONG)/check.log || { cat $(PIN_GRID_WRONG)/check.log; echo "pin_grid missed the moved shape"; exit 1; }
 	@grep "^FAIL" $(PIN_GRID_WRONG)/check.log
 	@echo "pin_grid rejected the moved pin shape"
+
+# TopMetal2 lines 5 um apart beside a line wider than 5 um over a run of more than 50 um, the kit's rule TM2.bR,
+# in the top's GDS, which holds the partitions'; the negative case is a layout of five pairs of lines, two of
+# which break the rule
+WIDE_SPACE_WRONG := build/checks_gds/wide_space_wrong
+.PHONY: check-wide-space check-wide-space-wrong
+
+check-wide-space: build/algenib/final.gds
+	$(PYTHON_EXE) checks/gds/wide_space.py $< --top algenib
+
+check-wide-space-wrong:
+	@mkdir -p $(WIDE_SPACE_WRONG)
+	$(PYTHON_EXE) checks/gds/wide_space_layout.py $(WIDE_SPACE_WRONG)/layout.gds
+	@if $(PYTHON_EXE) checks/gds/wide_space.py $(WIDE_SPACE_WRONG)/layout.gds --top wide_space_case > $(WIDE_SPACE_WRONG)/check.log 2>&1; then \
+		echo "wide_space passed two pairs of lines that break TM2.bR"; exit 1; \
+	fi
+	@for place in "(50.00, 12.00): space 4.000 um over 100.00 um" "(250.00, 12.00): space 4.000 um over 100.00 um"; do \
+		grep -qF "  TM2.bR at $$place" $(WIDE_SPACE_WRONG)/check.log || { cat $(WIDE_SPACE_WRONG)/check.log; echo "wide_space missed the pair at $$place"; exit 1; }; \
+	done
+	@grep -q "^FAIL wide space: 2 markers of TM2.bR" $(WIDE_SPACE_WRONG)/check.log || { cat $(WIDE_SPACE_WRONG)/check.log; echo "wide_space marked a pair that keeps the rule"; exit 1; }
+	@grep "^FAIL" $(WIDE_SPACE_WRONG)/check.log
+	@echo "wide_space rejected the two pairs that break TM2.bR and passed the three that keep it"

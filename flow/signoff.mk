@@ -41,7 +41,7 @@ signoff-top: signoff-top-layout
 # each check and its negative case; a check that cannot run counts as failed
 OWN_CHECKS := check-scan-shift check-reset-x check-flat-timing check-lane-spread check-output-skew \
 	check-clock-insertion check-channels check-utilization check-gate-equiv check-power-window check-power-settings \
-	check-link-rule check-merge-hold check-merge-room check-pin-grid
+	check-link-rule check-merge-hold check-merge-room check-pin-grid check-wide-space
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_STATUS)/checks build/signoff/checks
