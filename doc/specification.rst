@@ -604,7 +604,7 @@ Power grid
 
 Each partition has Metal1 rails along its rows, joined directly to TopMetal1 straps 2.2 um wide at a 75.6 um pitch, which are its supply pins. The straps start 17.6 um from the edge, since at 13.6 um a VSS strap met the row cut beside the pulse buffer and left 32 vias missing (run beam_channel_place_1). Over each SRAM, Metal5 straps 2.0 um wide at a 10 um pitch cross the SRAM's Metal4 supply pins and rise to TopMetal1.
 
-The top has a core ring on TopMetal1 and TopMetal2, 10 um wide with 4 um spacing, in the 40 um between the pads and the core, fed by the core supply pads. TopMetal2 straps 10 um wide at a 60 um pitch cross the whole core and join the partitions' TopMetal1 pins. Metal1 rails and TopMetal1 straps (2.2 um at 75.6 um) serve the top's own rows in the strips, the channels and the top centre, and Metal5 straps (2.0 um at 10 um) cross the output FIFO. Core supply pads stand on the north, east and west edges, and the south edge carries only the I/O supplies of its pads.
+The top has a core ring on TopMetal1 and TopMetal2, 10 um wide and 5 um apart, in the 40 um between the pads and the core, fed by the core supply pads. The space is the least that the kit's rule TM2.bR allows beside a TopMetal2 line wider than 5 um over a run of more than 50 um, as the ring's two TopMetal2 sides are; make check-wide-space holds the top's GDS to that rule. TopMetal2 straps 10 um wide at a 60 um pitch cross the whole core and join the partitions' TopMetal1 pins. Metal1 rails and TopMetal1 straps (2.2 um at 75.6 um) serve the top's own rows in the strips, the channels and the top centre, and Metal5 straps (2.0 um at 10 um) cross the output FIFO. Core supply pads stand on the north, east and west edges, and the south edge carries only the I/O supplies of its pads.
 
 The static IR drop of each rail is limited to 3% in total. Since the drops of the two levels add, the limit is shared as 1.0% inside a partition and 2.0% in the top. The sign-off command measured the drop in run signoff_full_4, with ideal supplies at the partition's 48 TopMetal1 pin shapes of each net and at the top's core supply pads.
 

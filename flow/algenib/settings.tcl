@@ -95,9 +95,10 @@ set max_signal_layer TopMetal2
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch {0.48 0.42}
 
-# power
+# power; the ring's two TopMetal2 sides run the die's width 10 um wide side by side, and the kit's rule TM2.bR
+# holds TopMetal2 lines 5 um apart beside a line wider than 5 um over a run of more than 50 um
 set ring_width 10
-set ring_spacing 4
+set ring_spacing 5
 set ring_offset 4
 set strap_tm1_width 2.2
 set strap_tm1_pitch 75.6
