@@ -6,7 +6,8 @@ status_dir = sys.argv[1]
 expected = ["beam_channel", "algenib"] + [os.path.join("checks", name) for name in [
     "check-scan-shift", "check-reset-x", "check-flat-timing", "check-lane-spread", "check-output-skew",
     "check-clock-insertion", "check-channels", "check-utilization", "check-gate-equiv", "check-power-window",
-    "check-power-settings", "check-link-rule", "check-merge-hold", "check-merge-room", "check-pin-grid"]]
+    "check-power-settings", "check-link-rule", "check-merge-hold", "check-merge-room", "check-pin-grid",
+    "check-wide-space"]]
 expected += [name + "-wrong" for name in expected if name.startswith("checks")]
 failed = []
 for name in expected:
