@@ -545,3 +545,14 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
      - 25,351 (partition)
      - 495,765 (partition)
      - 68.5% (partition)
+   * - `signoff_full_12 <signoff_full_12.rst>`_
+     - both, release 1.3 with the top's ring 5 um apart
+     - make signoff of bfc8783 from an empty build/, the top's run and the power settings check again at 928652a after make power-settings: both levels SIGNOFF PASS and ``signoff run --release`` PASS on both; TM2.bR 0 markers on the top's GDS (make check-wide-space), where commit c0b43de's power grid reads 2; core power 86.74 mW; every own check passes; the partition byte for byte release 1.3's
+     - +0.211 (partition), +0.354 (top)
+     - 0
+     - +0.032 (partition), +0.062 (top)
+     - 0
+     - 0
+     - 25,351 (partition)
+     - 495,765 (partition)
+     - 68.5% (partition)

@@ -2,19 +2,19 @@ name,figure,value
 algenib,bench_cycles_per_record,144
 algenib,cell_area_um2,360262
 algenib,core_area_um2,5.57384e+06
-algenib,core_power_mw,86.7377
+algenib,core_power_mw,86.7393
 algenib,die_area_um2,1.09548e+07
 algenib,excepted_endpoints,378
 algenib,exceptions,18
-algenib,hold_slack_ns,0.061372
+algenib,hold_slack_ns,0.061526
 algenib,max_delays_ns,68.695
 algenib,multicycles,3
 algenib,period_ns,8.695
-algenib,power_mw,128.041
-algenib,setup_slack_ns,0.311216
+algenib,power_mw,128.042
+algenib,setup_slack_ns,0.354103
 algenib,synth_cells,13842
 algenib,timed_endpoints,12474
-algenib,wire_length_um,1.22171e+06
+algenib,wire_length_um,1.22177e+06
 algenib_rev1,bench_cycles_per_record,144
 algenib_rev1,cell_area_um2,366006
 algenib_rev1,core_area_um2,5.57384e+06
