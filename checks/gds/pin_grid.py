@@ -2,7 +2,7 @@ import argparse
 import re
 import sys
 
-import klayout.db as db
+from layout_input import open_layer
 
 # The kit's 256x64 SRAM brings 256 Metal1 pin shapes off the 5 nm grid in its cell RM_IHPSG13_1P_BLDRV.
 # The sign-off command takes the kit's SRAMs as black boxes, and a partition whose own run passed too, but
@@ -23,17 +23,7 @@ def parse_args():
 
 def main():
     args = parse_args()
-    layout = db.Layout()
-    layout.read(args.gds)
-    if abs(layout.dbu - 0.001) > 1e-12:
-        sys.exit(f"FAIL pin grid: database unit {layout.dbu} um, not 0.001")
-    top = layout.cell(args.top)
-    if top is None:
-        sys.exit(f"FAIL pin grid: no cell {args.top} in {args.gds}")
-    layer, datatype = (int(number) for number in args.layer.split("/"))
-    index = layout.find_layer(layer, datatype)
-    if index is None:
-        sys.exit(f"FAIL pin grid: no layer {args.layer} in {args.gds}")
+    layout, top, index = open_layer(args.gds, args.top, args.layer, "pin grid")
 
     shapes = 0
     in_macros = 0

@@ -3,6 +3,8 @@ import sys
 
 import klayout.db as db
 
+from layout_input import open_layer
+
 # The kit's rule TM2.bR (its layout rules, section TopMetal2): TopMetal2 lines stand at least 5.0 um apart
 # where at least one of them is wider than 5.0 um and they run side by side for more than 50.0 um. The kit's
 # KLayout deck reads the rule as the separation between TopMetal2 and the wide parts of the same layer, and in a
@@ -30,17 +32,7 @@ def on_wide(edge, wide_edges):
 
 def main():
     args = parse_args()
-    layout = db.Layout()
-    layout.read(args.gds)
-    if abs(layout.dbu - 0.001) > 1e-12:
-        sys.exit(f"FAIL wide space: database unit {layout.dbu} um, not 0.001")
-    top = layout.cell(args.top)
-    if top is None:
-        sys.exit(f"FAIL wide space: no cell {args.top} in {args.gds}")
-    layer, datatype = (int(number) for number in args.layer.split("/"))
-    index = layout.find_layer(layer, datatype)
-    if index is None:
-        sys.exit(f"FAIL wide space: no layer {args.layer} in {args.gds}")
+    layout, top, index = open_layer(args.gds, args.top, args.layer, "wide space")
 
     region = db.Region(top.begin_shapes_rec(index))
     region.merge()
